@@ -1,0 +1,296 @@
+Sapele-ESM interface
+====================
+
+The block has two residual ports on the west edge, two link ports on the east
+edge, an APB4 register port on the south edge, and clock, reset and scan pins.
+The coding and framing that these ports carry are defined in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_a``, ``clk_b``
+     - in
+     - 1
+     -
+     - core clock sources, high and low rate
+   * - ``lnk_a``, ``lnk_b``
+     - in
+     - 1
+     -
+     - link clock sources, high and low rate
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock
+   * - ``core_rst_n``, ``link_rst_n``, ``presetn``
+     - in
+     - 1
+     - async
+     - domain resets, active low
+   * - ``res0_valid``, ``res1_valid``
+     - in
+     - 1
+     - core
+     - beat valid
+   * - ``res0_ready``, ``res1_ready``
+     - out
+     - 1
+     - core
+     - beat accepted when valid and ready are high at a rising edge
+   * - ``res0_slice_start``, ``res1_slice_start``
+     - in
+     - 1
+     - core
+     - first beat of a slice
+   * - ``res0_data``, ``res1_data``
+     - in
+     - 192
+     - core
+     - residual ``i`` in bits ``12i+11`` to ``12i``, two's complement
+   * - ``res0_header``, ``res1_header``
+     - in
+     - 16
+     - core
+     - header and mode bits of the beat
+   * - ``dsi0_valid``, ``dsi1_valid``
+     - out
+     - 1
+     - link
+     - word valid
+   * - ``dsi0_ready``, ``dsi1_ready``
+     - in
+     - 1
+     - link
+     - word taken when valid and ready are high at a rising edge
+   * - ``dsi0_last``, ``dsi1_last``
+     - out
+     - 1
+     - link
+     - last word of a slice
+   * - ``dsi0_data``, ``dsi1_data``
+     - out
+     - 64
+     - link
+     - mux word
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``pclk``
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - always high, no wait states
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - error response
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, active high, level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable, scan mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - chain outputs, low until scan insertion
+
+Lane 0 drives the ``res0_*`` and ``dsi0_*`` ports and lane 1 the ``res1_*``
+and ``dsi1_*`` ports. The lanes are identical and independent, apart from the
+shared configuration, clocks and resets.
+
+``dsi*_data`` and ``dsi*_last`` are 0 in every cycle in which ``dsi*_valid``
+is low. Once ``dsi*_valid`` is high it stays high, with the same word, until
+the word is taken. ``apb_prdata`` is 0 outside the access phase of a read.
+``apb_pslverr`` is high only in the access phase of an access that fails.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. An access to any other address
+completes with ``apb_pslverr`` high, writes nothing and reads 0. Byte strobes
+select the bytes written. Reserved bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x45534D01
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - WO
+     - 0
+     - bit 0 ``COMMIT``, bit 1 ``RESUME``; write 1 to act, reads 0
+   * - 0x008
+     - ``RATE``
+     - RW
+     - 0
+     - bit 0 ``RATE``: 0 high, 1 low; reads the rate in use
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - see below
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bit 0 switch done, bit 1 over-size, bit 2 framing error
+   * - 0x020
+     - ``BPP``
+     - RW
+     - 128
+     - bits 7:0 ``BPP_X16``, bits per pixel in sixteenths, 64 to 192
+   * - 0x024
+     - ``SLICE``
+     - RW
+     - 0x006C_0F00
+     - bits 11:0 ``WIDTH`` in pixels (multiple of 8, 64 to 3840), bits 24:16
+       ``HEIGHT`` in lines (even, 2 to 256)
+   * - 0x028
+     - ``WORDS``
+     - RO
+     - 51840
+     - bits 17:0, the slice size ``W`` in words of the staged configuration
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - ``SWITCH_DONE``
+     - W1C
+     - both muxes have switched; set once a switch
+   * - 1
+     - ``PAUSED``
+     - RO
+     - the ports are held idle after a switch until ``RESUME``
+   * - 2
+     - ``SWITCH_BUSY``
+     - RO
+     - a switch has started and not completed
+   * - 3
+     - ``COMMIT_PENDING``
+     - RO
+     - a commit is not yet loaded by both lanes
+   * - 4
+     - ``CORE_RATE``
+     - RO
+     - source in use by the core mux, 0 A, 1 B
+   * - 5
+     - ``LINK_RATE``
+     - RO
+     - source in use by the link mux, 0 A, 1 B
+   * - 8, 9
+     - ``OVER_SIZE0``, ``OVER_SIZE1``
+     - W1C
+     - a slice of lane 0 or 1 requested more than ``W`` words
+   * - 10, 11
+     - ``FRAME_ERR0``, ``FRAME_ERR1``
+     - W1C
+     - a beat of lane 0 or 1 was dropped, or a slice start ignored
+
+``apb_irq`` is high while a status flag of bits 0, 8 to 9 or 10 to 11 is set
+and its enable in ``IRQ_ENABLE`` (bit 0, 1 or 2) is set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write of ``BPP`` or ``SLICE`` with a value out of range
+     - ``apb_pslverr``, register unchanged
+   * - write of ``BPP`` or ``SLICE`` while ``COMMIT_PENDING``
+     - taken into the staged configuration; the pending commit keeps the
+       values that it was given
+   * - ``COMMIT`` while ``COMMIT_PENDING``
+     - ``apb_pslverr``, ignored
+   * - ``COMMIT`` during a slice
+     - each lane loads it at its next slice start; the slice in progress
+       keeps its configuration and word count to its last word
+   * - write of ``RATE`` with the requested value
+     - no effect
+   * - write of ``RATE`` while ``SWITCH_BUSY`` or ``PAUSED``
+     - ``apb_pslverr``, ignored
+   * - ``RESUME`` while not ``PAUSED``
+     - no effect
+   * - ``COMMIT`` and ``RESUME`` in one write
+     - both act
+   * - a flag set by hardware in the cycle in which software clears it
+     - the flag stays set
+   * - any reset during a switch or a pause
+     - the switch completes and the pause holds; see the specification
+   * - ``link_rst_n`` while a slice's tail of zero words is sent
+     - the tail is dropped with the rest of the slice
+   * - ``dsi*_ready`` low at a slice end
+     - the last word is held; the next slice's words follow it
+   * - ``res*_valid`` at the first cycle after a reset
+     - taken if ``res*_ready`` is high; ready may be high from that cycle
