@@ -191,6 +191,8 @@ class SliceEncoder:
         total = coded[0] + sum(coded[stream] + fill[stream] for stream in range(1, SUBSTREAMS))
         budget = (k + 1) * self.config.bpp_x16 - END_MARGIN
         pad = max(0, budget - total)
+        if pad > self.config.bpp_x16 - 51:
+            raise ModelError(f"block {k} pads {pad} bits")
         if j >= -1:
             fill[0] = max(0, target[0] - coded[0] - pad)
         self.streams[0].zeros(pad)
