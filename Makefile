@@ -11,7 +11,7 @@ all: place
 help:
 	@echo "targets: cases bench synth floorplan place signoff-early signoff check"
 
-include tools/tools.mk
-include flow/flow.mk
+-include tools/tools.mk
+-include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
