@@ -1,0 +1,84 @@
+FLOW_DIR := $(BUILD)/flow
+FLOW_SDC ?= $(SYNTH_SDC)
+LAYOUT_THREADS = $(THREADS)
+
+FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_LIBS="$(SLOW_LIBS)" \
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
+
+# run one stage, keep its log, show its tail on failure
+define layout_stage
+	@mkdir -p $(FLOW_DIR)
+	@echo "layout stage $(1), log in $(FLOW_DIR)/$(1).log"
+	@$(FLOW_ENV) $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
+	@grep -E '^(floorplan|macro|scan|taps|grid|place|timing)' $(FLOW_DIR)/$(1).log || true
+endef
+
+.PHONY: floorplan pdn place place-check place-check-selftest pictures
+
+# floorplan, pins, macros and scan flops
+FLOORPLAN_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/floorplan.tcl \
+	$(SYNTH_NETLIST) $(FLOW_SDC)
+
+$(FLOW_DIR)/floorplan.sha: FORCE | $(SYNTH_NETLIST)
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(SLOW_LIBS) $(PLATFORM_DIR))
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
+	$(call layout_stage,floorplan)
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+# taps and power grid
+PDN_INPUTS := flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/floorplan.sha
+
+$(FLOW_DIR)/pdn.sha: FORCE | $(FLOW_DIR)/floorplan.odb
+	$(call content_stamp,$(PDN_INPUTS),)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
+	$(call layout_stage,pdn)
+
+pdn: $(FLOW_DIR)/pdn.odb
+
+# global placement, scan stitching, detailed placement
+PLACE_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/place.tcl \
+	$(FLOW_DIR)/pdn.sha
+
+$(FLOW_DIR)/place.sha: FORCE | $(FLOW_DIR)/pdn.odb
+	$(call content_stamp,$(PLACE_INPUTS),)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
+	$(call layout_stage,place)
+
+place: $(FLOW_DIR)/place.odb
+
+# pictures for the documents; the viewer writes an image only when a plain
+# session opens it, so the picture run leaves out -gui
+PICTURE_RUN = $(filter-out -gui,$(VIEW_RUN))
+
+define picture
+	@mkdir -p doc/images
+	rm -f $(2)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) $(PICTURE_RUN) scripts/picture.tcl \
+		> $(FLOW_DIR)/$(notdir $(2)).log 2>&1 || { tail -20 $(FLOW_DIR)/$(notdir $(2)).log; exit 1; }
+endef
+
+doc/images/floorplan.png: $(FLOW_DIR)/floorplan.odb scripts/picture.tcl
+	$(call picture,$(FLOW_DIR)/floorplan.def,$@)
+
+doc/images/placement.png: $(FLOW_DIR)/place.odb scripts/picture.tcl
+	$(call picture,$(FLOW_DIR)/place.def,$@)
+
+pictures: doc/images/floorplan.png doc/images/placement.png
+
+# floorplan and scan targets on the placed design
+PLACE_CHECK_ARGS = --settings flow/settings.tcl --die-aspect 1.5 --aspect-tolerance 0.02 \
+	--utilization 48 --utilization-tolerance 1 --chains 16 --chain-spread 0.10 --top-layer M7
+
+place-check: $(FLOW_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(PLACE_CHECK_ARGS) \
+		--floorplan-def $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
+
+place-check-selftest: $(FLOW_DIR)/place.odb
+	python3 scripts/check_floorplan_selftest.py $(FLOW_DIR)/selftest \
+		python3 scripts/check_floorplan.py $(PLACE_CHECK_ARGS) \
+		--floorplan-def $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def

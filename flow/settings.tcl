@@ -1,0 +1,63 @@
+set design sapele_esm
+set platform $::env(PLATFORM_DIR)
+set out_dir $::env(FLOW_OUT)
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform/lef/fakeregfile_128x64.lef \
+    $platform/lef/fakeregfile_64x64.lef]
+set liberty_files $::env(FLOW_LIBS)
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set manufacturing_grid 0.001
+
+# floorplan
+set target_utilization 0.48
+set die_aspect 1.5
+set core_margin 1.08
+set macro_halo 1.08
+set macro_grid 0.048
+set east_channel 15.12
+set mux_channel 16.2
+set pair_channel 15.12
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_avoidance 3.0
+
+# the scan flop of each plain flop, QN to QN, so every chain inverts
+set scan_twins {
+    {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} {SDFHx\1_ASAP7_75t_\2}
+    {^DFFLQNx([123])_ASAP7_75t_(L|R|SL)$} {SDFLx\1_ASAP7_75t_\2}
+}
+
+# power grid
+set rail_width 0.018
+set m9_width 1.2
+set m9_spacing 2.8
+set m9_pitch 8.0
+set m9_offset 2.0
+set m8_width 1.0
+set m8_spacing 2.0
+set m8_pitch 6.0
+set m8_offset 1.0
+set stack_cut_pitch 0.114
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30.0
+
+# placement and routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+
+# scan
+set scan_chain_count 16
+set lockup_master DLLx1_ASAP7_75t_R

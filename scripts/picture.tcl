@@ -1,0 +1,17 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+
+# the image is drawn only once the viewer exists
+gui::show "save_image -width 800 $::env(PICTURE_PNG)" false
+if {![file exists $::env(PICTURE_PNG)]} {
+    error "no picture written to $::env(PICTURE_PNG)"
+}
