@@ -71,14 +71,14 @@ doc/images/placement.png: $(FLOW_DIR)/place.odb scripts/picture.tcl
 pictures: doc/images/floorplan.png doc/images/placement.png
 
 # floorplan and scan targets on the placed design
-PLACE_CHECK_ARGS = --settings flow/settings.tcl --die-aspect 1.5 --aspect-tolerance 0.02 \
+PLACE_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --die-aspect 1.5 --aspect-tolerance 0.02 \
 	--utilization 48 --utilization-tolerance 1 --chains 16 --chain-spread 0.10 --top-layer M7
 
 place-check: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan.py $(PLACE_CHECK_ARGS) \
-		--floorplan-def $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def --floorplan-def $(FLOW_DIR)/floorplan.def \
+		--settings flow/settings.tcl $(PLACE_CHECK_OPTIONS)
 
+# each broken copy of the placed layout must fail its own check
 place-check-selftest: $(FLOW_DIR)/place.odb
-	python3 scripts/check_floorplan_selftest.py $(FLOW_DIR)/selftest \
-		python3 scripts/check_floorplan.py $(PLACE_CHECK_ARGS) \
-		--floorplan-def $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
+	python3 scripts/check_floorplan_selftest.py $(FLOW_DIR)/selftest $(FLOW_DIR)/place.def \
+		$(FLOW_DIR)/floorplan.def flow/settings.tcl -- $(PLACE_CHECK_OPTIONS)

@@ -51,13 +51,21 @@ set stack_cut_pitch 0.114
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set tap_limit 30.0
 
 # placement and routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
+set dont_use_cells {
+    *x1p*_ASAP7_75t_*
+    *xp*_ASAP7_75t_*
+    DFFHQx4_ASAP7_75t_*
+    DFFLQx4_ASAP7_75t_*
+    DFFASRHQNx1_ASAP7_75t_*
+    ICG*_ASAP7_75t_*
+}
 
 # scan
 set scan_chain_count 16
 set lockup_master DLLx1_ASAP7_75t_R
+set scan_enable_root_cell BUFx12f_ASAP7_75t_R
