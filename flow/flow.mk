@@ -11,10 +11,10 @@ define layout_stage
 	@echo "layout stage $(1), log in $(FLOW_DIR)/$(1).log"
 	@$(FLOW_ENV) $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 		|| { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
-	@grep -E '^(floorplan|macro|scan|taps|grid|place|timing)' $(FLOW_DIR)/$(1).log || true
+	@grep -E '^(floorplan|macro|scan|taps|grid|place|timing|cts)' $(FLOW_DIR)/$(1).log || true
 endef
 
-.PHONY: floorplan pdn place place-check place-check-selftest pictures
+.PHONY: floorplan pdn place place-check place-check-selftest cts-trial pictures
 
 # floorplan, pins, macros and scan flops
 FLOORPLAN_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/floorplan.tcl \
@@ -50,6 +50,17 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 	$(call layout_stage,place)
 
 place: $(FLOW_DIR)/place.odb
+
+# trial of the core clock tree on the placed design
+CTS_TRIAL_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/cts_trial.tcl $(FLOW_DIR)/place.sha
+
+$(FLOW_DIR)/cts_trial.sha: FORCE | $(FLOW_DIR)/place.odb
+	$(call content_stamp,$(CTS_TRIAL_INPUTS),)
+
+$(FLOW_DIR)/cts_trial.odb: $(FLOW_DIR)/cts_trial.sha
+	$(call layout_stage,cts_trial)
+
+cts-trial: $(FLOW_DIR)/cts_trial.odb
 
 # pictures for the documents; the viewer writes an image only when a plain
 # session opens it, so the picture run leaves out -gui

@@ -69,3 +69,12 @@ set dont_use_cells {
 set scan_chain_count 16
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_enable_root_cell BUFx12f_ASAP7_75t_R
+
+# clock tree trial
+set trunk_levels 4
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set trunk_layer M5
+set trunk_layer_cross M6
+set leaf_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set memory_buffer_cell BUFx4_ASAP7_75t_SL
+set memory_buffer_offset 2.0

@@ -1,0 +1,207 @@
+source flow/settings.tcl
+source flow/clock_root.tcl
+set_thread_count $::env(THREADS)
+
+read_db $out_dir/place.odb
+foreach liberty $liberty_files {
+    read_liberty $liberty
+}
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# clock wires are estimated on the trunk's layer, not at the platform's mean
+set_wire_rc -clock -layer $trunk_layer
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# root of the core tree: the merge cell of the mux that clk_a enters
+foreach iterm [[$block findNet clk_a] getITerms] {
+    if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+    }
+}
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[regexp {^OR} [[[$iterm getInst] getMaster] getName]]} {
+        set merge [$iterm getInst]
+    }
+}
+set root_net [[$merge findITerm Y] getNet]
+set root_box [$merge getBBox]
+puts "cts trial: root [$merge getName] drives [llength [$root_net getITerms]] pins"
+
+# h-tree nodes over the core, each level halving one side in turn
+set core [$block getCoreArea]
+set nodes [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}] [$core dx] [$core dy]]]
+set center [lindex $nodes 0]
+set root_buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] clock_trunk_0_0]
+set trunk_root_net [odb::dbNet_create $block clock_trunk_0_0]
+$trunk_root_net setSigType CLOCK
+[$root_buffer findITerm A] connect $root_net
+[$root_buffer findITerm Y] connect $trunk_root_net
+$root_buffer setLocation [expr {round([lindex $center 0])}] [expr {round([lindex $center 1])}]
+$root_buffer setPlacementStatus PLACED
+set level_nets [list $trunk_root_net]
+set trunk_nets [list $trunk_root_net]
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+    set next_nodes {}
+    set next_nets {}
+    foreach node $nodes parent_net $level_nets {
+        lassign $node x y width height
+        if {$level % 2} {
+            set children [list [list [expr {$x - $width / 4}] $y [expr {$width / 2}] $height] \
+                              [list [expr {$x + $width / 4}] $y [expr {$width / 2}] $height]]
+        } else {
+            set children [list [list $x [expr {$y - $height / 4}] $width [expr {$height / 2}]] \
+                              [list $x [expr {$y + $height / 4}] $width [expr {$height / 2}]]]
+        }
+        foreach child $children {
+            set index [llength $next_nodes]
+            set buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] "clock_trunk_${level}_$index"]
+            set net [odb::dbNet_create $block "clock_trunk_${level}_$index"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $parent_net
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation [expr {round([lindex $child 0])}] [expr {round([lindex $child 1])}]
+            $buffer setPlacementStatus PLACED
+            lappend next_nodes $child
+            lappend next_nets $net
+            lappend trunk_nets $net
+        }
+    }
+    set nodes $next_nodes
+    set level_nets $next_nets
+}
+set tap_nets $level_nets
+puts "cts trial: [llength $tap_nets] taps"
+
+# sinks to the nearest tap; register files wait until the leaves exist, so
+# that they join the register tree and not one of their own
+set memories {}
+set gated_nets {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $root_buffer} {
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories $iterm
+        $iterm disconnect
+        continue
+    }
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend gated_nets [[$inst findITerm GCLK] getNet]
+    }
+    set box [$inst getBBox]
+    set best ""
+    set best_distance 0
+    foreach node $nodes net $tap_nets {
+        set distance [expr {abs([$box xCenter] - [lindex $node 0]) + abs([$box yCenter] - [lindex $node 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best
+}
+puts "cts trial: [llength $memories] register file clock pins held back, [llength $gated_nets] gated branches"
+
+detailed_placement
+create_ndr -name clock_trunk -width [list $trunk_layer *2 $trunk_layer_cross *2] \
+    -spacing [list $trunk_layer *2 $trunk_layer_cross *2]
+foreach net [lrange $trunk_nets 0 end-[llength $tap_nets]] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# leaves
+set leaf_nets {}
+foreach net [concat $tap_nets $gated_nets] {
+    lappend leaf_nets [$net getName]
+}
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf $trunk_cell -apply_ndr none
+
+# register files on the register tree through a buffer of their own at the
+# pin, fed from the nearest tap, since the leaves' own balancing would wait for
+# the macros' far pins
+set memory_buffers 0
+foreach iterm $memories {
+    set box [[$iterm getInst] getBBox]
+    set pin_x [expr {[[$iterm getInst] getOrient] eq "MY" ? [$box xMax] + $memory_buffer_offset * $dbu : [$box xMin] - $memory_buffer_offset * $dbu}]
+    set pin_y [[$iterm getBBox] yCenter]
+    set best ""
+    set best_distance 0
+    foreach node $nodes net $tap_nets {
+        set distance [expr {abs($pin_x - [lindex $node 0]) + abs($pin_y - [lindex $node 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $memory_buffer_cell] "clock_memory_$memory_buffers"]
+    set net [odb::dbNet_create $block "clock_memory_$memory_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    incr memory_buffers
+}
+detailed_placement
+
+# latency at the slow corner, derates of the constraints included, each
+# source alone as the mode's case analysis leaves it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set gates {}
+foreach input {A B C} {
+    set gate_inst [[[[$merge findITerm $input] getNet] getFirstOutput] getInst]
+    dict set gates [[[$gate_inst findITerm CLK] getNet] getName] [get_pins [string map {[ \\[ ] \\]} "[$gate_inst getName]/GCLK"]]
+}
+set memory_cells [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
+set flop_cells [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ DLL*"]
+file delete -force $out_dir/cts_trial_latency.rpt
+
+proc worst_latency {clock} {
+    sta::with_output_to_variable report {
+        report_clock_latency -clocks $clock -digits 1
+    }
+    if {![regexp {\n\s+(\d+\.\d)\s+network latency (\S+)\n-+\n} $report -> latency pin]} {
+        error "no latency in the report for $clock"
+    }
+    return [list $latency $pin]
+}
+
+foreach clock {clk_a clk_b} {
+    dict for {source gated} $gates {
+        if {$source ne $clock} {
+            set_case_analysis 0 $gated
+        }
+    }
+    report_clock_latency -clocks $clock -digits 1 >> $out_dir/cts_trial_latency.rpt
+    report_clock_skew -clocks $clock -digits 1 >> $out_dir/cts_trial_latency.rpt
+    lassign [worst_latency $clock] all_latency all_pin
+    set_disable_timing $memory_cells
+    lassign [worst_latency $clock] flop_latency flop_pin
+    unset_disable_timing $memory_cells
+    set_disable_timing $flop_cells
+    lassign [worst_latency $clock] memory_latency memory_pin
+    unset_disable_timing $flop_cells
+    puts "timing: $clock worst latency $all_latency ps at $all_pin"
+    puts "timing: $clock to flops $flop_latency ps at $flop_pin, to register files $memory_latency ps at $memory_pin"
+    dict for {source gated} $gates {
+        if {$source ne $clock} {
+            unset_case_analysis $gated
+        }
+    }
+}
+
+write_db $out_dir/cts_trial.odb
+write_def $out_dir/cts_trial.def
