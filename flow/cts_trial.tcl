@@ -29,7 +29,6 @@ foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     }
 }
 set root_net [[$merge findITerm Y] getNet]
-set root_box [$merge getBBox]
 puts "cts trial: root [$merge getName] drives [llength [$root_net getITerms]] pins"
 
 # h-tree nodes over the core, each level halving one side in turn
@@ -163,11 +162,21 @@ estimate_parasitics -placement
 set gates {}
 foreach input {A B C} {
     set gate_inst [[[[$merge findITerm $input] getNet] getFirstOutput] getInst]
-    dict set gates [[[$gate_inst findITerm CLK] getNet] getName] [get_pins [string map {[ \\[ ] \\]} "[$gate_inst getName]/GCLK"]]
+    dict set gates [[[$gate_inst findITerm CLK] getNet] getName] [string map {[ \\[ ] \\]} [$gate_inst getName]]
 }
 set memory_cells [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
 set flop_cells [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ DLL*"]
 file delete -force $out_dir/cts_trial_latency.rpt
+
+# a mode opens its own source's gate and closes the others
+proc open_gate {gate open} {
+    catch {unset_case_analysis [get_pins $gate/GCLK]}
+    catch {unset_disable_timing -from CLK -to GCLK [get_cells $gate]}
+    if {!$open} {
+        set_case_analysis 0 [get_pins $gate/GCLK]
+        set_disable_timing -from CLK -to GCLK [get_cells $gate]
+    }
+}
 
 proc worst_latency {clock} {
     sta::with_output_to_variable report {
@@ -180,10 +189,8 @@ proc worst_latency {clock} {
 }
 
 foreach clock {clk_a clk_b} {
-    dict for {source gated} $gates {
-        if {$source ne $clock} {
-            set_case_analysis 0 $gated
-        }
+    dict for {source gate} $gates {
+        open_gate $gate [expr {$source eq $clock}]
     }
     report_clock_latency -clocks $clock -digits 1 >> $out_dir/cts_trial_latency.rpt
     report_clock_skew -clocks $clock -digits 1 >> $out_dir/cts_trial_latency.rpt
@@ -196,11 +203,6 @@ foreach clock {clk_a clk_b} {
     unset_disable_timing $flop_cells
     puts "timing: $clock worst latency $all_latency ps at $all_pin"
     puts "timing: $clock to flops $flop_latency ps at $flop_pin, to register files $memory_latency ps at $memory_pin"
-    dict for {source gated} $gates {
-        if {$source ne $clock} {
-            unset_case_analysis $gated
-        }
-    }
 }
 
 write_db $out_dir/cts_trial.odb
