@@ -134,16 +134,23 @@ foreach members $chains {
         set previous_inst $inst
     }
 
-    # the port was tied low until insertion
+    # the port was tied low until insertion: drop the cells that only drove it
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
         $scan_out disconnect
-        set pins [$tied getITerms]
-        if {[llength [$tied getBTerms]] == 0 && [llength $pins] <= 1} {
-            if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal]} {
-                odb::dbInst_destroy [[lindex $pins 0] getInst]
-            }
-            odb::dbNet_destroy $tied
+    }
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+        set driver [$tied getFirstOutput]
+        if {[llength [$tied getITerms]] == 1 && $driver eq "NULL"} {
+            break
+        }
+        odb::dbNet_destroy $tied
+        set tied "NULL"
+        if {$driver ne "NULL" && [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
+            set cell [$driver getInst]
+            set input [$cell findITerm A]
+            set tied [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            odb::dbInst_destroy $cell
         }
     }
     $scan_out connect $previous_net
