@@ -7,11 +7,16 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-
-# the image is drawn only once the viewer exists
-gui::show "save_image -width 800 $::env(PICTURE_PNG)" false
+# the viewer draws only once it exists, so the view is set up inside it
+set view {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M9" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+}
+append view "save_image -width 800 $::env(PICTURE_PNG)"
+gui::show $view false
 if {![file exists $::env(PICTURE_PNG)]} {
     error "no picture written to $::env(PICTURE_PNG)"
 }
