@@ -76,40 +76,114 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
 set tap_nets $level_nets
 puts "cts trial: [llength $tap_nets] taps"
 
-# sinks to the nearest tap; register files wait until the leaves exist, so
-# that they join the register tree and not one of their own
-set memories {}
-set gated_nets {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-        continue
-    }
-    set inst [$iterm getInst]
-    if {$inst eq $root_buffer} {
-        continue
-    }
-    if {[[$inst getMaster] isBlock]} {
-        lappend memories $iterm
-        $iterm disconnect
-        continue
-    }
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        lappend gated_nets [[$inst findITerm GCLK] getNet]
-    }
-    set box [$inst getBBox]
-    set best ""
-    set best_distance 0
-    foreach node $nodes net $tap_nets {
-        set distance [expr {abs([$box xCenter] - [lindex $node 0]) + abs([$box yCenter] - [lindex $node 1])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
+proc nearest_tap {x y} {
+    global nodes
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach node $nodes {
+        set distance [expr {abs($x - [lindex $node 0]) + abs($y - [lindex $node 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
             set best_distance $distance
         }
+        incr index
+    }
+    return $best
+}
+
+proc pin_position {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# register files wait until the leaves exist, so that they join the register
+# tree and not a tree of their own
+set memories {}
+proc hold_back {iterm source} {
+    global memories
+    lappend memories [list $iterm $source]
+    $iterm disconnect
+}
+
+# the lane clock gates are copied to every tap that has registers behind
+# them, and each copy stands at its tap in place of a buffer level
+set gated_nets {}
+set gate_copies 0
+foreach iterm [$root_net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] || $gate eq $root_buffer || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+        continue
+    }
+    set groups {}
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach sink [$gated getITerms] {
+        if {[$sink isOutputSignal]} {
+            continue
+        }
+        dict lappend groups [nearest_tap {*}[pin_position $sink]] $sink
+    }
+    set first 1
+    dict for {tap sinks} $groups {
+        if {$first} {
+            set copy $gate
+            set net $gated
+            set first 0
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap$tap"]
+            foreach pin {ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_tap$tap"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            incr gate_copies
+        }
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect [lindex $tap_nets $tap]
+        set node [lindex $nodes $tap]
+        $copy setLocation [expr {round([lindex $node 0])}] [expr {round([lindex $node 1])}]
+        $copy setPlacementStatus PLACED
+        foreach sink $sinks {
+            if {[[[$sink getInst] getMaster] isBlock]} {
+                hold_back $sink $net
+            } elseif {[$sink getNet] ne $net} {
+                $sink disconnect
+                $sink connect $net
+            }
+        }
+        lappend gated_nets $net
+    }
+}
+
+# ungated sinks behind a buffer at their tap, a level that matches the gates
+set ungated_nets {}
+set index 0
+foreach node $nodes tap_net $tap_nets {
+    set buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] "clock_tap_$index"]
+    set net [odb::dbNet_create $block "clock_tap_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round([lindex $node 0])}] [expr {round([lindex $node 1])}]
+    $buffer setPlacementStatus PLACED
+    lappend ungated_nets $net
+    incr index
+}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $inst eq $root_buffer} {
+        continue
+    }
+    set net [lindex $ungated_nets [nearest_tap {*}[pin_position $iterm]]]
+    if {[[$inst getMaster] isBlock]} {
+        hold_back $iterm $net
+        continue
     }
     $iterm disconnect
-    $iterm connect $best
+    $iterm connect $net
 }
-puts "cts trial: [llength $memories] register file clock pins held back, [llength $gated_nets] gated branches"
+puts "cts trial: [llength $memories] register file clock pins held back, [llength $gated_nets] gated branches, $gate_copies gate copies"
 
 detailed_placement
 create_ndr -name clock_trunk -width [list $trunk_layer *2 $trunk_layer_cross *2] \
@@ -120,32 +194,24 @@ foreach net [lrange $trunk_nets 0 end-[llength $tap_nets]] {
 
 # leaves
 set leaf_nets {}
-foreach net [concat $tap_nets $gated_nets] {
+foreach net [concat $ungated_nets $gated_nets] {
     lappend leaf_nets [$net getName]
 }
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf $trunk_cell -apply_ndr none
 
 # register files on the register tree through a buffer of their own at the
-# pin, fed from the nearest tap, since the leaves' own balancing would wait for
-# the macros' far pins
+# pin, fed from the tap or gate copy that serves their place, since the
+# leaves' own balancing would wait for the macros' far pins
 set memory_buffers 0
-foreach iterm $memories {
+foreach memory $memories {
+    lassign $memory iterm source
     set box [[$iterm getInst] getBBox]
     set pin_x [expr {[[$iterm getInst] getOrient] eq "MY" ? [$box xMax] + $memory_buffer_offset * $dbu : [$box xMin] - $memory_buffer_offset * $dbu}]
     set pin_y [[$iterm getBBox] yCenter]
-    set best ""
-    set best_distance 0
-    foreach node $nodes net $tap_nets {
-        set distance [expr {abs($pin_x - [lindex $node 0]) + abs($pin_y - [lindex $node 1])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
     set buffer [odb::dbInst_create $block [$db findMaster $memory_buffer_cell] "clock_memory_$memory_buffers"]
     set net [odb::dbNet_create $block "clock_memory_$memory_buffers"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
@@ -178,14 +244,23 @@ proc open_gate {gate open} {
     }
 }
 
-proc worst_latency {clock} {
+# earliest and latest latency at the clock pins that the timer still sees
+proc latency_range {clock} {
     sta::with_output_to_variable report {
         report_clock_latency -clocks $clock -digits 1
     }
-    if {![regexp {\n\s+(\d+\.\d)\s+network latency (\S+)\n-+\n} $report -> latency pin]} {
+    if {![regexp {\n\s+(\d+\.\d)\s+network latency (\S+)\n\s+(\d+\.\d)\s+network latency (\S+)\n-+\n} $report -> early early_pin late late_pin]} {
         error "no latency in the report for $clock"
     }
-    return [list $latency $pin]
+    return [list $early $early_pin $late $late_pin]
+}
+
+# the mux's own registers run on the source clock and are counted apart
+set source_flops {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst] && [string match "port:*" [clock_root [$inst findITerm CLK]]]} {
+        lappend source_flops [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    }
 }
 
 foreach clock {clk_a clk_b} {
@@ -194,15 +269,18 @@ foreach clock {clk_a clk_b} {
     }
     report_clock_latency -clocks $clock -digits 1 >> $out_dir/cts_trial_latency.rpt
     report_clock_skew -clocks $clock -digits 1 >> $out_dir/cts_trial_latency.rpt
-    lassign [worst_latency $clock] all_latency all_pin
+    set_disable_timing $source_flops
+    lassign [latency_range $clock] -> -> all_latency all_pin
     set_disable_timing $memory_cells
-    lassign [worst_latency $clock] flop_latency flop_pin
+    lassign [latency_range $clock] flop_early -> flop_latency flop_pin
     unset_disable_timing $memory_cells
     set_disable_timing $flop_cells
-    lassign [worst_latency $clock] memory_latency memory_pin
+    lassign [latency_range $clock] memory_early -> memory_latency memory_pin
     unset_disable_timing $flop_cells
+    unset_disable_timing $source_flops
     puts "timing: $clock worst latency $all_latency ps at $all_pin"
-    puts "timing: $clock to flops $flop_latency ps at $flop_pin, to register files $memory_latency ps at $memory_pin"
+    puts "timing: $clock to flops $flop_early to $flop_latency ps, latest at $flop_pin"
+    puts "timing: $clock to register files $memory_early to $memory_latency ps, latest at $memory_pin"
 }
 
 write_db $out_dir/cts_trial.odb

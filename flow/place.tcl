@@ -21,6 +21,14 @@ global_placement -timing_driven -density $place_density
 # scan chains
 source flow/scan_stitch.tcl
 
+# a lockup latch passes a chain from one tree to another; only shift times it,
+# on the one scan clock, while the flow's functional clocks see a crossing that
+# scan_en never opens
+set lockups [get_cells -quiet scan_lockup_*]
+if {$lockups ne {}} {
+    set_false_path -from $lockups
+}
+
 # the port has no driving cell, so repair sees no limit on its net until a
 # buffer at the pin drives the enables
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
