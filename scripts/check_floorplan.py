@@ -9,6 +9,8 @@ import sys
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 CENTRE_SHARE = 0.1
+# half a database unit, so that cells that abut a keep-out are not counted in it
+GRID = 0.0005
 
 
 class DefError(Exception):
@@ -206,7 +208,7 @@ def check_keepouts(report, design, sizes):
             continue
         x0, y0, x1, y1 = box(component, sizes)
         for macro, zx0, zy0, zx1, zy1 in zones:
-            if x0 < zx1 and zx0 < x1 and y0 < zy1 and zy0 < y1:
+            if x0 < zx1 - GRID and zx0 < x1 - GRID and y0 < zy1 - GRID and zy0 < y1 - GRID:
                 intruders += 1
                 if intruders <= 3:
                     problems.append("%s inside the keep-out of %s" % (name, macro))
