@@ -9,8 +9,6 @@ read_def $::env(PICTURE_DEF)
 
 # the viewer draws only once it exists, so the view is set up inside it
 set view {
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/M9" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
