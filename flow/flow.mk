@@ -71,6 +71,7 @@ define picture
 	rm -f $(2)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) $(PICTURE_RUN) scripts/picture.tcl \
 		> $(FLOW_DIR)/$(notdir $(2)).log 2>&1 || { tail -20 $(FLOW_DIR)/$(notdir $(2)).log; exit 1; }
+	convert $(2) -strip -colors 32 PNG8:$(2)
 endef
 
 doc/images/floorplan.png: $(FLOW_DIR)/floorplan.odb scripts/picture.tcl
