@@ -15,13 +15,13 @@ set liberty_files $::env(FLOW_LIBS)
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set manufacturing_grid 0.001
 
 # floorplan
 set target_utilization 0.48
 set die_aspect 1.5
 set core_margin 1.08
 set macro_halo 1.08
+# macro corners on the M4 pitch put every macro pin on a track
 set macro_grid 0.048
 set east_channel 15.12
 set mux_channel 16.2
@@ -52,7 +52,7 @@ set stack_cut_pitch 0.114
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# placement and routing
+# placement and routing; M1 holds the cell pins and rails, M8 and M9 the grid
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
