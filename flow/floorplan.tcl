@@ -154,7 +154,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 proc place_clock_mux {port x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set gates {}
     foreach iterm [[$block findNet $port] getITerms] {
         if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
             set gate [$iterm getInst]
