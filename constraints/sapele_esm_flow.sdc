@@ -1,0 +1,7 @@
+set constraint_mode flow
+set constraint_dir [file dirname [info script]]
+
+source $constraint_dir/clocks.sdc
+source $constraint_dir/modes.sdc
+source $constraint_dir/ports.sdc
+source $constraint_dir/crossings.sdc
