@@ -60,7 +60,7 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha
 		--remove-port scan_out -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
-	tclsh tools/equiv_job.tcl tools/equiv.yaml.in $(EQ_DIR) $(DESIGN) $(EQUIV_NETLIST) $(EQUIV_THREADS) "$(SLOW_CELL_LIBS)"
+	tclsh tools/equiv_job.tcl tools/equiv.yaml.in $(EQ_DIR) $(DESIGN) $(EQUIV_NETLIST) $(EQUIV_THREADS) "$(SLOW_LIBS)"
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep -E 'Verdict' eqcheck.out; exit $$status
 	touch $@
