@@ -35,4 +35,35 @@ report_cell_usage -flat > $report_dir/cells.txt
 report_checks -path_count 20 > $report_dir/paths.txt
 report_self_check > $report_dir/self_check.txt
 write_register_record $report_dir/registers.tsv
+
+# cell counts for the run record
+set counts [dict create cells 0 logic 0 buffers 0 ties 0 flops 0 macros 0 slvt 0]
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    dict incr counts cells
+    if {[get_property $cell is_macro]} {
+        dict incr counts macros
+        continue
+    }
+    if {[string match *_SL $master]} {
+        dict incr counts slvt
+    }
+    if {[get_property $cell is_buffer]} {
+        dict incr counts buffers
+    } elseif {[string match TIE* $master]} {
+        dict incr counts ties
+    } else {
+        dict incr counts logic
+    }
+    if {[regexp {^(DFF|SDF)} $master]} {
+        dict incr counts flops
+    }
+}
+set out [open $report_dir/counts.txt w]
+dict for {name value} $counts {
+    puts $out "$name $value"
+}
+puts $out "slvt_percent [format %.1f [expr {100.0 * [dict get $counts slvt] / ([dict get $counts cells] - [dict get $counts macros])}]]"
+close $out
+report_design_area >> $report_dir/counts.txt
 write_netlist $netlist
