@@ -10,8 +10,8 @@ read_sdc $::env(FLOW_SDC)
 
 # wire models
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
@@ -21,13 +21,7 @@ global_placement -timing_driven -density $place_density
 # scan chains
 source flow/scan_stitch.tcl
 
-# a lockup latch passes a chain from one tree to another; only shift times it,
-# on the one scan clock, while the flow's functional clocks see a crossing that
-# scan_en never opens
-set lockups [get_cells -quiet scan_lockup_*]
-if {$lockups ne {}} {
-    set_false_path -from $lockups
-}
+source flow/lockup_paths.tcl
 
 # the port has no driving cell, so repair sees no limit on its net until a
 # buffer at the pin drives the enables

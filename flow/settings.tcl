@@ -12,6 +12,7 @@ set macro_lefs [list \
     $platform/lef/fakeregfile_128x64.lef \
     $platform/lef/fakeregfile_64x64.lef]
 set liberty_files $::env(FLOW_LIBS)
+set fast_liberty_files $::env(FLOW_FAST_LIBS)
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -48,6 +49,10 @@ set m8_pitch 6.0
 set m8_offset 1.0
 set stack_cut_pitch 0.114
 
+# the platform gives M8 and M9 no resistance; these are the extraction rules' values
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -78,3 +83,15 @@ set trunk_layer_cross M6
 set leaf_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set memory_buffer_cell BUFx4_ASAP7_75t_SL
 set memory_buffer_offset 2.0
+
+# clock trees
+set leaf_skew 40
+set tap_gate_cell ICGx4_ASAP7_75t_SL
+set leaf_window 30
+set leaf_passes 6
+set leaf_delay_cell BUFx2_ASAP7_75t_SL
+set source_buffer_cell BUFx4_ASAP7_75t_SL
+
+# repair after the clock tree, in ps
+set setup_margin 0
+set hold_margin 10

@@ -1,0 +1,180 @@
+source flow/settings.tcl
+source flow/clock_root.tcl
+set_thread_count $::env(THREADS)
+
+read_db $out_dir/place.odb
+define_corners slow fast
+foreach liberty $liberty_files {
+    read_liberty -corner slow $liberty
+}
+foreach liberty $fast_liberty_files {
+    read_liberty -corner fast $liberty
+}
+read_sdc $::env(FLOW_SDC)
+source flow/lockup_paths.tcl
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# clock wires are estimated on the trunk's layer, not at the platform's mean
+set_wire_rc -clock -layer $trunk_layer
+
+# core trunk, lane gates at the taps, register files held back
+source flow/clock_trunk.tcl
+
+# the gate copies at the taps drive whole leaf trees
+foreach net $gated_nets {
+    set gate [[$net getFirstOutput] getInst]
+    $gate swapMaster [$db findMaster $tap_gate_cell]
+}
+
+# link and apb trees from their mux, with any gate below the mux
+proc mux_root_net {port} {
+    set block [ord::get_db_block]
+    foreach iterm [[$block findNet $port] getITerms] {
+        if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[regexp {^OR} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    error "no merge cell behind the gate on $port"
+}
+
+set local_nets {}
+foreach port {lnk_a pclk} {
+    set pending [list [mux_root_net $port]]
+    while {$pending ne {}} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend local_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+            }
+        }
+    }
+}
+puts "cts: [llength $leaf_nets] core leaf nets, [llength $local_nets] link and apb nets"
+
+clock_tree_synthesis -clk_nets [concat $leaf_nets $local_nets] -buf_list $leaf_cells -root_buf $trunk_cell \
+    -apply_ndr none -max_skew $leaf_skew
+
+source flow/clock_memories.tcl
+
+# even out the core leaves: a leaf whose registers see the clock more than
+# leaf_window before the latest gets a buffer at its root, one a pass
+proc register_clock_pins {net} {
+    set pins {}
+    set pending [list $net]
+    while {$pending ne {}} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend pins [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            }
+        }
+    }
+    return $pins
+}
+
+set leaf_drivers {}
+foreach name $leaf_nets {
+    lappend leaf_drivers [[$block findNet $name] getFirstOutput]
+}
+for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
+    estimate_parasitics -placement
+    set latest {}
+    foreach driver $leaf_drivers {
+        set arrival 0
+        foreach pin [register_clock_pins [$driver getNet]] {
+            set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+        }
+        lappend latest $arrival
+    }
+    set last [tcl::mathfunc::max {*}$latest]
+    set padded 0
+    foreach driver $leaf_drivers arrival $latest {
+        if {$arrival < $last - $leaf_window} {
+            set box [[$driver getInst] getBBox]
+            insert_buffer -buffer_cell $leaf_delay_cell -net [[$driver getNet] getName] \
+                -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+            incr padded
+        }
+    }
+    puts [format "cts: leaf pass %d, leaves from %.1f to %.1f ps, %d padded" $pass \
+        [tcl::mathfunc::min {*}$latest] $last $padded]
+    if {$padded == 0} {
+        break
+    }
+}
+
+# the mux's own flops hang on a buffer of the port, so that the port drives
+# only its gate and the tree to the flops stays out of the gate's path
+foreach port {clk_a clk_b lnk_a lnk_b} {
+    set loads {}
+    set flop_pin ""
+    set x 0
+    set y 0
+    foreach iterm [[$block findNet $port] getITerms] {
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend loads [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            set flop_pin $iterm
+            set box [$inst getBBox]
+            set x [expr {$x + [$box xCenter]}]
+            set y [expr {$y + [$box yCenter]}]
+        }
+    }
+    if {$loads eq {}} {
+        continue
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell $source_buffer_cell -net $port -load_pins $loads \
+        -buffer_name clock_source_$port -net_name clock_source_$port \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    [$flop_pin getNet] setSigType CLOCK
+    puts "cts: $port drives $count mux flops through clock_source_$port"
+}
+detailed_placement
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/lockup_paths.tcl
+
+# setup and hold at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# timing after repair
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format end > $out_dir/cts_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format end > $out_dir/cts_hold_$corner.rpt
+}
+report_checks -path_delay max > $out_dir/cts_worst.rpt
+report_checks -path_delay min > $out_dir/cts_worst_hold.rpt
+puts [format "timing: worst setup slack %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts [format "timing: total negative slack %.1f ps" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts [format "timing: worst hold slack %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_design_area
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def

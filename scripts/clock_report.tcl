@@ -1,0 +1,113 @@
+source flow/settings.tcl
+source flow/clock_root.tcl
+
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set table $::env(CLOCK_TABLE)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set limited_clocks $::env(CLOCK_LIMITED)
+
+read_db $::env(CLOCK_DB)
+foreach liberty [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}] {
+    read_liberty $liberty
+}
+read_sdc constraints/${design}_$mode.sdc
+
+# wires: extracted once routed, else estimated as the tree stage did
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+if {$::env(CLOCK_PARASITICS) eq "extract"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$::env(CLOCK_PARASITICS) eq "estimate"} {
+    set_wire_rc -clock -layer $trunk_layer
+    estimate_parasitics -placement
+} else {
+    error "CLOCK_PARASITICS is $::env(CLOCK_PARASITICS), not extract or estimate"
+}
+
+# group each register clock pin by the clock that reaches it and by the
+# cell or port at its root: a domain's merge cell, or a raw source port for
+# the mux's own flops
+set block [ord::get_db_block]
+set groups {}
+set unclocked 0
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+        incr unclocked
+        continue
+    }
+    if {[llength $clocks] > 1} {
+        error "[get_full_name $pin] has [llength $clocks] clocks in $mode"
+    }
+    set clock [get_property [lindex $clocks 0] full_name]
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set root [clock_root [$inst findITerm [string range $name [expr {$slash + 1}] end]]]
+    if {[regexp {^cell:u_(core|link|pclk)_mux\.} $root -> domain]} {
+        set group [string map {pclk apb} $domain]
+    } elseif {[regexp {^port:(.*)$} $root -> port]} {
+        set group "mux flops"
+    } else {
+        error "$name has its clock from $root, which is neither a mux nor a port"
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+        error "$name has no clock arrival in $mode at the $corner corner"
+    }
+    dict lappend groups [list $group $clock] [list $late $early $name]
+}
+
+# insertion is the late arrival of the rising edge with derates, skew the
+# spread of those; the trees hold no inverter, so the rise at a pin starts at
+# the rise at the port
+if {![file exists $table]} {
+    set channel [open $table w]
+    puts $channel [format "%-5s %-6s %-9s %-8s %6s %9s %9s %9s %7s  %s" \
+        mode corner group clock pins "early_ps" "min_ps" "max_ps" "skew_ps" "latest pin"]
+} else {
+    set channel [open $table a]
+}
+set misses 0
+foreach key [lsort [dict keys $groups]] {
+    lassign $key group clock
+    set arrivals [dict get $groups $key]
+    set latest [lindex [lsort -real -index 0 $arrivals] end]
+    set least [lindex [lsort -real -index 0 $arrivals] 0]
+    set earliest [lindex [lsort -real -index 1 $arrivals] 0 1]
+    set skew [expr {[lindex $latest 0] - [lindex $least 0]}]
+    set verdict ok
+    if {$clock ni $limited_clocks} {
+        set verdict "no limit"
+    } elseif {[lindex $latest 0] > $insertion_limit} {
+        set verdict "insertion over $insertion_limit"
+    }
+    if {$verdict ne "no limit" && $group ne "mux flops" && $skew > $skew_limit} {
+        set verdict "skew over $skew_limit"
+    }
+    if {$verdict ni {ok "no limit"}} {
+        incr misses
+    }
+    set line [format "%-5s %-6s %-9s %-8s %6d %9.1f %9.1f %9.1f %7.1f  %s" \
+        $mode $corner $group $clock [llength $arrivals] $earliest [lindex $least 0] \
+        [lindex $latest 0] $skew [lindex $latest 2]]
+    puts $channel $line
+    puts "clock report: $line"
+    if {$verdict eq "no limit"} {
+        puts $channel "  $clock is not held to the limits"
+    } elseif {$verdict ne "ok"} {
+        puts $channel "  miss: $verdict"
+        puts "clock report: miss, $group $clock in $mode at $corner: $verdict"
+    }
+}
+if {$unclocked > 0} {
+    puts $channel "  miss: $unclocked register clock pins reached by no clock in $mode at $corner"
+    puts "clock report: miss, $unclocked register clock pins reached by no clock in $mode at $corner"
+    incr misses
+}
+close $channel
+exit [expr {$misses > 0}]
