@@ -14,7 +14,7 @@ foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     }
 }
 set root_net [[$merge findITerm Y] getNet]
-puts "cts trial: root [$merge getName] drives [llength [$root_net getITerms]] pins"
+puts "cts: root [$merge getName] drives [llength [$root_net getITerms]] pins"
 
 # h-tree nodes over the core, each level halving one side in turn
 set core [$block getCoreArea]
@@ -59,7 +59,7 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
     set level_nets $next_nets
 }
 set tap_nets $level_nets
-puts "cts trial: [llength $tap_nets] taps"
+puts "cts: [llength $tap_nets] taps"
 
 proc nearest_tap {x y} {
     global nodes
@@ -168,7 +168,7 @@ foreach iterm [$root_net getITerms] {
     $iterm disconnect
     $iterm connect $net
 }
-puts "cts trial: [llength $memories] register file clock pins held back, [llength $gated_nets] gated branches, $gate_copies gate copies"
+puts "cts: [llength $memories] register file clock pins held back, [llength $gated_nets] gated branches, $gate_copies gate copies"
 
 detailed_placement
 create_ndr -name clock_trunk -width [list $trunk_layer *2 $trunk_layer_cross *2] \

@@ -9,7 +9,7 @@ set cell_lefs [list \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
-    $platform/lef/fakeregfile_128x64.lef \
+    $::env(FLOW_OUT)/fakeregfile_128x64.lef \
     $platform/lef/fakeregfile_64x64.lef]
 set liberty_files $::env(FLOW_LIBS)
 set fast_liberty_files $::env(FLOW_FAST_LIBS)
@@ -94,4 +94,10 @@ set source_buffer_cell BUFx4_ASAP7_75t_SL
 
 # repair after the clock tree, in ps
 set setup_margin 0
-set hold_margin 10
+set hold_margin 25
+
+# routing
+set route_adjustment 0.25
+set route_iterations 100
+# the filler step fills each threshold's implant with its own fillers
+set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
