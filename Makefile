@@ -15,3 +15,17 @@ help:
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+
+# placed design: constraints, macros, supplies, and its netlist for the equivalence check
+.PHONY: place-gate
+$(FLOW_DIR)/place_checks.ok: $(FLOW_DIR)/place.odb flow/place_checks.tcl flow/settings.tcl $(FLOW_SDC)
+	@echo "placement checks, log in $(FLOW_DIR)/place_checks.log"
+	@rm -f $@
+	@$(FLOW_ENV) $(LAYOUT_RUN) flow/place_checks.tcl > $(FLOW_DIR)/place_checks.log 2>&1 \
+		|| { grep -E '^place check|Error|ERROR' $(FLOW_DIR)/place_checks.log | head -60; exit 1; }
+	@grep -E '^place check' $(FLOW_DIR)/place_checks.log
+	@if grep -E '(STA-[0-9]+|ORD-[0-9]+).*(not found|matched no|no such|unknown)' $(FLOW_DIR)/place_checks.log; then \
+		echo "placement checks: a constraint matches nothing"; exit 1; fi
+	@touch $@
+
+place-gate: $(FLOW_DIR)/place_checks.ok

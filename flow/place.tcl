@@ -23,6 +23,9 @@ source flow/scan_stitch.tcl
 
 source flow/lockup_paths.tcl
 
+# supplies of the lockup latches
+global_connect
+
 # the port has no driving cell, so repair sees no limit on its net until a
 # buffer at the pin drives the enables
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
