@@ -21,6 +21,10 @@ set_dont_use $dont_use_cells
 # clock wires are estimated on the trunk's layer, not at the platform's mean
 set_wire_rc -clock -layer $trunk_layer
 
+# a buffer at every data port, ahead of the tree so that repair times it
+buffer_ports -inputs -outputs
+detailed_placement
+
 # core trunk, lane gates at the taps, register files held back
 source flow/clock_trunk.tcl
 
@@ -154,6 +158,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/lockup_paths.tcl
+source flow/memory_hold.tcl
 
 # setup and hold at both corners
 estimate_parasitics -placement

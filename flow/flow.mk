@@ -83,7 +83,7 @@ cts-trial: $(FLOW_DIR)/cts_trial.odb
 
 # clock trees, then setup and hold repair at both corners
 CTS_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_memories.tcl \
-	flow/lockup_paths.tcl flow/cts.tcl $(FLOW_DIR)/place.sha
+	flow/lockup_paths.tcl flow/memory_hold.tcl flow/cts.tcl $(FLOW_DIR)/place.sha
 
 $(FLOW_DIR)/cts.sha: FORCE | $(FLOW_DIR)/place.odb
 	$(call content_stamp,$(CTS_INPUTS),$(FAST_LIBS))
@@ -116,7 +116,7 @@ clock-report: $(CLOCK_REPORT_DB)
 	cat $(CLOCK_REPORT); exit $$status
 
 # global route, repair on its wires, detailed route
-ROUTE_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/route.tcl $(FLOW_DIR)/cts.sha
+ROUTE_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/route.tcl $(FLOW_DIR)/cts.sha
 
 $(FLOW_DIR)/route.sha: FORCE | $(FLOW_DIR)/cts.odb
 	$(call content_stamp,$(ROUTE_INPUTS),$(FAST_LIBS))

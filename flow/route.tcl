@@ -12,6 +12,7 @@ foreach liberty $fast_liberty_files {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/lockup_paths.tcl
+source flow/memory_hold.tcl
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10

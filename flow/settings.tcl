@@ -95,6 +95,7 @@ set source_buffer_cell BUFx4_ASAP7_75t_SL
 # repair after the clock tree, in ps
 set setup_margin 0
 set hold_margin 25
+set memory_hold_uncertainty 50
 
 # routing
 set route_adjustment 0.25
