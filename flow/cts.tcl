@@ -64,9 +64,39 @@ foreach port {lnk_a pclk} {
         }
     }
 }
-puts "cts: [llength $leaf_nets] core leaf nets, [llength $local_nets] link and apb nets"
 
-clock_tree_synthesis -clk_nets [concat $leaf_nets $local_nets] -buf_list $leaf_cells -root_buf $trunk_cell \
+# the mux's own flops hang on a tree of their own behind the port, so that
+# the port drives only its gate and the flops stay out of the gate's path
+set source_nets {}
+foreach port {clk_a clk_b lnk_a lnk_b} {
+    set loads {}
+    set flop_pin ""
+    set x 0
+    set y 0
+    foreach iterm [[$block findNet $port] getITerms] {
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend loads [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            set flop_pin $iterm
+            set box [$inst getBBox]
+            set x [expr {$x + [$box xCenter]}]
+            set y [expr {$y + [$box yCenter]}]
+        }
+    }
+    if {$loads eq {}} {
+        continue
+    }
+    set count [llength $loads]
+    insert_buffer -buffer_cell $source_buffer_cell -net $port -load_pins $loads \
+        -buffer_name clock_source_$port -net_name clock_source_$port \
+        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+    [$flop_pin getNet] setSigType CLOCK
+    lappend source_nets [[$flop_pin getNet] getName]
+    puts "cts: $port drives $count mux flops through clock_source_$port"
+}
+puts "cts: [llength $leaf_nets] core leaf nets, [llength $local_nets] link and apb nets, [llength $source_nets] mux flop nets"
+
+clock_tree_synthesis -clk_nets [concat $leaf_nets $local_nets $source_nets] -buf_list $leaf_cells -root_buf $trunk_cell \
     -apply_ndr none -max_skew $leaf_skew
 
 source flow/clock_memories.tcl
@@ -123,34 +153,6 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
     if {$padded == 0} {
         break
     }
-}
-
-# the mux's own flops hang on a buffer of the port, so that the port drives
-# only its gate and the tree to the flops stays out of the gate's path
-foreach port {clk_a clk_b lnk_a lnk_b} {
-    set loads {}
-    set flop_pin ""
-    set x 0
-    set y 0
-    foreach iterm [[$block findNet $port] getITerms] {
-        set inst [$iterm getInst]
-        if {[is_flop $inst]} {
-            lappend loads [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
-            set flop_pin $iterm
-            set box [$inst getBBox]
-            set x [expr {$x + [$box xCenter]}]
-            set y [expr {$y + [$box yCenter]}]
-        }
-    }
-    if {$loads eq {}} {
-        continue
-    }
-    set count [llength $loads]
-    insert_buffer -buffer_cell $source_buffer_cell -net $port -load_pins $loads \
-        -buffer_name clock_source_$port -net_name clock_source_$port \
-        -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-    [$flop_pin getNet] setSigType CLOCK
-    puts "cts: $port drives $count mux flops through clock_source_$port"
 }
 detailed_placement
 
