@@ -106,16 +106,21 @@ scheme = "qualified"
 from = ["u_lane*.u_ofifo.sideband", "u_lane*.u_ofifo.record"]
 reason = "word flags and slice records of the output FIFO, read only behind the synchronized write pointers"
 
-# Each rail is fed at the M9 straps under the SoC's bumps, 50 um apart for each
-# rail and offset by 25 um between the rails, snapped to the nearest strap of
-# the net on the 183.06 x 122.04 um floorplan.
+# Each rail is fed on the M9 straps under the SoC's bumps, 50 um apart for each
+# rail about the die center and offset by half a pitch between the rails, on
+# every strap of the net under a bump's 16 um pad. The points are those that
+# the layout's feed point stage wrote for the current final database.
 [power]
 sources.VDD = [
-    ["M9", 15.08, 36.0], ["M9", 63.08, 36.0], ["M9", 119.08, 36.0], ["M9", 167.08, 36.0],
-    ["M9", 15.08, 86.0], ["M9", 63.08, 86.0], ["M9", 119.08, 86.0], ["M9", 167.08, 86.0],
+    ["M9", 47.080, 11.155], ["M9", 39.080, 11.155], ["M9", 47.080, 61.155], ["M9", 39.080, 61.155],
+    ["M9", 47.080, 111.155], ["M9", 39.080, 111.155], ["M9", 95.080, 11.155], ["M9", 87.080, 11.155],
+    ["M9", 95.080, 61.155], ["M9", 87.080, 61.155], ["M9", 95.080, 111.155], ["M9", 87.080, 111.155],
+    ["M9", 143.080, 11.155], ["M9", 135.080, 11.155], ["M9", 143.080, 61.155], ["M9", 135.080, 61.155],
+    ["M9", 143.080, 111.155], ["M9", 135.080, 111.155],
 ]
 sources.VSS = [
-    ["M9", 43.08, 11.0], ["M9", 91.08, 11.0], ["M9", 139.08, 11.0],
-    ["M9", 43.08, 61.0], ["M9", 91.08, 61.0], ["M9", 139.08, 61.0],
-    ["M9", 43.08, 111.0], ["M9", 91.08, 111.0], ["M9", 139.08, 111.0],
+    ["M9", 19.080, 36.155], ["M9", 11.080, 36.155], ["M9", 19.080, 86.155], ["M9", 11.080, 86.155],
+    ["M9", 67.080, 36.155], ["M9", 59.080, 36.155], ["M9", 67.080, 86.155], ["M9", 59.080, 86.155],
+    ["M9", 123.080, 36.155], ["M9", 115.080, 36.155], ["M9", 123.080, 86.155], ["M9", 115.080, 86.155],
+    ["M9", 171.080, 36.155], ["M9", 163.080, 36.155], ["M9", 171.080, 86.155], ["M9", 163.080, 86.155],
 ]
