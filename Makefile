@@ -29,3 +29,19 @@ $(FLOW_DIR)/place_checks.ok: $(FLOW_DIR)/place.odb flow/place_checks.tcl flow/se
 	@touch $@
 
 place-gate: $(FLOW_DIR)/place_checks.ok
+
+# sign-off and continuous integration
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: ci ci-function ci-early equiv-place signoff
+ci:
+	@scripts/ci_steps.sh model-test ci-function place-gate equiv-place ci-early place-check place-check-selftest
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+equiv-place: $(FLOW_DIR)/place_checks.ok
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/place.v EQ_DIR=$(BUILD)/eq-place
+
+ci-early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early
