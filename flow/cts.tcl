@@ -17,12 +17,29 @@ set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # clock wires are estimated on the trunk's layer, not at the platform's mean
 set_wire_rc -clock -layer $trunk_layer
 
 # a buffer at every data port, ahead of the tree so that repair times it
 buffer_ports -inputs -outputs
+
+# Shift times each scan input from the tree's mean arrival, but the flow
+# constraints leave the scan inputs without hold, so repair never sees the
+# chains' first flops. A short delay chain behind each scan input covers them.
+foreach port [get_ports scan_in*] {
+    for {set stage 0} {$stage < $scan_input_delay_cells} {incr stage} {
+        insert_buffer -buffer_cell $scan_input_delay_cell -net [get_full_name [get_nets -of_objects $port]]
+    }
+}
+
+# scan_clk reaches three mux gates across the die through one buffer
+set scan_clock_pin [[$block findBTerm scan_clk] getBBox]
+insert_buffer -buffer_cell $scan_clock_buffer_cell -net scan_clk -buffer_name clock_source_scan_clk \
+    -net_name clock_source_scan_clk \
+    -location [list [expr {[$scan_clock_pin xCenter] / $dbu}] [expr {[$scan_clock_pin yCenter] / $dbu - 2.0}]]
 detailed_placement
 
 # core trunk, lane gates at the taps, register files held back

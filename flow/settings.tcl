@@ -39,12 +39,12 @@ set scan_twins {
 
 # power grid
 set rail_width 0.018
-set m9_width 1.2
-set m9_spacing 2.8
-set m9_pitch 8.0
+set m9_width 0.96
+set m9_spacing 1.04
+set m9_pitch 4.0
 set m9_offset 2.0
-set m8_width 1.0
-set m8_spacing 2.0
+set m8_width 1.6
+set m8_spacing 1.4
 set m8_pitch 6.0
 set m8_offset 1.0
 set stack_cut_pitch 0.114
@@ -91,6 +91,9 @@ set leaf_window 30
 set leaf_passes 6
 set leaf_delay_cell BUFx2_ASAP7_75t_SL
 set source_buffer_cell BUFx4_ASAP7_75t_SL
+set scan_clock_buffer_cell BUFx12f_ASAP7_75t_SL
+set scan_input_delay_cell BUFx2_ASAP7_75t_R
+set scan_input_delay_cells 4
 
 # repair after the clock tree, in ps
 set setup_margin 0
