@@ -5,7 +5,7 @@ The block is placed flat, with both lanes, the three clock muxes, the APB
 registers and the ten register-file macros in one core. Data enters on the
 west edge, flows east through the coder, the pack stage, the balance FIFOs
 and the multiplexer, and leaves on the east edge. The figures below are those
-of the first placement of the full netlist (47,489 cells, 10,486 registers).
+of the first routed layout of the full netlist (48,147 cells, 10,486 registers).
 
 .. image:: images/placement.png
    :width: 800
@@ -33,17 +33,17 @@ The height is rounded to whole rows (0.27 um) and the width to whole sites
    * - Quantity
      - Value
    * - Standard-cell area after the scan swap
-     - 7,690.1 um2
+     - 7,734.9 um2
    * - Macro area (eight 128x64 and two 64x64 register files)
      - 2,715.3 um2
    * - Core
-     - 180.900 x 119.880 um (21,686.3 um2)
+     - 181.332 x 120.150 um (21,787.0 um2)
    * - Core margin
      - 1.08 um on each side
    * - Die
-     - 183.060 x 122.040 um, 1.500 wide to high
+     - 183.492 x 122.310 um, 1.500 wide to high
    * - Starting utilization
-     - 47.98%
+     - 47.97%
 
 The estimate of 7,400 um2 of cells and 2,700 um2 of macros gave about
 176 x 117 um. The synthesized cells with their scan twins take 4% more, and
@@ -84,28 +84,28 @@ its pins towards the multiplexer.
      - y in lane 1 (um)
    * - ``u_bfifo[0].u_ram``
      - R0
-     - 93.696
-     - 87.360
+     - 94.128
+     - 87.600
      - 1.104
    * - ``u_bfifo[1].u_ram``
      - MY
-     - 102.056
-     - 87.360
+     - 102.488
+     - 87.600
      - 1.104
    * - ``u_bfifo[2].u_ram``
      - R0
-     - 125.568
-     - 87.360
+     - 126.000
+     - 87.600
      - 1.104
    * - ``u_bfifo[3].u_ram``
      - MY
-     - 133.928
-     - 87.360
+     - 134.360
+     - 87.600
      - 1.104
    * - ``u_ofifo.u_ram``
      - R0
-     - 158.496
-     - 92.928
+     - 158.928
+     - 93.216
      - 1.104
 
 Positions are the lower left corners of the placed macros. They lie on a
@@ -180,24 +180,76 @@ rails of the other net, which could then reach no strap.
      - 0.54 for each net
    * - M8
      - horizontal straps over the macros
-     - 1.0
-     - 6.0 for a VDD and VSS pair
+     - 1.6
+     - 6.0 for a VDD and VSS pair, 1.4 apart
    * - M9
      - vertical straps over the whole core
-     - 1.2
-     - 8.0 for a VDD and VSS pair, 2.8 apart
+     - 0.96
+     - 4.0 for a VDD and VSS pair, 1.04 apart
 
-A pitch of 8.0 um on M9 puts at least one strap of each net over every macro,
-which is 8.36 um wide. Every stacked via has its cuts at 0.114 um. The arrays
-that the grid generator makes by default stand closer than the V6 spacing rule
-allows, and 0.114 um is the pitch that the vias between M8 and M9 need. Both
-nets pass the connectivity check of the grid, macro pins included.
+A pitch of 4.0 um on M9 puts two straps of each net over every macro, which
+is 8.36 um wide. The M9 straps stay under 1.0 um wide, since a wider strap
+needs 1.0 um to its neighbour. Every stacked via has its cuts at 0.114 um. The
+arrays that the grid generator makes by default stand closer than the V6
+spacing rule allows, and 0.114 um is the pitch that the vias between M8 and M9
+need. Both nets pass the connectivity check of the grid, macro pins included.
+
+Static drop
+~~~~~~~~~~~
+
+``make power`` times the final database at the typical corner and solves the
+static drop of each rail. The register files draw their stated power, 1.5 mW
+for a 128x64 and 1.0 mW for a 64x64 file. The cells draw what the timer finds
+at its default activity on every input, which gives 35 mW for the cells. This is more than a
+workload is expected to draw, and the sign-off's drop check, which runs the
+workload, is the figure that counts.
+
+The SoC's bumps are taken at a pitch of 50 um for each rail, VDD on a square
+grid about the die center and VSS offset by 25 um in both directions, which
+gives 9 VDD and 8 VSS bumps on the die. Each bump is taken as a 16 um pad and
+feeds every M9 strap of its net that passes under it, 36 points for VDD and 32
+for VSS. ``build/flow/power_sources.toml`` holds the points in the form of the
+sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD, cells (mV)
+     - VDD, register files (mV)
+     - VSS, cells (mV)
+     - VSS, register files (mV)
+   * - M9 1.2 um at 8.0 um, M8 1.0 um
+     - 66.2
+     - 67.7
+     - 46.5
+     - 112.8
+   * - M9 0.96 um at 4.0 um, M8 1.0 um
+     - 33.4
+     - 45.4
+     - 26.6
+     - 104.9
+   * - M9 0.96 um at 4.0 um, M8 1.6 um
+     - 37.0
+     - 55.3
+     - 26.4
+     - 41.5
+
+Most of the drop in the rows lies in the M1 and M2 rails between the via
+stacks. A tenth of their resistance took the worst VDD drop from 67.7 to
+39.7 mV, against 52.7 mV for a tenth of the M9 resistance, so the denser M9
+pitch, which halves the way along the rails, gained most. The output FIFOs'
+supply stripes are 1.536 um apart for each net, and an M8 strap of 1.0 um can
+fall between them, so that few of their stripes reached the grid. Straps of
+1.6 um always cover one. At the default activity the worst drop is still
+5.3% for VDD and 3.8% for VSS in the rows, and 7.9% and 5.9% at the register
+files, against the target of 3%.
 
 Taps
 ----
 
 ``TAPCELL_ASAP7_75t_R`` serves as tap and as end cap, at a tap distance of
-25 um. The run placed 1,069 taps and 2,352 end caps. Every row piece ends in
+25 um. The run placed 1,073 taps and 2,354 end caps. Every row piece ends in
 two end caps, so the short pieces in the channels have taps too, and no site
 lies further than 15.6 um from a tap of its own or a neighbouring row, against
 the limit of 30 um.
@@ -215,7 +267,7 @@ data for half a cycle. The run needed two, from the core tree to the link tree
 and from the link tree to the APB tree. No chain ends on a synchronizer's
 first stage. The scan flop has only an inverting output, so every chain
 inverts at each flop. ``scan_en`` drives a buffer at its pin, and repair grows
-a tree of 469 buffers and inverters behind it.
+a tree of 486 buffers and inverters behind it.
 
 Placement
 ---------
@@ -231,15 +283,139 @@ pins and rails and M8 and M9 the grid.
    * - Result at the slow corner, ideal clocks
      - Value
    * - Worst setup slack
-     - +30.5 ps
+     - +16.0 ps
    * - Total negative slack
      - 0 ps
    * - Worst hold slack
-     - +7.3 ps
+     - +12.8 ps
    * - Cells, taps and buffers included
-     - 53,765
+     - 54,472
    * - Utilization after repair
-     - 49.6%
+     - 49.7%
+
+Clock trees
+-----------
+
+Each domain has its tree from the merge cell of its clock mux, and every clock
+cell is SLVT. ``make cts`` builds the trees on the placed design, sources the
+flow constraints again with the trees in place, so that the port budgets
+count from the registers' mean clock arrival, and repairs setup and hold at
+the slow and fast corners.
+
+The core tree starts at the mux in the middle of the die. A
+``BUFx16f_ASAP7_75t_SL`` behind the merge cell drives a scripted H-tree of four
+levels, 31 buffers in all, down to 16 taps. The trunk nets carry a rule of
+double width and spacing on M5 and M6. Each lane clock gate is copied to every
+tap that has registers behind it, so that a gate takes the place of a buffer
+level, and the 25 gates at the taps are ``ICGx4_ASAP7_75t_SL``, since each
+drives a whole leaf tree. The ungated registers of a tap hang on a
+``BUFx16f_ASAP7_75t_SL`` at the tap. The tree step builds only the leaves
+below the gates and tap buffers, with a skew bound of 40 ps. The register
+files' clock pins are held back from it and then joined to the tap that
+serves their place, each through a ``BUFx4_ASAP7_75t_SL`` 2 um from its pin.
+A leaf whose registers see the clock more than 30 ps before the latest leaf
+then gets a delay buffer at its root, which took 29 buffers in two passes.
+
+The link and APB trees are small, 333 and 142 clock pins, and are built by the
+tree step from their muxes near the east edge and near the APB pins. The 36
+flops of the muxes themselves run on the raw source clocks, ahead of the
+trees. Each source port drives its mux gate directly and its nine flops
+through a buffer and a small tree of their own, so that no port drives
+registers without a tree.
+
+``make clock-report`` measures the insertion from each clock port to every
+register and register-file clock pin, mux included, in each mode at the slow
+and fast corners, with the constraints' derates. Insertion is the late arrival
+of the rising edge, and skew is the spread of those arrivals over a domain.
+The mux's own flops are listed apart and are not counted in a domain's skew.
+The report fails when ``clk_a``, ``clk_b``, ``lnk_a``, ``lnk_b`` or ``pclk``
+reaches a pin later than 350 ps, or when a domain's skew exceeds 80 ps, and a
+limit of 100 ps was seen to fail it. ``scan_clk`` is reported and not held to
+the limits. The figures below are those of ``high``; ``low`` differs by under
+2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain and clock
+     - Corner
+     - After the tree, estimated wires (ps)
+     - Skew (ps)
+     - Routed, extracted wires (ps)
+     - Skew (ps)
+   * - core, ``clk_a``
+     - slow
+     - 265.8 to 302.7
+     - 36.9
+     - 183.0 to 212.8
+     - 29.8
+   * - core, ``clk_a``
+     - fast
+     - 172.9 to 196.5
+     - 23.7
+     - 116.2 to 135.0
+     - 18.8
+   * - link, ``lnk_a``
+     - slow
+     - 153.2 to 161.9
+     - 8.7
+     - 89.5 to 104.3
+     - 14.8
+   * - APB, ``pclk``
+     - slow
+     - 149.6 to 155.7
+     - 6.1
+     - 72.8 to 86.2
+     - 13.4
+   * - mux flops, ``clk_a``
+     - slow
+     - 122.7 to 126.4
+     -
+     - 65.5 to 65.7
+     -
+
+The estimates after the tree lie 60 to 90 ps above the extracted figures of
+the routed layout at the slow corner. The routed figures are the ones that the
+neighbours balance to.
+
+Routing
+-------
+
+``make route`` routes signals on M2 to M7 and clocks on M4 to M7. Global
+routing keeps the platform's adjustment of 0.25 on every layer and ends with no
+edge over its capacity. 69 edges, scattered over the core, exceed the adjusted
+capacity by one or two tracks, and 40 after repair. Repair then works on the global routes, and
+detailed routing ends with no violation. The kit states no antenna rules, and
+the antenna check finds nothing on the global or the detailed routes.
+``make finish`` fills every row with the fillers of its threshold, joins all
+supply pins with ``global_connect`` and writes ``build/flow/final.odb`` and
+``final.def``. ``make gds`` merges the cells' own layouts into
+``build/flow/final.gds`` with the platform's layer map, the cells kept as
+instances and the register files as empty black boxes.
+
+The abstract of the 128x64 register file puts its supply stripes 0.048 um
+from the pin edge, too close for any wire to end on the pins beside them. The
+flow reads a copy with the stripes 0.096 um from the edge, as in the 64x64
+file, which took detailed routing from 1,427 violations to none.
+
+.. image:: images/layout.png
+   :width: 800
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result of the final database
+     - Value
+   * - Worst setup slack, slow corner, extracted
+     - +44.6 ps
+   * - Worst hold slack, fast corner, extracted
+     - +5.9 ps
+   * - Router violations
+     - 0
+   * - Cells, without taps and fillers
+     - 62,313
+   * - Utilization
+     - 54%
 
 Checks
 ------

@@ -6,6 +6,10 @@ the slow corner. Placement figures use ideal clocks and estimated wires, and
 the register files have a typical view only, so every figure that rests on
 them is an estimate.
 
+Routed figures are those of the flow constraints on extracted wires, with
+hold at the fast corner. Sign-off rows carry the sign-off's worst figures over
+all modes and corners, and their netlist column names the routed run.
+
 .. list-table::
    :header-rows: 1
 
@@ -59,3 +63,83 @@ them is an estimate.
      - not routed
      -
      - Clock tree trial
+   * - route-1
+     - 48,091 cells
+     - detailed route, stopped in iteration 16
+     - +24.4
+     - 0
+     - +5.7
+     - none over capacity
+     - 1,427
+     -
+     - First routing of the full netlist
+   * - route-2
+     - 48,091 cells
+     - final database, extracted
+     - +68.8
+     - 0
+     - -10.9
+     - none over capacity
+     - 0
+     -
+     - First routing of the full netlist
+   * - route-3
+     - 48,147 cells
+     - final database, extracted
+     - +53.9
+     - 0
+     - -8.5
+     - none over capacity
+     - 0
+     -
+     - First routing of the full netlist
+   * - signoff-timing-1
+     - route-3
+     - sign-off slack, electrical, clocks
+     - -236.7
+     - -236.7
+     - -66.5
+     -
+     -
+     -
+     - First sign-off runs of the routed layout
+   * - route-4
+     - 48,147 cells
+     - final database, extracted
+     - +64.3
+     - 0
+     - +5.5
+     - none over capacity
+     - 0
+     -
+     - First routing of the full netlist
+   * - route-5
+     - 48,147 cells
+     - final database, extracted
+     - +44.8
+     - 0
+     - +4.9
+     - none over capacity
+     - 0
+     - 11,771
+     - Clock trees of the first routed layout
+   * - signoff-timing-2
+     - route-5
+     - sign-off slack, electrical, clocks
+     - -209.2
+     - -209.2
+     - -32.2
+     -
+     -
+     -
+     - First sign-off runs of the routed layout
+   * - route-6
+     - 48,147 cells
+     - final database, extracted, GDS
+     - +44.6
+     - 0
+     - +5.9
+     - none over capacity
+     - 0
+     - 11,789
+     - First sign-off runs of the routed layout
