@@ -283,7 +283,8 @@ Requests that meet
    * - ``RESUME`` while not ``PAUSED``
      - no effect
    * - ``COMMIT`` and ``RESUME`` in one write
-     - both act
+     - both act, unless ``COMMIT_PENDING`` refuses the write whole
+       (``apb_pslverr``)
    * - a flag set by hardware in the cycle in which software clears it
      - the flag stays set
    * - any reset during a switch or a pause

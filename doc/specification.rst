@@ -125,6 +125,9 @@ before the last block was parsed. Each substream then holds exactly
 is answered. No request is left pending at a slice end, and the next slice
 starts from empty shifters.
 
+Substream 0 never needs the fill, because its 48 header bits a block carry it
+past ``R_{k-24}(0)``, which is at most ``P_{k-24}(0) + 308``.
+
 A balance FIFO holds at most ``(D + 1) * 245 + 308 = 6,433`` bits whatever the
 data, against its 8,192.
 
@@ -157,7 +160,11 @@ is sent whole, with ``dsi*_last`` on its final requested word, and sets the
 lane's over-size flag in the status register.
 
 The upstream rate control keeps a slice within its size, counting the
-padding and fill bits. The lane adds no padding beyond the rule above and the
+padding and fill bits. The fill sets a floor under the coded size, because a
+component substream grows by at least 256 bits every 24 blocks once its fill
+starts, so a block costs at least about 80 bits. An all-zero slice therefore
+exceeds its size at ``bpp_x16`` of 80 or less and fits at 88 or more, and so
+do small slices at low rates. Such slices are sent whole and flagged. The lane adds no padding beyond the rule above and the
 zero words of the tail.
 
 ``res*_slice_start`` marks the first beat of a slice. A lane that has no slice
