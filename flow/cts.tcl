@@ -118,8 +118,8 @@ clock_tree_synthesis -clk_nets [concat $leaf_nets $local_nets $source_nets] -buf
 
 source flow/clock_memories.tcl
 
-# even out the core leaves: a leaf whose registers see the clock more than
-# leaf_window before the latest gets a buffer at its root, one a pass
+# Even out the core leaves. A leaf whose registers see the clock more than
+# leaf_window before the latest gets a buffer at its root, one a pass.
 proc register_clock_pins {net} {
     set pins {}
     set pending [list $net]

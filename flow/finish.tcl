@@ -25,8 +25,8 @@ write_db $out_dir/final.odb
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
-# timing on extracted wires; extraction drops the router's patches, so it
-# follows the writes
+# Extraction drops the router's patches, so timing on extracted wires follows
+# the writes.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 5 -format end > $out_dir/final_setup_$corner.rpt

@@ -11,11 +11,11 @@ gds_file = os.environ["GDS_OUT"]
 lef_files = [os.path.abspath(path) for path in os.environ["GDS_LEFS"].split()]
 cell_gds = os.environ["GDS_CELLS"].split()
 
-# the register files have no layout: they stay empty cells, black boxes to the decks
+# register files have no layout and stay empty cells, black boxes to the decks
 black_box = re.compile(r"fakeregfile_.*")
 
-# the platform's layer map; its LEF paths count from the DEF's folder, so the
-# LEFs are named here in full
+# The technology's LEF paths count from the DEF's folder, so the LEFs are
+# named here in full.
 tech = pya.Technology()
 tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options

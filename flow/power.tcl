@@ -23,9 +23,9 @@ foreach inst [$block getInsts] {
 }
 report_power > $out_dir/power.rpt
 
-# feed points under the bumps: each rail on a square grid of bump_pitch about
-# the die center, VSS offset by half a pitch in both directions, and each bump
-# fed on every M9 strap of its net that passes under its pad
+# Feed points under the bumps. Each rail has its bumps on a square grid of
+# bump_pitch about the die center, VSS offset by half a pitch in both
+# directions, and each bump feeds every M9 strap of its net under its pad.
 set bump_pitch 50.0
 set bump_pad 16.0
 set supply_voltage 0.7

@@ -19,8 +19,8 @@ set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# global route; an edge over its full capacity stops the stage, and the
-# report lists the edges over the capacity that the adjustment leaves
+# global route, which stops the stage on an edge over its full capacity and
+# reports the edges over the capacity that the adjustment leaves
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations $route_iterations -congestion_report_file $out_dir/route_congestion.rpt -verbose
 

@@ -14,7 +14,7 @@ foreach liberty [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}
 }
 read_sdc constraints/${design}_$mode.sdc
 
-# wires: extracted once routed, else estimated as the tree stage did
+# wires extracted once routed, else estimated as the tree stage did
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
@@ -27,9 +27,9 @@ if {$::env(CLOCK_PARASITICS) eq "extract"} {
     error "CLOCK_PARASITICS is $::env(CLOCK_PARASITICS), not extract or estimate"
 }
 
-# group each register clock pin by the clock that reaches it and by the
-# cell or port at its root: a domain's merge cell, or a raw source port for
-# the mux's own flops
+# Each register clock pin is grouped by the clock that reaches it and by the
+# cell or port at its root, which is a domain's merge cell or, for the mux's
+# own flops, a raw source port.
 set block [ord::get_db_block]
 set groups {}
 set unclocked 0
@@ -62,9 +62,9 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
     dict lappend groups [list $group $clock] [list $late $early $name]
 }
 
-# insertion is the late arrival of the rising edge with derates, skew the
-# spread of those; the trees hold no inverter, so the rise at a pin starts at
-# the rise at the port
+# Insertion is the late arrival of the rising edge with derates, and skew the
+# spread of those. The trees hold no inverter, so the rise at a pin starts at
+# the rise at the port.
 if {![file exists $table]} {
     set channel [open $table w]
     puts $channel [format "%-5s %-6s %-9s %-8s %6s %9s %9s %9s %7s  %s" \
