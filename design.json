@@ -54,7 +54,8 @@
       "+test=slices",
       "+test=review",
       "+test=config_change",
-      "+test=registers"
+      "+test=registers",
+      "+test=power_on"
     ]
   },
   "spec": "doc/specification.rst",
