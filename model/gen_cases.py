@@ -116,6 +116,7 @@ CASES = {
                       slice_of(256, 2, 160, rate_blocks, 902), slice_of(128, 4, 128, rate_blocks, 903)],
     "long_slices": [slice_of(128, 16, 128, rate_blocks, 1001), slice_of(128, 16, 128, rate_blocks, 1002)],
     "odd_words": [slice_of(128, 4, 130, rate_blocks, 1101), slice_of(64, 2, 72, rate_blocks, 1102)],
+    "tiny_slices": [slice_of(64, 2, 192, rate_blocks, 1200 + index) for index in range(8)],
 }
 
 
