@@ -42,7 +42,8 @@ synth: $(SYNTH_NETLIST)
 LAYOUT_THREADS ?= 4
 LAYOUT_RUN = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 VIEW_RUN = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
-SIM_RUN = poppy sim
+SIM_THREADS ?= 4
+SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 # equivalence of a netlist with the RTL, macros compared at their pins
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
