@@ -15,6 +15,7 @@ help:
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include signoff.mk
 
 # placed design: constraints of every mode, macros, supplies, and its netlist for the equivalence check
 PLACE_CHECK_MODES := high low shift flow
