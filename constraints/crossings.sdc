@@ -63,3 +63,15 @@ set_false_path -hold -from [get_cells {u_lane*.u_ofifo.sideband[* u_lane*.u_ofif
 set_max_delay -ignore_clock_latency 800 -from [get_cells {u_lane*.u_ofifo.read_gray* u_lane*.u_ofifo.record_read_gray* u_lane*.u_ofifo.link_open*}] -to [get_cells {u_lane*.u_ofifo.u_read_gray_sync.stage1_q* u_lane*.u_ofifo.u_record_read_sync.stage1_q* u_lane*.u_ofifo.u_link_open_sync.stage1_q*}]
 # no hold relation between the link and core clocks
 set_false_path -hold -from [get_cells {u_lane*.u_ofifo.read_gray* u_lane*.u_ofifo.record_read_gray* u_lane*.u_ofifo.link_open*}] -to [get_cells {u_lane*.u_ofifo.u_read_gray_sync.stage1_q* u_lane*.u_ofifo.u_record_read_sync.stage1_q* u_lane*.u_ofifo.u_link_open_sync.stage1_q*}]
+
+# scan lockup latches
+# A lockup latch hands a chain from one clock tree to the next, so in the
+# functional modes its path into the next scan input crosses clocks. scan_en
+# holds that input unselected there, so the path is only bounded. The latches
+# exist once the chains are stitched.
+set lockups [get_cells -quiet scan_lockup_*]
+if {$constraint_mode in {high low} && [llength $lockups] > 0} {
+    set_max_delay -ignore_clock_latency 800 -from $lockups
+    # no hold relation between the trees that a lockup latch joins outside shift
+    set_false_path -hold -from $lockups
+}
