@@ -9,6 +9,7 @@ if {$scan_enable eq "NULL"} {
 
 set swapped 0
 set raw_clock 0
+set first_stages 0
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} {
         continue
@@ -29,6 +30,13 @@ foreach inst [$block getInsts] {
     set root [clock_root [$inst findITerm CLK]]
     if {[string match "port:*" $root]} {
         incr raw_clock
+        continue
+    }
+
+    # a synchronizer's first stage must feed its second stage alone, so it
+    # stays off the chains
+    if {[string match "*stage1_q*" [$inst getName]]} {
+        incr first_stages
         continue
     }
 
@@ -53,7 +61,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-puts "scan swap: $swapped flops swapped, $raw_clock clock mux flops kept plain"
+puts "scan swap: $swapped flops swapped, $raw_clock clock mux flops and $first_stages synchronizer first stages kept plain"
 if {$swapped == 0} {
     error "scan swap found no flop to swap"
 }
