@@ -1,0 +1,137 @@
+Mutant check of the bench
+=========================
+
+The sign-off's mutant check was run on the RTL with the bench's runs, on 6
+cores, with the default draw:
+
+.. code-block:: sh
+
+   signoff run signoff/sapele_esm.toml --only mutants -j 6 --out build/mut/signoff-N
+
+The draw holds 30 mutants over all modules, with a bar of 26 caught, and 20 in
+control logic, with a bar of 14. It stayed the same over the runs below.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All modules
+     - Control logic
+     - Verdict
+   * - signoff-0
+     - eleven runs, before the tests below
+     - 24 of 30
+     - 16 of 20
+     - fail, all modules below the bar
+   * - signoff-1
+     - twelve runs, with the power-on run, odd word counts and tiny slices
+     - 25 of 30
+     - 16 of 20
+     - fail, all modules below the bar
+   * - signoff-2
+     - twelve runs, with ``empty_last_step`` added
+     - 25 of 30
+     - 16 of 20
+     - fail, all modules below the bar
+
+Tests added
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - Mutant caught
+   * - A slice at the power-on configuration with no commit, cut by a core
+       reset once its first word waits on a stalled link, closes with zero
+       words on word 51,840 on both lanes. The core clock must also give
+       ``res*_ready`` within 16 cycles of the power-on release, with both
+       muxes on source A.
+     - ``power_on``, new
+     - the lost power-on reset of a lane's slice word count
+       (``esm_res_in.v:137``)
+   * - Case ``odd_words``, a slice of 65 words with a tail of zero words and
+       a slice of 9 words over size, committed while the previous slice is in
+       flight.
+     - ``config_change``
+     - none
+   * - Case ``tiny_slices``, eight back-to-back slices of 8 blocks behind
+       links stalled until the lanes push back, so that an output FIFO holds
+       the first words of three slices at once.
+     - ``stalls``
+     - none
+   * - Case ``empty_last_step``, two slices of 9 blocks whose last decoder
+       step requests no word, the second over size and last in the run.
+     - ``config_change``
+     - none
+
+The power-on run lasts 104 us of simulated time, because the link sends the
+slice's 51,840 words at one word a cycle. It takes 1.5 to 2.8 s, and 2.1 to
+4.4 s of processor time in the mutant build, against a limit of 12 s a run.
+All twelve runs take 2.8 to 5.3 s together.
+
+Survivors
+---------
+
+The five survivors of the draw over all modules change no port under the
+inputs that the specification allows. The formal step leaves them undecided
+because it does not know the rules on reset length, clock sources and access
+timing that the reasons rest on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason no test sees it
+   * - 1, ``esm_word_queue.v:66``, the word queue's count keeps its value in
+       a reset
+     - The push register is reset, so the count falls by one a cycle while
+       the reset lasts, and the pack's clock runs in reset. A queue holds at
+       most five words, and a legal reset lasts at least four cycles of the
+       slowest clock, which is 45 core cycles. The count is zero when the
+       reset ends.
+   * - 2, ``esm_ssm.v:66``, the slice-size record ignored for a first word
+       and applied to the others
+     - The two differ only while the record of four slice sizes is full.
+       That needs the first words of four slices in the output FIFO, whose 64
+       words and output stage hold 65. The shortest slice requests 22 words,
+       step -1 and six words of substream 0 in 8 blocks, so four first words
+       span 67 words. The stall run's tiny slices reach three records, and
+       the read and record pointers cross into the core with the same delay.
+   * - 4, ``esm_apb_regs.v:242``, bit 0 of the committed word count flips in
+       every APB cycle after a commit
+     - The core samples the committed values when the commit toggle arrives,
+       two to three core cycles after the write, which is within the one APB
+       cycle in which the value is still right. The odd word counts of
+       ``odd_words`` do not change that. Only a stop of the core clock of
+       about 7 ns right after the write would show it, and the mux's gap in
+       a rate switch comes too soon after a rate write for a second write to
+       meet it.
+   * - 8, ``esm_sync.v:14``, the first flop of the B-open synchronizer in the
+       core mux keeps no power-on reset
+     - The flop follows ``b_open_q``, which the same power-on resets within a
+       cycle of ``clk_b``, and the second flop is reset. The flop is zero long
+       before the reset ends, so the mux leaves power-on on source A as
+       before. The power-on run checks that start and passes on this mutant.
+   * - 15, ``esm_lane.v:127``, the multiplexer's clock not enabled by a core
+       reset
+     - Only the multiplexer is on that clock. When it is idle its queue,
+       active step and M2 and M3 stages are empty and its remaining counts
+       zero, which is its reset state but for the queue pointers, which are
+       equal. When it is busy the clock runs for the first reset cycle, which
+       resets it.
+
+The four survivors in control logic are ``esm_ssm.v:164`` (M3's last flag
+cleared whenever no word is written), ``esm_pack.v:485`` (the pack's busy flag
+stuck at 1, which only keeps the front's clock running),
+``esm_ofifo.v:169`` (the write gate's closed state never cleared) and
+``esm_word_queue.v:56`` (the zero flag of the header queue's first entry
+written when the entry is not). The ``empty_last_step`` case was aimed at the
+first. It passes on that mutant, because the last step is loaded while the
+word before it is still in M2, and the branch that the mutant changes is taken
+only when the last step arrives after that word has moved on to M3.
