@@ -29,9 +29,20 @@ buffer_ports -inputs -outputs
 # Shift times each scan input from the tree's mean arrival, but the flow
 # constraints leave the scan inputs without hold, so repair never sees the
 # chains' first flops. A short delay chain behind each scan input covers them.
+# Repair would take the chain out again as needless, so it is kept untouched.
 foreach port [get_ports scan_in*] {
     for {set stage 0} {$stage < $scan_input_delay_cells} {incr stage} {
         insert_buffer -buffer_cell $scan_input_delay_cell -net [get_full_name [get_nets -of_objects $port]]
+    }
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    for {set stage 0} {$stage <= $scan_input_delay_cells} {incr stage} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set cell [$iterm getInst]
+            }
+        }
+        set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$cell getName]]]
+        set net [[$cell findITerm Y] getNet]
     }
 }
 
