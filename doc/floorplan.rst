@@ -229,11 +229,16 @@ sign-off configuration.
      - 45.4
      - 26.6
      - 104.9
-   * - M9 0.96 um at 4.0 um, M8 1.6 um
+   * - M9 0.96 um at 4.0 um, M8 1.6 um (route-6)
      - 37.0
      - 55.3
      - 26.4
      - 41.5
+   * - the same grid, final layout (route-7)
+     - 34.7
+     - 54.5
+     - 26.9
+     - 42.0
 
 Most of the drop in the rows lies in the M1 and M2 rails between the via
 stacks. A tenth of their resistance took the worst VDD drop from 67.7 to
@@ -241,9 +246,9 @@ stacks. A tenth of their resistance took the worst VDD drop from 67.7 to
 pitch, which halves the way along the rails, gained most. The output FIFOs'
 supply stripes are 1.536 um apart for each net, and an M8 strap of 1.0 um can
 fall between them, so that few of their stripes reached the grid. Straps of
-1.6 um always cover one. At the default activity the worst drop is still
-5.3% for VDD and 3.8% for VSS in the rows, and 7.9% and 5.9% at the register
-files, against the target of 3%.
+1.6 um always cover one. At the default activity the worst drop of the final
+layout is still 5.0% for VDD and 3.8% for VSS in the rows, and 7.8% and 6.0%
+at the register files, against the target of 3%.
 
 Taps
 ----
@@ -345,33 +350,33 @@ the limits. The figures below are those of ``high``; ``low`` differs by under
      - Skew (ps)
    * - core, ``clk_a``
      - slow
-     - 265.8 to 302.7
-     - 36.9
-     - 183.0 to 212.8
-     - 29.8
+     - 267.3 to 303.4
+     - 36.1
+     - 182.2 to 213.0
+     - 30.8
    * - core, ``clk_a``
      - fast
-     - 172.9 to 196.5
-     - 23.7
-     - 116.2 to 135.0
-     - 18.8
+     - 174.2 to 196.5
+     - 22.3
+     - 115.2 to 135.3
+     - 20.1
    * - link, ``lnk_a``
      - slow
-     - 153.2 to 161.9
-     - 8.7
-     - 89.5 to 104.3
-     - 14.8
+     - 153.4 to 163.2
+     - 9.8
+     - 95.4 to 106.4
+     - 11.0
    * - APB, ``pclk``
      - slow
-     - 149.6 to 155.7
-     - 6.1
-     - 72.8 to 86.2
-     - 13.4
+     - 147.4 to 150.7
+     - 3.3
+     - 85.9 to 94.9
+     - 9.1
    * - mux flops, ``clk_a``
      - slow
-     - 122.7 to 126.4
+     - 123.5 to 124.9
      -
-     - 65.5 to 65.7
+     - 65.3
      -
 
 The estimates after the tree lie 60 to 90 ps above the extracted figures of
@@ -407,9 +412,9 @@ file, which took detailed routing from 1,427 violations to none.
    * - Result of the final database
      - Value
    * - Worst setup slack, slow corner, extracted
-     - +44.6 ps
+     - +45.5 ps
    * - Worst hold slack, fast corner, extracted
-     - +5.9 ps
+     - +3.9 ps
    * - Router violations
      - 0
    * - Cells, without taps and fillers

@@ -143,3 +143,33 @@ all modes and corners, and their netlist column names the routed run.
      - 0
      - 11,789
      - First sign-off runs of the routed layout
+   * - signoff-timing-3
+     - route-6
+     - sign-off slack, electrical, clocks
+     - -226.7
+     - -227.3
+     - -64.2
+     -
+     -
+     -
+     - First sign-off runs of the routed layout
+   * - signoff-layout-1
+     - route-6
+     - sign-off placement, macros, grid, routing, antenna
+     -
+     -
+     -
+     -
+     - 62
+     - 11,789
+     - First sign-off runs of the routed layout
+   * - route-7
+     - 48,147 cells
+     - final database, extracted, GDS
+     - +45.5
+     - 0
+     - +3.9
+     - none over capacity
+     - 0
+     - 11,759
+     - First sign-off runs of the routed layout

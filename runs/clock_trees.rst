@@ -5,7 +5,7 @@ Clock trees of the first routed layout
 a small tree for the mux's own flops, then repairs setup and hold at the slow
 and fast corners. ``make clock-report`` measures every domain in each mode and
 corner and fails on an insertion over 350 ps or a skew over 80 ps. The
-figures are those of route-6, on the netlist of 48,147 cells.
+figures are those of route-7, on the netlist of 48,147 cells.
 
 Leaves
 ------
@@ -52,14 +52,14 @@ estimated wires, functional modes and domains:
 .. code-block:: text
 
    mode  corner group     clock      pins  early_ps    min_ps    max_ps skew_ps  latest pin
-   high  slow   apb       pclk        142     128.4     149.6     155.7     6.1  u_regs.u_status_sync.stage1_q[2]$_DFF_P_/CLK
-   high  slow   core      clk_a      9987     228.5     265.8     302.7    36.9  u_lane0.u_pack.component_stream[2].u_queue.entry_q[1][62]$_DFFE_PP_/CLK
-   high  slow   link      lnk_a       333     131.8     153.2     161.9     8.7  u_link_ctrl.u_over_size.spacing_q[2]$_DFFE_PP_/CLK
-   high  slow   mux flops clk_a         9     106.5     122.7     126.4     3.8  u_core_a_presetn_sync.u_sync.stage1_q$_DFF_P_/CLK
-   high  fast   core      clk_a      9987     149.4     172.9     196.5    23.7  u_lane0.u_pack.component_stream[2].window_q[2]$_DFFE_PP_/CLK
-   low   slow   core      clk_b      9987     227.2     264.1     301.0    36.9  u_lane0.u_pack.component_stream[2].u_queue.entry_q[1][62]$_DFFE_PP_/CLK
-   low   slow   link      lnk_b       333     132.1     153.1     161.8     8.7  u_link_ctrl.u_over_size.spacing_q[2]$_DFFE_PP_/CLK
-   low   slow   mux flops clk_b         9     107.9     124.4     125.6     1.2  u_core_b_presetn_sync.u_sync.stage1_q$_DFF_P_/CLK
+   high  slow   apb       pclk        142     125.6     147.4     150.7     3.3  u_apb_link_rst_sync.u_sync.stage1_q$_DFF_P_/CLK
+   high  slow   core      clk_a      9987     230.3     267.3     303.4    36.1  u_lane0.u_pack.component_stream[2].u_queue.entry_q[2][39]$_DFFE_PP_/CLK
+   high  slow   link      lnk_a       333     131.7     153.4     163.2     9.8  u_link_ctrl.u_core_rst_sync.u_sync.stage1_q$_DFF_P_/CLK
+   high  slow   mux flops clk_a         9     107.4     123.5     124.9     1.4  u_core_a_rst_sync.u_sync.stage1_q$_DFF_P_/CLK
+   high  fast   core      clk_a      9987     150.7     174.2     196.5    22.3  u_lane0.u_pack.u_queue0.entry_q[2][4]$_DFFE_PP_/CLK
+   low   slow   core      clk_b      9987     229.9     266.5     302.6    36.1  u_lane0.u_pack.component_stream[2].u_queue.entry_q[2][39]$_DFFE_PP_/CLK
+   low   slow   link      lnk_b       333     131.8     153.1     162.9     9.8  u_link_ctrl.u_core_rst_sync.u_sync.stage1_q$_DFF_P_/CLK
+   low   slow   mux flops clk_b         9     106.4     122.5     124.2     1.7  u_core_b_rst_sync.u_sync.stage1_q$_DFF_P_/CLK
 
 The same report on ``build/flow/final.odb`` with extracted wires
 (``CLOCK_REPORT_DB=build/flow/final.odb CLOCK_PARASITICS=extract``), which is
@@ -68,17 +68,17 @@ the table that the neighbours balance to:
 .. code-block:: text
 
    mode  corner group     clock      pins  early_ps    min_ps    max_ps skew_ps  latest pin
-   high  slow   apb       pclk        142      60.2      72.8      86.2    13.4  u_regs.width_q[2]$_DFFE_PP_/CLK
-   high  slow   core      clk_a      9987     155.6     183.0     212.8    29.8  u_lane1.u_pack.window0_q[96]$_DFFE_PP_/CLK
-   high  slow   link      lnk_a       333      74.5      89.5     104.3    14.8  u_lane0.u_link_out.position[6]$_DFFE_PP_/CLK
-   high  fast   core      clk_a      9987     100.1     116.2     135.0    18.8  u_lane1.u_pack.window0_q[96]$_DFFE_PP_/CLK
-   low   slow   core      clk_b      9987     156.3     183.4     213.3    29.8  u_lane1.u_pack.window0_q[96]$_DFFE_PP_/CLK
-   low   slow   link      lnk_b       333      75.2      89.9     104.7    14.8  u_lane0.u_link_out.position[6]$_DFFE_PP_/CLK
-   high  slow   mux flops clk_a         9      55.3      65.5      65.7     0.2  u_core_mux.two_sources.u_select_in_a.stage2_q$_DFF_P_/CLK
-   high  slow   mux flops lnk_b         9      73.7      86.3      87.5     1.3  u_link_b_presetn_sync.u_sync.stage2_q$_DFF_P_/CLK
+   high  slow   apb       pclk        142      71.9      85.9      94.9     9.1  u_regs.pslverr_q$_SDFF_PP0_/CLK
+   high  slow   core      clk_a      9987     154.9     182.2     213.0    30.8  u_lane0.u_pack.window0_q[5]$_DFFE_PP_/CLK
+   high  slow   link      lnk_a       333      80.1      95.4     106.4    11.0  u_lane0.u_link_out.position[6]$_DFFE_PP_/CLK
+   high  fast   core      clk_a      9987      99.3     115.2     135.3    20.1  u_lane0.u_pack.window0_q[5]$_DFFE_PP_/CLK
+   low   slow   core      clk_b      9987     155.6     182.7     213.4    30.8  u_lane0.u_pack.window0_q[5]$_DFFE_PP_/CLK
+   low   slow   link      lnk_b       333      80.8      95.8     106.8    11.0  u_lane0.u_link_out.position[6]$_DFFE_PP_/CLK
+   high  slow   mux flops clk_a         9      55.1      65.3      65.3     0.0  u_core_mux.two_sources.u_select_in_a.stage2_q$_DFF_P_/CLK
+   high  slow   mux flops lnk_b         9      55.7      66.0      67.1     1.1  u_link_mux.two_sources.u_select_in_b.stage2_q$_DFF_P_/CLK
 
 Both reports exit 0. ``scan_clk`` in ``shift`` reaches the core registers at
-up to 373.7 ps on estimated wires and 223.1 ps on extracted ones; it is
+up to 350.0 ps on estimated wires and 230.4 ps on extracted ones, and it is
 reported and not held to the limits.
 
 Check of the check
