@@ -263,16 +263,17 @@ Scan
 ----
 
 After the floorplan, every plain flop is rebuilt as its scan twin under its own
-name: 10,450 flops. The 36 flops of the clock muxes run on the raw source
-clocks and stay plain, off the chains. After global placement the flops are
+name: 10,385 flops. The 36 flops of the clock muxes run on the raw source
+clocks and stay plain, off the chains, and so do the 65 first stages of
+synchronizers, so that each feeds its second stage alone. After global placement the flops are
 ordered by clock tree, then in east-west passes over 16 horizontal bands, and
-cut into 16 chains of 653 or 654 flops. Where a chain passes from one tree to
+cut into 16 chains of 649 or 650 flops. Where a chain passes from one tree to
 another, a lockup latch (``DLLx1``) clocked by the launching tree holds the
 data for half a cycle. The run needed two, from the core tree to the link tree
 and from the link tree to the APB tree. No chain ends on a synchronizer's
 first stage. The scan flop has only an inverting output, so every chain
 inverts at each flop. ``scan_en`` drives a buffer at its pin, and repair grows
-a tree of 486 buffers and inverters behind it.
+a tree of 459 buffers and inverters behind it.
 
 Placement
 ---------
@@ -288,15 +289,15 @@ pins and rails and M8 and M9 the grid.
    * - Result at the slow corner, ideal clocks
      - Value
    * - Worst setup slack
-     - +16.0 ps
+     - +19.0 ps
    * - Total negative slack
      - 0 ps
    * - Worst hold slack
-     - +12.8 ps
+     - +10.1 ps
    * - Cells, taps and buffers included
-     - 54,472
+     - 54,429
    * - Utilization after repair
-     - 49.7%
+     - 49.5%
 
 Clock trees
 -----------
@@ -305,7 +306,11 @@ Each domain has its tree from the merge cell of its clock mux, and every clock
 cell is SLVT. ``make cts`` builds the trees on the placed design, sources the
 flow constraints again with the trees in place, so that the port budgets
 count from the registers' mean clock arrival, and repairs setup and hold at
-the slow and fast corners.
+the slow and fast corners. Ahead of the trees it puts a buffer on every data
+port, and four ``BUFx2_ASAP7_75t_R`` behind each scan input. Shift times the
+scan inputs from the core tree's mean arrival, which the flow constraints do
+not, and the first flop of a chain whose clock comes late needs that delay
+for hold. Repair may not touch these chains.
 
 The core tree starts at the mux in the middle of the die. A
 ``BUFx16f_ASAP7_75t_SL`` behind the merge cell drives a scripted H-tree of four
@@ -418,7 +423,7 @@ file, which took detailed routing from 1,427 violations to none.
    * - Router violations
      - 0
    * - Cells, without taps and fillers
-     - 62,313
+     - 62,651
    * - Utilization
      - 54%
 
