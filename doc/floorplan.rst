@@ -384,9 +384,13 @@ the limits. The figures below are those of ``high``; ``low`` differs by under
      - 65.3
      -
 
-The estimates after the tree lie 60 to 90 ps above the extracted figures of
-the routed layout at the slow corner. The routed figures are the ones that the
-neighbours balance to.
+The estimates after the tree lie 60 to 90 ps above the flow's extracted
+figures of the routed layout at the slow corner. The sign-off's own
+extraction puts the mean arrival of ``clk_a`` in ``high`` at 227.4 ps at the
+slow corner, above the flow's latest pin, so the neighbours balance to the
+sign-off's figures until the two extractions agree. Sign-off passes its clock
+checks on this layout, with a worst clock slew of 28.6 ps at the typical
+corner.
 
 Routing
 -------

@@ -173,3 +173,23 @@ all modes and corners, and their netlist column names the routed run.
      - 0
      - 11,759
      - First sign-off runs of the routed layout
+   * - signoff-timing-4
+     - route-7
+     - sign-off slack, electrical, clocks, all passed
+     - +21.4
+     - 0
+     - +8.8
+     -
+     -
+     -
+     - First sign-off runs of the routed layout
+   * - signoff-layout-2
+     - route-7
+     - sign-off placement, macros, grid, routing, antenna
+     -
+     -
+     -
+     -
+     - 68
+     - 11,759
+     - First sign-off runs of the routed layout

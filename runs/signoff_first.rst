@@ -117,6 +117,36 @@ routing). The router's own check on that copy finds none. The sign-off
 configuration has to name the copy for that macro. The macros check passed
 with either abstract, since pins, obstructions and size are the same.
 
+Timing and layout, route-7
+--------------------------
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 467 s
+   PASS  slack        54 of 54 items passed, 469 s
+   PASS  clocks       27 of 27 items passed, 1288 s
+   figures: period_ns=0.8889 setup_slack_ns=0.021368 hold_slack_ns=0.008778
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 105 s
+   PASS  macros       11 of 11 items passed, 139 s
+   FAIL  routing      5 of 8 items passed, 874 s
+           fail rules/Corner_Spacing/M4: 14 ...: VDD and _010617_ at 110.810 87.972 um, ...
+           fail rules/Lef58SpacingEndOfLine/M4: 14 ...
+           fail rules/Metal_Spacing/M4: 40 ...: VDD and _010206_ at 110.810 33.096 um, ...
+
+With the scan input chains kept and the constraints' new bound on the lockup
+latches' crossings, every mode meets setup and hold at all three corners, and
+every port has its buffer. The worst setup slack is +21.4 ps in ``high`` at
+the slow corner and the worst hold slack +8.8 ps in ``shift`` at the fast
+corner. The worst clock slew is 28.6 ps, and the mean arrival of ``clk_a`` in
+``high`` is 227.4 ps at the slow corner, 14 ps above the latest pin of the
+flow's own extracted report (213.0 ps). The two extractions differ, and the
+neighbours balance to the sign-off's figure until they agree. The routing
+markers are those of route-6 again, at the pin edges of the balance FIFOs
+against the platform's abstract.
+
 Feed points
 -----------
 
