@@ -410,7 +410,9 @@ instances and the register files as empty black boxes.
 The abstract of the 128x64 register file puts its supply stripes 0.048 um
 from the pin edge, too close for any wire to end on the pins beside them. The
 flow reads a copy with the stripes 0.096 um from the edge, as in the 64x64
-file, which took detailed routing from 1,427 violations to none.
+file, which took detailed routing from 1,427 violations to none. The
+sign-off's routing check reads the abstract that its configuration names, and
+with the platform's own it finds 68 markers at those pin edges.
 
 .. image:: images/layout.png
    :width: 800

@@ -62,8 +62,9 @@ estimated wires, functional modes and domains:
    low   slow   mux flops clk_b         9     106.4     122.5     124.2     1.7  u_core_b_rst_sync.u_sync.stage1_q$_DFF_P_/CLK
 
 The same report on ``build/flow/final.odb`` with extracted wires
-(``CLOCK_REPORT_DB=build/flow/final.odb CLOCK_PARASITICS=extract``), which is
-the table that the neighbours balance to:
+(``CLOCK_REPORT_DB=build/flow/final.odb CLOCK_PARASITICS=extract``). The
+sign-off's own extraction reads higher, with a mean arrival of 227.4 ps for
+``clk_a`` in ``high`` at the slow corner:
 
 .. code-block:: text
 
