@@ -112,15 +112,23 @@ reason = "word flags and slice records of the output FIFO, read only behind the 
 # the layout's feed point stage wrote for the current final database.
 [power]
 sources.VDD = [
-    ["M9", 47.080, 11.155], ["M9", 39.080, 11.155], ["M9", 47.080, 61.155], ["M9", 39.080, 61.155],
-    ["M9", 47.080, 111.155], ["M9", 39.080, 111.155], ["M9", 95.080, 11.155], ["M9", 87.080, 11.155],
-    ["M9", 95.080, 61.155], ["M9", 87.080, 61.155], ["M9", 95.080, 111.155], ["M9", 87.080, 111.155],
-    ["M9", 143.080, 11.155], ["M9", 135.080, 11.155], ["M9", 143.080, 61.155], ["M9", 135.080, 61.155],
-    ["M9", 143.080, 111.155], ["M9", 135.080, 111.155],
+    ["M9", 49.080, 11.155], ["M9", 45.080, 11.155], ["M9", 41.080, 11.155], ["M9", 37.080, 11.155],
+    ["M9", 49.080, 61.155], ["M9", 45.080, 61.155], ["M9", 41.080, 61.155], ["M9", 37.080, 61.155],
+    ["M9", 49.080, 111.155], ["M9", 45.080, 111.155], ["M9", 41.080, 111.155], ["M9", 37.080, 111.155],
+    ["M9", 97.080, 11.155], ["M9", 93.080, 11.155], ["M9", 89.080, 11.155], ["M9", 85.080, 11.155],
+    ["M9", 97.080, 61.155], ["M9", 93.080, 61.155], ["M9", 89.080, 61.155], ["M9", 85.080, 61.155],
+    ["M9", 97.080, 111.155], ["M9", 93.080, 111.155], ["M9", 89.080, 111.155], ["M9", 85.080, 111.155],
+    ["M9", 149.080, 11.155], ["M9", 145.080, 11.155], ["M9", 141.080, 11.155], ["M9", 137.080, 11.155],
+    ["M9", 149.080, 61.155], ["M9", 145.080, 61.155], ["M9", 141.080, 61.155], ["M9", 137.080, 61.155],
+    ["M9", 149.080, 111.155], ["M9", 145.080, 111.155], ["M9", 141.080, 111.155], ["M9", 137.080, 111.155],
 ]
 sources.VSS = [
-    ["M9", 19.080, 36.155], ["M9", 11.080, 36.155], ["M9", 19.080, 86.155], ["M9", 11.080, 86.155],
-    ["M9", 67.080, 36.155], ["M9", 59.080, 36.155], ["M9", 67.080, 86.155], ["M9", 59.080, 86.155],
-    ["M9", 123.080, 36.155], ["M9", 115.080, 36.155], ["M9", 123.080, 86.155], ["M9", 115.080, 86.155],
-    ["M9", 171.080, 36.155], ["M9", 163.080, 36.155], ["M9", 171.080, 86.155], ["M9", 163.080, 86.155],
+    ["M9", 23.080, 36.155], ["M9", 19.080, 36.155], ["M9", 15.080, 36.155], ["M9", 11.080, 36.155],
+    ["M9", 23.080, 86.155], ["M9", 19.080, 86.155], ["M9", 15.080, 86.155], ["M9", 11.080, 86.155],
+    ["M9", 71.080, 36.155], ["M9", 67.080, 36.155], ["M9", 63.080, 36.155], ["M9", 59.080, 36.155],
+    ["M9", 71.080, 86.155], ["M9", 67.080, 86.155], ["M9", 63.080, 86.155], ["M9", 59.080, 86.155],
+    ["M9", 123.080, 36.155], ["M9", 119.080, 36.155], ["M9", 115.080, 36.155], ["M9", 111.080, 36.155],
+    ["M9", 123.080, 86.155], ["M9", 119.080, 86.155], ["M9", 115.080, 86.155], ["M9", 111.080, 86.155],
+    ["M9", 171.080, 36.155], ["M9", 167.080, 36.155], ["M9", 163.080, 36.155], ["M9", 159.080, 36.155],
+    ["M9", 171.080, 86.155], ["M9", 167.080, 86.155], ["M9", 163.080, 86.155], ["M9", 159.080, 86.155],
 ]
