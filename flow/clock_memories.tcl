@@ -7,8 +7,8 @@ foreach memory $memories {
     set box [[$iterm getInst] getBBox]
     set pin_x [expr {[[$iterm getInst] getOrient] eq "MY" ? [$box xMax] + $memory_buffer_offset * $dbu : [$box xMin] - $memory_buffer_offset * $dbu}]
     set pin_y [[$iterm getBBox] yCenter]
-    set buffer [odb::dbInst_create $block [$db findMaster $memory_buffer_cell] "clock_memory_$memory_buffers"]
-    set net [odb::dbNet_create $block "clock_memory_$memory_buffers"]
+    set buffer [odb::dbInst_create $block [$db findMaster $memory_buffer_cell] "clock_memory_buffer_$memory_buffers"]
+    set net [odb::dbNet_create $block "clock_memory_net_$memory_buffers"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net

@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
     -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 # the macros' M4 supply stripes reach M8 straps above them by stacked vias
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE \

@@ -48,6 +48,9 @@ set m8_spacing 1.4
 set m8_pitch 6.0
 set m8_offset 1.0
 set stack_cut_pitch 0.114
+# four columns keep each stacked via's landing on M7, a vertical layer, under
+# its 0.64 um width limit
+set stack_columns 4
 
 # the platform gives M8 and M9 no resistance; these are the extraction rules' values
 set m8_resistance 8.4e-3
