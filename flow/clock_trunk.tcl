@@ -21,7 +21,7 @@ set core [$block getCoreArea]
 set nodes [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}] [$core dx] [$core dy]]]
 set center [lindex $nodes 0]
 set root_buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] clock_trunk_0_0]
-set trunk_root_net [odb::dbNet_create $block clock_trunk_0_0]
+set trunk_root_net [odb::dbNet_create $block clock_trunk_net_0_0]
 $trunk_root_net setSigType CLOCK
 [$root_buffer findITerm A] connect $root_net
 [$root_buffer findITerm Y] connect $trunk_root_net
@@ -44,7 +44,7 @@ for {set level 1} {$level <= $trunk_levels} {incr level} {
         foreach child $children {
             set index [llength $next_nodes]
             set buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] "clock_trunk_${level}_$index"]
-            set net [odb::dbNet_create $block "clock_trunk_${level}_$index"]
+            set net [odb::dbNet_create $block "clock_trunk_net_${level}_$index"]
             $net setSigType CLOCK
             [$buffer findITerm A] connect $parent_net
             [$buffer findITerm Y] connect $net
@@ -146,7 +146,7 @@ set ungated_nets {}
 set index 0
 foreach node $nodes tap_net $tap_nets {
     set buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] "clock_tap_$index"]
-    set net [odb::dbNet_create $block "clock_tap_$index"]
+    set net [odb::dbNet_create $block "clock_tap_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $tap_net
     [$buffer findITerm Y] connect $net

@@ -49,7 +49,7 @@ foreach port [get_ports scan_in*] {
 # scan_clk reaches three mux gates across the die through one buffer
 set scan_clock_pin [[$block findBTerm scan_clk] getBBox]
 insert_buffer -buffer_cell $scan_clock_buffer_cell -net scan_clk -buffer_name clock_source_scan_clk \
-    -net_name clock_source_scan_clk \
+    -net_name clock_source_net_scan_clk \
     -location [list [expr {[$scan_clock_pin xCenter] / $dbu}] [expr {[$scan_clock_pin yCenter] / $dbu - 2.0}]]
 detailed_placement
 
@@ -116,7 +116,7 @@ foreach port {clk_a clk_b lnk_a lnk_b} {
     }
     set count [llength $loads]
     insert_buffer -buffer_cell $source_buffer_cell -net $port -load_pins $loads \
-        -buffer_name clock_source_$port -net_name clock_source_$port \
+        -buffer_name clock_source_$port -net_name clock_source_net_$port \
         -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
     [$flop_pin getNet] setSigType CLOCK
     lappend source_nets [[$flop_pin getNet] getName]

@@ -31,7 +31,7 @@ global_connect
 set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set scan_enable_pin [[[ord::get_db_block] findBTerm scan_en] getBBox]
 insert_buffer -buffer_cell $scan_enable_root_cell -net scan_en \
-    -buffer_name scan_enable_root -net_name scan_enable_root \
+    -buffer_name scan_enable_root -net_name scan_enable_root_net \
     -location [list [expr {[$scan_enable_pin xCenter] / $dbu}] [expr {[$scan_enable_pin yCenter] / $dbu - 2.0}]]
 
 # electrical repair and legal placement
