@@ -26,8 +26,10 @@ design-figures: $(FLOW_DIR)/final.odb
 		--placed-def $(FLOW_DIR)/place.def --platform $(OWN_PLATFORM)
 
 # the sign-off command on the routed layout and the clock trees on extracted wires
+SIGNOFF_ARGS ?=
+
 signoff-run: $(FLOW_DIR)/final.gds
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-clocks: $(FLOW_DIR)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=extract \
