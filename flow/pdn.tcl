@@ -36,7 +36,7 @@ define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains COR
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M8 -width $m8_width -spacing $m8_spacing \
     -pitch $m8_pitch -offset $m8_offset
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen
