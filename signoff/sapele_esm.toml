@@ -132,3 +132,19 @@ sources.VSS = [
     ["M9", 171.080, 36.155], ["M9", 167.080, 36.155], ["M9", 163.080, 36.155], ["M9", 159.080, 36.155],
     ["M9", 171.080, 86.155], ["M9", 167.080, 86.155], ["M9", 163.080, 86.155], ["M9", 159.080, 86.155],
 ]
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches pass each scan chain from one clock tree to the next on the opposite edge, so that shift holds across the trees"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the register block has no wait states, and the interface specifies apb_pready high at every access"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface ignores the byte-address bits below a word and the protection type, and no register has a field in write-data bits 12 to 15 or 25 to 31"
