@@ -193,3 +193,43 @@ all modes and corners, and their netlist column names the routed run.
      - 68
      - 11,759
      - First sign-off runs of the routed layout
+   * - signoff-whole-1
+     - clean clone of b15a9e4
+     - whole sign-off, all modes
+     - +21.4
+     - 0
+     - +8.8
+     - none over capacity
+     - 68 routing, 4,108 DRC (M7.W.2)
+     - 8,943
+     - Whole sign-off runs
+   * - signoff-whole-2
+     - clean clone of 0f4a0e4
+     - whole sign-off, stopped after DRC
+     -
+     -
+     -
+     -
+     - 27 DRC (M7.W.2)
+     -
+     - Whole sign-off runs
+   * - signoff-whole-3
+     - clean clone of 62e7088
+     - whole sign-off, all modes
+     - +21.4
+     - 0
+     - -11.4 (APB port, shift)
+     - none over capacity
+     - 27 DRC (M7.W.2), routing as run 1
+     - 8,943
+     - Whole sign-off runs
+   * - signoff-drc-3
+     - 898ddac
+     - sign-off drc
+     -
+     -
+     -
+     -
+     - 0 DRC
+     -
+     - Whole sign-off runs

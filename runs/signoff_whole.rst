@@ -1,0 +1,105 @@
+Whole sign-off runs
+===================
+
+Each run below is ``make signoff`` in a fresh clone of the commit named in
+its row, so that every result is rebuilt from committed files: synthesis,
+layout to GDS, then ``signoff run signoff/sapele_esm.toml`` in all three
+modes and the project's own checks. Both runs took about 25 minutes for the
+sign-off command and under 3 minutes for the layout.
+
+First run (commit b15a9e4)
+--------------------------
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  sdc, constrained, exceptions, corners, lvs, grid, macros, placement
+   PASS  design, bench, coverage, size, goals
+   OPEN  mutants      25 of 30 caught (bar 26), 16 of 20 in control logic
+   FAIL  parasitics   65 of 64044 loaded nets have no or partial parasitics: clock_memory_0 ...
+   FAIL  drc          rule/M7.W.2: 4108 of 'Max. horizontal width of M7 : 640nm' at (79.08, 79.92) ...
+   FAIL  routing      rules/Metal_Spacing/M4: 40, Corner_Spacing/M4: 14, Lef58SpacingEndOfLine/M4: 14
+   ERROR rtl, equiv, structure, crossings, gatesim (final), power, ir
+         final.v: Cannot add cell `\clock_memory_0' because a signal with the same name was already created
+   ERROR record       runs/signoff.csv has no row for sapele_esm
+
+Timing closed in every mode and corner: worst setup +21.4 ps (``high``, SS),
+worst hold +8.8 ps (``shift``, FF), clock slew 28.6 ps at the typical corner.
+The mean ``clk_a`` arrival at the registers in ``high`` at SS is 227.4 ps.
+
+Five checks could not read the final netlist. The clock tree stage created
+each register file's clock buffer and its output net under the same name, and
+Yosys refuses a cell named like a net. The buffers and nets now have distinct
+names (commit 0f4a0e4). The same commit limits the stacked supply vias from
+the M2 rails to the M9 straps to four columns of cuts: the 0.96 um M9 straps
+gave each stack an M7 landing 0.96 um wide on a vertical layer whose width
+limit is 0.64 um.
+
+Second run (commit 0f4a0e4)
+---------------------------
+
+.. code-block:: text
+
+   FAIL  drc          rule/M7.W.2: 27 of 'Max. horizontal width of M7 : 640nm' at (97.32, 10.75) ...
+   OPEN  structure    Cannot add cell `\clock_tap_0' because a signal with the same name was already created
+
+The M7 markers fell from 4,108 to 27, all over the balance FIFOs, where the
+macro grid's stacks from the M4 stripes to the M8 straps pass M7. The trunk's
+tap buffers had the same fault as the register-file buffers. Every inserted
+clock and scan buffer now drives a net with a ``_net`` name (commit b87efd0), and a scan of the final netlist finds no name used for both a
+cell and a net. The macro stacks are limited to four columns too (commit 898ddac). The run
+was stopped after these results to start the next one.
+
+Routing at the register files
+-----------------------------
+
+The routing markers of the first run are the 68 that the layout's own router
+does not see. The 128x64 register file's abstract starts its M4 supply
+stripes 0.048 um from the pin edge, inside the end-of-line and corner spacing
+of a wire that reaches a neighbouring signal pin. The router was given a copy
+of the abstract with the stripes 0.096 um in, as the 64x64 abstract has them,
+and finished with no violation (the first routing record). The sign-off reads
+the kit's abstract, as the configuration names it, and finds the markers
+between the real stripe ends and those pin wires. The configuration keeps the
+kit's abstract, because the copy does not describe the macro, and the item
+stays open.
+
+Third run (commit 62e7088)
+--------------------------
+
+The run was started with ``--record``, so that ``runs/signoff.csv`` could be
+written. Its results while the last groups were still running:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  parasitics, power, lvs, grid, macros, placement, electrical, corners
+   PASS  design, bench, coverage, size
+   OPEN  structure    latch: scan_lockup_0, scan_lockup_1; constant_output: apb_pready;
+                      unread_input: apb_paddr[0], apb_paddr[1], apb_pprot[0], ... (16)
+   FAIL  crossings    only the stale open row: nothing fails under sapele_esm:crossings
+   FAIL  slack        output_hold/shift/FF: -0.011448 ns, u_regs.prdata_q[25]$_DFF_P_/QN to apb_prdata[25]; 33 of 184 endpoints miss
+   FAIL  drc          rule/M7.W.2: 27 of 'Max. horizontal width of M7 : 640nm' at (97.32, 10.75) ...
+   OPEN  mutants      25 of 30 caught (bar 26), 16 of 20 in control logic
+   FAIL  ir           drop/VDD: 74.861 % (at most 3), 524 mV at u_lane1.u_bfifo[2].u_ram.u_ram
+                      drop/VSS: 42.358 % (at most 3), 297 mV at u_lane1.u_bfifo[3].u_ram.u_ram
+
+With the netlist readable, equivalence, the RTL comparison and the gate-level
+runs on both netlists pass. The structure items are the two lockup latches,
+the APB ready that the interface fixes high, and the APB inputs that it
+ignores; the configuration now lists them with their reasons, and
+``--only structure`` then passes but for the stale open row, which is gone.
+The M7 markers are those that commit 898ddac removes; ``--only drc`` on that
+commit passes (3 of 3 items).
+
+Two findings are new and open. The APB outputs miss hold in ``shift`` at the
+fast corner, because the layout's hold repair sees only the functional
+clocks. The static drop at the balance FIFOs is far over the limit: the
+register files' current reaches the M9 straps only through the M8 straps over
+the macros and the stacks from their M4 stripes, and the stacks now have four
+columns of cuts. The grid over the macros needs more cuts or M9 straps over
+the macros with their own connection; neither has been tried.
