@@ -69,8 +69,12 @@ stays open.
 Third run (commit 62e7088)
 --------------------------
 
-The run was started with ``--record``, so that ``runs/signoff.csv`` could be
-written. Its results while the last groups were still running:
+The run was started with ``--record``, which wrote ``runs/signoff.csv`` as it
+is committed. Its verdict was ``SIGNOFF FAIL`` with 21 checks passed; failed:
+crossings (the stale row only), routing, ir, drc, slack; open: mutants,
+structure. Setup +25.1 ps (``high``, SS), the routing check 62 M4 markers,
+and the project's own checks passed (16 chains of 649 to 650 flops, SLVT
+3.21%, utilization 47.93%, no unknown control output after each reset).
 
 .. code-block:: text
 

@@ -31,17 +31,17 @@ review or a failing test. The mutant bar is still open (see below).
 | Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 3, `bench` |
 | Synthesized cells, 8 samples a cycle | planned 50,000 | 48,137 (62,216 at 12) | whole sign-off 3, `size`; `runs/synthesis.rst` |
 | Die outline | 1.5:1, long side east-west | 183.49 x 122.31 um (22,443 um2) | whole sign-off 3, `placement` |
-| Starting utilization | 48% | 47.97% | floorplan stage, `runs/own_checks.rst` |
-| Setup slack, every mode and corner | 0 | +21.4 ps (`high`, SS) | whole sign-off 1, `slack` |
-| Hold slack, every mode and corner | 0 | +8.8 ps on registers (`shift`, FF); -11.4 ps at `apb_prdata` in `shift`, FF | whole sign-off 1 and 3, `slack` |
-| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 227 ps | whole sign-off 1, `clocks` |
-| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 182 to 213 ps, 30.8 ps | route-7, `runs/clock_trees.rst` |
-| SLVT share | 28% | 1.58% | `runs/own_checks.rst` |
+| Starting utilization | 48% | 47.93% | whole sign-off 3, `make design-figures` |
+| Setup slack, every mode and corner | 0 | +25.1 ps (`high`, SS) | whole sign-off 3, `slack` |
+| Hold slack, every mode and corner | 0 | -11.4 ps at `apb_prdata` in `shift`, FF; registers met | whole sign-off 3, `slack` |
+| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 250 ps | whole sign-off 3, `clocks` |
+| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 182 to 213 ps, 30.8 ps (link 106 ps, 11.0 ps) | whole sign-off 3, `make signoff-clocks` |
+| SLVT share | 28% | 3.21% (2,013 of 62,760 cells) | whole sign-off 3, `make design-figures` |
 | Static IR drop per rail | 3% | 74.9% VDD, 42.4% VSS, at the balance FIFOs | whole sign-off 3, `ir` |
-| Scan chains | 16, lengths within 10% | 653 to 654 flops, all shift | `runs/own_checks.rst` |
+| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 3, `make scan-shift` |
 | DRC | no marker beyond a stock block's | none (27 M7 markers in run 3, fixed at 898ddac) | `signoff run --only drc` at 898ddac |
-| Routing check | no marker | 68 M4 markers at the 128x64 pin edges | whole sign-off 1, `routing` |
-| Line and branch coverage | 90% | 99.7%, 99.5% | whole sign-off 1, `coverage` |
+| Routing check | no marker | 62 M4 markers at the 128x64 pin edges | whole sign-off 3, `routing` |
+| Line and branch coverage | 90% | 99.7%, 99.5% | whole sign-off 3, `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | whole sign-off 3, `mutants` |
 
 Open items, with their cause:
@@ -51,7 +51,7 @@ Open items, with their cause:
   edge, inside the end-of-line and corner spacing of any wire that reaches the
   signal pin beside a stripe. The router reads a copy with the stripes 0.096 um
   in, as in the 64x64 abstract, and finishes clean; the sign-off reads the
-  kit's abstract and finds 68 markers. See `runs/route_first.rst` and
+  kit's abstract and finds 62 markers. See `runs/route_first.rst` and
   `runs/signoff_whole.rst`.
 - **Mutants.** 25 of 30 are caught against a bar of 26. The five survivors
   showed no difference at the ports under any legal sequence tried; the
@@ -68,7 +68,10 @@ The whole sign-off runs are recorded in `runs/signoff_whole.rst`: run 1 on
 commit b15a9e4 and run 3 on commit 62e7088, each from a clean clone with
 `make signoff`. Equivalence with the synthesized netlist, the comparison with
 the RTL, gate-level simulation, parasitics, power, LVS, grid, macros,
-crossings (with the run's stale open row aside) and electrical pass in run 3.
+crossings (with the run's stale open row aside), electrical, clocks, sdc,
+constrained, exceptions, and the project's scan shift, four-state run, clock
+report and design figures pass in run 3. `runs/signoff.csv` was written by
+that run's `--record`.
 The DRC fix of commit 898ddac was checked with `signoff run --only drc` and
 has not been through a whole run.
 
