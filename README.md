@@ -58,8 +58,9 @@ Open items, with their cause:
   reasoning for each is in `runs/mutants.rst`.
 - **Static IR drop.** The drop reaches 74.9% on VDD and 42.4% on VSS at the
   balance FIFOs. The register files reach the M9 straps only through M8
-  straps over the macros and via stacks from their M4 stripes, which carry
-  their current through too few cuts. The cells' rows are not the limit.
+  straps over the macros and via stacks from their M4 stripes, which appear to
+  carry their current through too few cuts. Neither more cuts nor M9 straps over
+  the macros have been tried yet.
 - **Output hold at the APB port in shift.** 33 of 184 port endpoints miss
   hold by up to 11.4 ps at the fast corner, because layout repairs hold with
   the functional clocks only.
