@@ -284,6 +284,10 @@ Clocks and modes
      - 10 ns
      - every scanned flop in shift
 
+The frequencies are the highest at which each clock runs. A clock may run
+slower, down to the APB clock's 100 MHz for the core and link clocks. The
+function stays the same, and throughput falls with the core or link clock.
+
 The core and link clocks are each selected by a glitch-free mux
 (``esm_clk_mux``): three clock-gate cells, for source A, source B and
 ``scan_clk``, merged by one OR3 cell at the root of the tree. The select comes

@@ -9,7 +9,8 @@ cores, with the default draw:
    signoff run signoff/sapele_esm.toml --only mutants -j 6 --out build/mut/signoff-N
 
 The draw holds 30 mutants over all modules, with a bar of 26 caught, and 20 in
-control logic, with a bar of 14. It stayed the same over the runs below.
+control logic, with a bar of 14. It stayed the same over the runs below. Runs
+run-1 and run-2 were made on 4 cores, each into an output folder of its own.
 
 Results
 -------
@@ -37,6 +38,16 @@ Results
      - 25 of 30
      - 16 of 20
      - fail, all modules below the bar
+   * - run-1
+     - twelve runs, with ``low_rate_resets`` at a slower ``clk_b``
+     - 26 of 30
+     - 16 of 20
+     - fail, only because the open item of the mutant bar was still listed
+   * - run-2
+     - as run-1, with that open item removed
+     - 26 of 30
+     - 16 of 20
+     - pass
 
 Tests added
 -----------
@@ -69,32 +80,47 @@ Tests added
        step requests no word, the second over size and last in the run.
      - ``config_change``
      - none
+   * - ``clk_b`` at 187.5 MHz, a third of its nominal frequency, for the
+       whole run. The core then loads a commit on its third edge after the
+       commit toggle, 11 to 16 ns after the write, and so in the second pclk
+       cycle after it. The first slice of the run is committed at the low
+       rate and cut by a core reset, so its zero words end on word ``W``.
+     - ``low_rate_resets``
+     - bit 0 of the committed word count inverted in every pclk cycle
+       without a commit (``esm_apb_regs.v:242``)
 
 The power-on run lasts 104 us of simulated time, because the link sends the
 slice's 51,840 words at one word a cycle. It takes 1.5 to 2.8 s, and 2.1 to
 4.4 s of processor time in the mutant build, against a limit of 12 s a run.
-All twelve runs take 2.8 to 5.3 s together.
+All twelve runs take 2.8 to 5.3 s together. ``low_rate_resets`` lasts 12 us
+of simulated time at the slower ``clk_b``, twice as long as before, and takes
+0.2 s. The bench check still finds the nominal ``clk_b`` period in the other
+runs.
 
 Survivors
 ---------
 
-The five survivors of the draw over all modules change no port under the
-inputs that the specification allows. The formal step leaves them undecided
-because it does not know the rules on reset length, clock sources and access
-timing that the reasons rest on.
+The four survivors of the draw over all modules change no port under the
+stimuli of the runs. Two of them (1 and 8) could change one only under reset
+timing at the edge of what the specification allows, which no run applies.
+The formal step leaves them undecided because it does not know the rules on
+reset length, clock sources and access timing that the reasons rest on.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason no test sees it
-   * - 1, ``esm_word_queue.v:66``, the word queue's count keeps its value in
-       a reset
+   * - 1, ``esm_word_queue.v:66``, the count of lane 0's substream 3 word
+       queue keeps counting in a reset
      - The push register is reset, so the count falls by one a cycle while
-       the reset lasts, and the pack's clock runs in reset. A queue holds at
-       most five words, and a legal reset lasts at least four cycles of the
-       slowest clock, which is 45 core cycles. The count is zero when the
-       reset ends.
+       the reset lasts, and the pack's clock runs in reset. Only a count of
+       five outlasts four reset cycles, and the count is five for one cycle
+       after a five-word end fill. A reset input is held for at least four
+       cycles of the slowest clock in use, which is 45 core cycles at the
+       high rate, 22 at the nominal low rate and 7 in ``low_rate_resets``.
+       The mutant would show only with a core clock below pclk's 100 MHz and
+       a reset of exactly four of its cycles that starts in that one cycle.
    * - 2, ``esm_ssm.v:66``, the slice-size record ignored for a first word
        and applied to the others
      - The two differ only while the record of four slice sizes is full.
@@ -103,28 +129,24 @@ timing that the reasons rest on.
        step -1 and six words of substream 0 in 8 blocks, so four first words
        span 67 words. The stall run's tiny slices reach three records, and
        the read and record pointers cross into the core with the same delay.
-   * - 4, ``esm_apb_regs.v:242``, bit 0 of the committed word count flips in
-       every APB cycle after a commit
-     - The core samples the committed values when the commit toggle arrives,
-       two to three core cycles after the write, which is within the one APB
-       cycle in which the value is still right. The odd word counts of
-       ``odd_words`` do not change that. Only a stop of the core clock of
-       about 7 ns right after the write would show it, and the mux's gap in
-       a rate switch comes too soon after a rate write for a second write to
-       meet it.
    * - 8, ``esm_sync.v:14``, the first flop of the B-open synchronizer in the
        core mux keeps no power-on reset
-     - The flop follows ``b_open_q``, which the same power-on resets within a
-       cycle of ``clk_b``, and the second flop is reset. The flop is zero long
-       before the reset ends, so the mux leaves power-on on source A as
-       before. The power-on run checks that start and passes on this mutant.
+     - The flop follows ``b_open_q``, which the same power-on resets through
+       the ``clk_b`` synchronizer within three cycles of ``clk_b``, and the
+       second flop is reset. The mutant differs only if ``b_open_q`` is still
+       high at the last ``clk_a`` edge of a power-on, and then closes the A
+       gate one ``clk_a`` cycle sooner. Power-on lasts while ``core_rst_n``
+       and ``presetn`` overlap, so this needs an overlap shorter than about
+       5 ns at the low rate. No run tries one. The power-on run checks the
+       start on source A and passes on this mutant.
    * - 15, ``esm_lane.v:127``, the multiplexer's clock not enabled by a core
        reset
      - Only the multiplexer is on that clock. When it is idle its queue,
        active step and M2 and M3 stages are empty and its remaining counts
        zero, which is its reset state but for the queue pointers, which are
-       equal. When it is busy the clock runs for the first reset cycle, which
-       resets it.
+       equal. Equal pointers at any position hold the same empty queue, so
+       later steps are written and read alike. When it is busy the clock
+       runs for the first reset cycle, which resets it.
 
 The four survivors in control logic are ``esm_ssm.v:164`` (M3's last flag
 cleared whenever no word is written), ``esm_pack.v:485`` (the pack's busy flag
