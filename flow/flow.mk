@@ -1,5 +1,6 @@
 FLOW_DIR := $(BUILD)/flow
 FLOW_SDC ?= $(SYNTH_SDC)
+FLOW_SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
 LAYOUT_THREADS = $(THREADS)
 
 # fast corner for hold, macros' typical view in both; the same issues as the
@@ -9,7 +10,7 @@ FAST_LIBS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" \
 	FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
-	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS)
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(THREADS)
 
 # run one stage, keep its log, show its tail on failure
 define layout_stage
@@ -20,7 +21,7 @@ define layout_stage
 	@grep -E '^(floorplan|macro|scan|taps|grid|place|timing|cts|route|finish|power)' $(FLOW_DIR)/$(1).log || true
 endef
 
-.PHONY: floorplan pdn place place-check place-check-selftest cts-trial cts clock-report route finish gds power pictures
+.PHONY: floorplan pdn place place-check place-check-selftest cts-trial cts clock-report shift-hold route finish gds power pictures
 
 # The 128x64 register file's supply stripes start 0.048 um from its pin edge, so
 # that a wire ending on a pin beside a stripe breaks the M4 end-of-line keep-out
@@ -115,10 +116,22 @@ clock-report: $(CLOCK_REPORT_DB)
 	done; \
 	cat $(CLOCK_REPORT); exit $$status
 
-# global route, repair on its wires, detailed route
-ROUTE_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/route.tcl $(FLOW_DIR)/cts.sha
+# hold at the ports in shift, under the shift constraints
+SHIFT_HOLD_INPUTS := flow/settings.tcl flow/memory_hold.tcl flow/shift_hold.tcl $(FLOW_DIR)/cts.sha \
+	constraints/clocks.sdc constraints/modes.sdc constraints/ports.sdc constraints/crossings.sdc $(FLOW_SHIFT_SDC)
 
-$(FLOW_DIR)/route.sha: FORCE | $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/shift_hold.sha: FORCE | $(FLOW_DIR)/cts.odb
+	$(call content_stamp,$(SHIFT_HOLD_INPUTS),$(FAST_LIBS))
+
+$(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.sha
+	$(call layout_stage,shift_hold)
+
+shift-hold: $(FLOW_DIR)/shift_hold.odb
+
+# global route, repair on its wires, detailed route
+ROUTE_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/route.tcl $(FLOW_DIR)/shift_hold.sha
+
+$(FLOW_DIR)/route.sha: FORCE | $(FLOW_DIR)/shift_hold.odb
 	$(call content_stamp,$(ROUTE_INPUTS),$(FAST_LIBS))
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha

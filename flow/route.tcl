@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_db $out_dir/cts.odb
+read_db $out_dir/shift_hold.odb
 define_corners slow fast
 foreach liberty $liberty_files {
     read_liberty -corner slow $liberty

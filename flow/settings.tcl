@@ -101,6 +101,9 @@ set scan_input_delay_cells 4
 # repair after the clock tree, in ps
 set setup_margin 0
 set hold_margin 25
+
+# hold in shift, repaired on estimates before routing
+set shift_hold_margin 25
 set memory_hold_uncertainty 50
 
 # routing
