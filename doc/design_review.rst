@@ -153,3 +153,37 @@ Second review
      - The pack stage pads substream 0 block by block to the budget less
        1,280 bits, by a rule that the decoder repeats.
      - bench ``slices`` (case ``all_flat``, block cycles)
+
+Layout findings
+---------------
+
+These came from the whole sign-off runs on the routed layout and changed the
+plan as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - With straps only on M8 over the macros and on M9, the M9 straps that
+       no bump covers were fed through the thin rails, and the register files
+       reached the bumps along single M9 straps. Static drop 74.9% on VDD.
+     - high
+     - M7 straps under the M9 straps take the rail stacks, M8 straps cross
+       the whole core, and M5 straps over each register file reach all of
+       its supply stripes. Bumps feed their straps at points 2 um apart.
+     - sign-off ``ir``; floorplan, Static drop
+   * - L-2
+     - Shift times every port from the mean scan clock arrival, while the
+       APB and link port registers sit on shorter trees. The flow repaired
+       hold under the functional clocks only, and 33 APB outputs missed hold
+       by up to 11.4 ps at the fast corner.
+     - medium
+     - A layout stage repairs hold under the shift constraints before
+       routing.
+     - sign-off ``slack``, ``output_hold/shift/FF``

@@ -161,11 +161,16 @@ Power grid
 ----------
 
 The cells take their supply from M1 and M2 rails along the rows. Stacked vias
-join the rails to vertical M9 straps, and M3 to M7 carry nothing of the grid
-but these via stacks. M8 straps lie over the macros only: their supply pins
-are horizontal M4 stripes, and stacked vias join those to the M8 straps above
-them and the M8 straps to the M9 straps. An M8 strap over the rows would cover
-rails of the other net, which could then reach no strap.
+join the rails to vertical M7 straps, which lie under the vertical M9 straps
+of the same net. Horizontal M8 straps cross the whole core and join the M7
+straps below and the M9 straps above, so that current spreads across the rows
+on M8 and along them on M7 and M9. No via stack passes M8, so an M8 strap may
+cover rails of either net.
+
+The register files' supply pins are horizontal M4 stripes. Two pairs of
+vertical M5 straps cross the stripes in the middle of each macro, clear of the
+pin edge on either side, and stacked vias join them to the M8 straps above the
+macro.
 
 .. list-table::
    :header-rows: 1
@@ -178,18 +183,30 @@ rails of the other net, which could then reach no strap.
      - rails along the rows
      - 0.018
      - 0.54 for each net
+   * - M5
+     - vertical straps over the register files, two of each net
+     - 0.216
+     - 2.4 for a VDD and VSS pair
+   * - M7
+     - vertical straps under the M9 straps
+     - 0.416
+     - 4.0 for a VDD and VSS pair
    * - M8
-     - horizontal straps over the macros
-     - 1.6
-     - 6.0 for a VDD and VSS pair, 1.4 apart
+     - horizontal straps over the whole core
+     - 0.96
+     - 3.0 for a VDD and VSS pair, 0.54 apart
    * - M9
      - vertical straps over the whole core
      - 0.96
      - 4.0 for a VDD and VSS pair, 1.04 apart
 
 A pitch of 4.0 um on M9 puts two straps of each net over every macro, which
-is 8.36 um wide. The M9 straps stay under 1.0 um wide, since a wider strap
-needs 1.0 um to its neighbour. Every stacked via has its cuts at 0.114 um. The
+is 8.36 um wide. The M8 and M9 straps stay under 1.0 um wide, since a wider
+strap needs 1.0 um to its neighbour. The M7 straps take about the room on M7
+that the via stacks from the rails to M9 took before, and stay under the
+0.64 um width limit of a vertical M7 shape. The stacks from the rails have at
+most four columns of cuts, and those from the M5 straps at most four rows, for
+the same limit on M7 and on M6. Every via array has its cuts at 0.114 um. The
 arrays that the grid generator makes by default stand closer than the V6
 spacing rule allows, and 0.114 um is the pitch that the vias between M8 and M9
 need. Both nets pass the connectivity check of the grid, macro pins included.
@@ -200,55 +217,51 @@ Static drop
 ``make power`` times the final database at the typical corner and solves the
 static drop of each rail. The register files draw their stated power, 1.5 mW
 for a 128x64 and 1.0 mW for a 64x64 file. The cells draw what the timer finds
-at its default activity on every input, which gives 35 mW for the cells. This is more than a
-workload is expected to draw, and the sign-off's drop check, which runs the
-workload, is the figure that counts.
+at its default activity on every input, which gives 35 mW for the cells. The
+sign-off's drop check runs the workload instead, and takes the register files'
+power from their Liberty views, 6.2 mW for a 128x64 and 4.5 mW for a 64x64
+file, four times the stated power. Its figure is the one that counts.
 
 The SoC's bumps are taken at a pitch of 50 um for each rail, VDD on a square
 grid about the die center and VSS offset by 25 um in both directions, which
-gives 9 VDD and 8 VSS bumps on the die. Each bump is taken as a 16 um pad and
-feeds every M9 strap of its net that passes under it, 36 points for VDD and 32
-for VSS. ``build/flow/power_sources.toml`` holds the points in the form of the
-sign-off configuration.
+gives 9 VDD and 8 VSS bumps on the die. Each bump is taken as a 16 um pad. It
+feeds every M9 strap of its net that passes under it, at points 2 um apart
+along the pad, 288 points for VDD and 256 for VSS.
+``build/flow/power_sources.toml`` holds the points in the form of the sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1
 
    * - Grid
-     - VDD, cells (mV)
-     - VDD, register files (mV)
-     - VSS, cells (mV)
-     - VSS, register files (mV)
-   * - M9 1.2 um at 8.0 um, M8 1.0 um
-     - 66.2
-     - 67.7
-     - 46.5
-     - 112.8
-   * - M9 0.96 um at 4.0 um, M8 1.0 um
-     - 33.4
-     - 45.4
-     - 26.6
-     - 104.9
-   * - M9 0.96 um at 4.0 um, M8 1.6 um (route-6)
-     - 37.0
-     - 55.3
-     - 26.4
-     - 41.5
-   * - the same grid, final layout (route-7)
-     - 34.7
+     - Feed
+     - VDD, ``make power`` (mV)
+     - VSS, ``make power`` (mV)
+     - Sign-off drop check
+   * - M9 0.96 um at 4.0 um, M8 1.6 um over the macros only, M4 to M8 stacks
+       (whole sign-off run 3)
+     - one point a strap
      - 54.5
-     - 26.9
      - 42.0
+     - 74.9% VDD, 42.4% VSS
+   * - M7 and M8 across the core, M5 over the macros, M8 1.6 um at 6.0 um
+     - one point a strap
+     - not run
+     - not run
+     - 2.31% VDD, 2.75% VSS
+   * - the same, M8 0.96 um at 3.0 um
+     - points 2 um apart
+     - 3.39
+     - 4.46
+     - see the README
 
-Most of the drop in the rows lies in the M1 and M2 rails between the via
-stacks. A tenth of their resistance took the worst VDD drop from 67.7 to
-39.7 mV, against 52.7 mV for a tenth of the M9 resistance, so the denser M9
-pitch, which halves the way along the rails, gained most. The output FIFOs'
-supply stripes are 1.536 um apart for each net, and an M8 strap of 1.0 um can
-fall between them, so that few of their stripes reached the grid. Straps of
-1.6 um always cover one. At the default activity the worst drop of the final
-layout is still 5.0% for VDD and 3.8% for VSS in the rows, and 7.8% and 6.0%
-at the register files, against the target of 3%.
+Without M8 across the rows, each M9 strap that no bump covered was fed only
+through the M8 straps over the macros and the thin rails, and the register
+files' current reached the bumps along single M9 straps. The sign-off's
+current map showed 11 mA on one M9 strap over 61 um next to a balance FIFO.
+The M8 straps across the core spread the current between all M9 straps. The
+M5 straps take a register file's current from every one of its supply stripes,
+where the stacks from M4 to M8 reached only the stripes under an M8 strap.
 
 Taps
 ----
@@ -281,7 +294,8 @@ Placement
 Global placement is timing driven at a target density of 0.62, followed by the
 scan stitching, electrical repair and detailed placement. Signal routing is
 limited to M2 to M7 and clock routing to M4 to M7, since M1 holds the cell
-pins and rails and M8 and M9 the grid.
+pins and rails and M8 and M9 the grid. M7, and M5 over the register files,
+also carry straps of the grid.
 
 .. list-table::
    :header-rows: 1

@@ -25,9 +25,11 @@ report_power > $out_dir/power.rpt
 
 # Feed points under the bumps. Each rail has its bumps on a square grid of
 # bump_pitch about the die center, VSS offset by half a pitch in both
-# directions, and each bump feeds every M9 strap of its net under its pad.
+# directions. A bump's pad covers 16 um of every M9 strap of its net under it,
+# so each such strap is fed at points 2 um apart along the pad.
 set bump_pitch 50.0
 set bump_pad 16.0
+set feed_step 2.0
 set supply_voltage 0.7
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
@@ -61,9 +63,14 @@ foreach net {VDD VSS} offset {0.0 0.5} voltage [list $supply_voltage 0.0] {
             set fed 0
             foreach strap $straps {
                 lassign $strap x bottom top
-                if {abs($x - $bump_x) <= $bump_pad / 2.0 && $bump_y >= $bottom && $bump_y <= $top} {
-                    lappend points [list $x $bump_y]
-                    incr fed
+                if {abs($x - $bump_x) > $bump_pad / 2.0} {
+                    continue
+                }
+                for {set y [expr {$bump_y - ($bump_pad - $feed_step) / 2.0}]} {$y < $bump_y + $bump_pad / 2.0} {set y [expr {$y + $feed_step}]} {
+                    if {$y >= $bottom && $y <= $top} {
+                        lappend points [list $x $y]
+                        incr fed
+                    }
                 }
             }
             if {$fed == 0} {

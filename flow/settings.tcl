@@ -43,14 +43,22 @@ set m9_width 0.96
 set m9_spacing 1.04
 set m9_pitch 4.0
 set m9_offset 2.0
-set m8_width 1.6
-set m8_spacing 1.4
-set m8_pitch 6.0
+set m8_width 0.96
+set m8_spacing 0.54
+set m8_pitch 3.0
 set m8_offset 1.0
+set m7_width 0.416
+# two pairs of M5 straps in the middle of each 8.36 um wide macro, centres on the M5 tracks
+set m5_width 0.216
+set m5_pitch 2.4
+set m5_pairs 2
+set m5_offset 2.4
 set stack_cut_pitch 0.114
-# four columns keep each stacked via's landing on M7, a vertical layer, under
-# its 0.64 um width limit
+# four columns keep a stacked via's landing on M7, a vertical layer, under its
+# 0.64 um width limit, and four rows keep a landing on M6, a horizontal layer,
+# under its height limit
 set stack_columns 4
+set stack_rows 4
 
 # the platform gives M8 and M9 no resistance; these are the extraction rules' values
 set m8_resistance 8.4e-3

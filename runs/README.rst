@@ -233,3 +233,53 @@ all modes and corners, and their netlist column names the routed run.
      - 0 DRC
      -
      - Whole sign-off runs
+   * - signoff-ir-0
+     - layout of 3660667, rebuilt
+     - sign-off power and ir
+     -
+     -
+     -
+     -
+     -
+     -
+     - Static drop and hold in shift
+   * - route-8
+     - 48,137 cells, shift hold stage, M7 and M8 across the core
+     - final database, extracted, GDS
+     - +64.1
+     - 0
+     - +0.8
+     - none over capacity
+     - 0; sign-off drc 11 (M6.W.2)
+     -
+     - Static drop and hold in shift
+   * - signoff-slack-5
+     - route-8
+     - sign-off slack and electrical, all passed
+     - +39.6
+     - 0
+     - +16.5
+     -
+     -
+     -
+     - Static drop and hold in shift
+   * - route-9
+     - 48,137 cells
+     - final database, extracted, GDS
+     - +44.9
+     - 0
+     - +5.2
+     - none over capacity
+     - 0; sign-off drc 0
+     - 11,846
+     - Static drop and hold in shift
+   * - route-10
+     - 48,137 cells
+     - final database, extracted, GDS
+     - +41.3
+     - 0
+     - +3.6
+     - none over capacity
+     - 0
+     - 11,834
+     - Static drop and hold in shift

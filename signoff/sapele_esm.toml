@@ -108,29 +108,149 @@ reason = "word flags and slice records of the output FIFO, read only behind the 
 
 # Each rail is fed on the M9 straps under the SoC's bumps, 50 um apart for each
 # rail about the die center and offset by half a pitch between the rails, on
-# every strap of the net under a bump's 16 um pad. The points are those that
-# the layout's feed point stage wrote for the current final database.
+# every strap of the net under a bump's 16 um pad, at points 2 um apart along
+# the pad. The points are those that the layout's feed point stage (make power)
+# wrote for the current final database.
 [power]
 sources.VDD = [
-    ["M9", 49.080, 11.155], ["M9", 45.080, 11.155], ["M9", 41.080, 11.155], ["M9", 37.080, 11.155],
-    ["M9", 49.080, 61.155], ["M9", 45.080, 61.155], ["M9", 41.080, 61.155], ["M9", 37.080, 61.155],
-    ["M9", 49.080, 111.155], ["M9", 45.080, 111.155], ["M9", 41.080, 111.155], ["M9", 37.080, 111.155],
-    ["M9", 97.080, 11.155], ["M9", 93.080, 11.155], ["M9", 89.080, 11.155], ["M9", 85.080, 11.155],
-    ["M9", 97.080, 61.155], ["M9", 93.080, 61.155], ["M9", 89.080, 61.155], ["M9", 85.080, 61.155],
-    ["M9", 97.080, 111.155], ["M9", 93.080, 111.155], ["M9", 89.080, 111.155], ["M9", 85.080, 111.155],
-    ["M9", 149.080, 11.155], ["M9", 145.080, 11.155], ["M9", 141.080, 11.155], ["M9", 137.080, 11.155],
-    ["M9", 149.080, 61.155], ["M9", 145.080, 61.155], ["M9", 141.080, 61.155], ["M9", 137.080, 61.155],
-    ["M9", 149.080, 111.155], ["M9", 145.080, 111.155], ["M9", 141.080, 111.155], ["M9", 137.080, 111.155],
+    ["M9", 49.080, 4.155], ["M9", 49.080, 6.155], ["M9", 49.080, 8.155], ["M9", 49.080, 10.155],
+    ["M9", 49.080, 12.155], ["M9", 49.080, 14.155], ["M9", 49.080, 16.155], ["M9", 49.080, 18.155],
+    ["M9", 45.080, 4.155], ["M9", 45.080, 6.155], ["M9", 45.080, 8.155], ["M9", 45.080, 10.155],
+    ["M9", 45.080, 12.155], ["M9", 45.080, 14.155], ["M9", 45.080, 16.155], ["M9", 45.080, 18.155],
+    ["M9", 41.080, 4.155], ["M9", 41.080, 6.155], ["M9", 41.080, 8.155], ["M9", 41.080, 10.155],
+    ["M9", 41.080, 12.155], ["M9", 41.080, 14.155], ["M9", 41.080, 16.155], ["M9", 41.080, 18.155],
+    ["M9", 37.080, 4.155], ["M9", 37.080, 6.155], ["M9", 37.080, 8.155], ["M9", 37.080, 10.155],
+    ["M9", 37.080, 12.155], ["M9", 37.080, 14.155], ["M9", 37.080, 16.155], ["M9", 37.080, 18.155],
+    ["M9", 49.080, 54.155], ["M9", 49.080, 56.155], ["M9", 49.080, 58.155], ["M9", 49.080, 60.155],
+    ["M9", 49.080, 62.155], ["M9", 49.080, 64.155], ["M9", 49.080, 66.155], ["M9", 49.080, 68.155],
+    ["M9", 45.080, 54.155], ["M9", 45.080, 56.155], ["M9", 45.080, 58.155], ["M9", 45.080, 60.155],
+    ["M9", 45.080, 62.155], ["M9", 45.080, 64.155], ["M9", 45.080, 66.155], ["M9", 45.080, 68.155],
+    ["M9", 41.080, 54.155], ["M9", 41.080, 56.155], ["M9", 41.080, 58.155], ["M9", 41.080, 60.155],
+    ["M9", 41.080, 62.155], ["M9", 41.080, 64.155], ["M9", 41.080, 66.155], ["M9", 41.080, 68.155],
+    ["M9", 37.080, 54.155], ["M9", 37.080, 56.155], ["M9", 37.080, 58.155], ["M9", 37.080, 60.155],
+    ["M9", 37.080, 62.155], ["M9", 37.080, 64.155], ["M9", 37.080, 66.155], ["M9", 37.080, 68.155],
+    ["M9", 49.080, 104.155], ["M9", 49.080, 106.155], ["M9", 49.080, 108.155], ["M9", 49.080, 110.155],
+    ["M9", 49.080, 112.155], ["M9", 49.080, 114.155], ["M9", 49.080, 116.155], ["M9", 49.080, 118.155],
+    ["M9", 45.080, 104.155], ["M9", 45.080, 106.155], ["M9", 45.080, 108.155], ["M9", 45.080, 110.155],
+    ["M9", 45.080, 112.155], ["M9", 45.080, 114.155], ["M9", 45.080, 116.155], ["M9", 45.080, 118.155],
+    ["M9", 41.080, 104.155], ["M9", 41.080, 106.155], ["M9", 41.080, 108.155], ["M9", 41.080, 110.155],
+    ["M9", 41.080, 112.155], ["M9", 41.080, 114.155], ["M9", 41.080, 116.155], ["M9", 41.080, 118.155],
+    ["M9", 37.080, 104.155], ["M9", 37.080, 106.155], ["M9", 37.080, 108.155], ["M9", 37.080, 110.155],
+    ["M9", 37.080, 112.155], ["M9", 37.080, 114.155], ["M9", 37.080, 116.155], ["M9", 37.080, 118.155],
+    ["M9", 97.080, 4.155], ["M9", 97.080, 6.155], ["M9", 97.080, 8.155], ["M9", 97.080, 10.155],
+    ["M9", 97.080, 12.155], ["M9", 97.080, 14.155], ["M9", 97.080, 16.155], ["M9", 97.080, 18.155],
+    ["M9", 93.080, 4.155], ["M9", 93.080, 6.155], ["M9", 93.080, 8.155], ["M9", 93.080, 10.155],
+    ["M9", 93.080, 12.155], ["M9", 93.080, 14.155], ["M9", 93.080, 16.155], ["M9", 93.080, 18.155],
+    ["M9", 89.080, 4.155], ["M9", 89.080, 6.155], ["M9", 89.080, 8.155], ["M9", 89.080, 10.155],
+    ["M9", 89.080, 12.155], ["M9", 89.080, 14.155], ["M9", 89.080, 16.155], ["M9", 89.080, 18.155],
+    ["M9", 85.080, 4.155], ["M9", 85.080, 6.155], ["M9", 85.080, 8.155], ["M9", 85.080, 10.155],
+    ["M9", 85.080, 12.155], ["M9", 85.080, 14.155], ["M9", 85.080, 16.155], ["M9", 85.080, 18.155],
+    ["M9", 97.080, 54.155], ["M9", 97.080, 56.155], ["M9", 97.080, 58.155], ["M9", 97.080, 60.155],
+    ["M9", 97.080, 62.155], ["M9", 97.080, 64.155], ["M9", 97.080, 66.155], ["M9", 97.080, 68.155],
+    ["M9", 93.080, 54.155], ["M9", 93.080, 56.155], ["M9", 93.080, 58.155], ["M9", 93.080, 60.155],
+    ["M9", 93.080, 62.155], ["M9", 93.080, 64.155], ["M9", 93.080, 66.155], ["M9", 93.080, 68.155],
+    ["M9", 89.080, 54.155], ["M9", 89.080, 56.155], ["M9", 89.080, 58.155], ["M9", 89.080, 60.155],
+    ["M9", 89.080, 62.155], ["M9", 89.080, 64.155], ["M9", 89.080, 66.155], ["M9", 89.080, 68.155],
+    ["M9", 85.080, 54.155], ["M9", 85.080, 56.155], ["M9", 85.080, 58.155], ["M9", 85.080, 60.155],
+    ["M9", 85.080, 62.155], ["M9", 85.080, 64.155], ["M9", 85.080, 66.155], ["M9", 85.080, 68.155],
+    ["M9", 97.080, 104.155], ["M9", 97.080, 106.155], ["M9", 97.080, 108.155], ["M9", 97.080, 110.155],
+    ["M9", 97.080, 112.155], ["M9", 97.080, 114.155], ["M9", 97.080, 116.155], ["M9", 97.080, 118.155],
+    ["M9", 93.080, 104.155], ["M9", 93.080, 106.155], ["M9", 93.080, 108.155], ["M9", 93.080, 110.155],
+    ["M9", 93.080, 112.155], ["M9", 93.080, 114.155], ["M9", 93.080, 116.155], ["M9", 93.080, 118.155],
+    ["M9", 89.080, 104.155], ["M9", 89.080, 106.155], ["M9", 89.080, 108.155], ["M9", 89.080, 110.155],
+    ["M9", 89.080, 112.155], ["M9", 89.080, 114.155], ["M9", 89.080, 116.155], ["M9", 89.080, 118.155],
+    ["M9", 85.080, 104.155], ["M9", 85.080, 106.155], ["M9", 85.080, 108.155], ["M9", 85.080, 110.155],
+    ["M9", 85.080, 112.155], ["M9", 85.080, 114.155], ["M9", 85.080, 116.155], ["M9", 85.080, 118.155],
+    ["M9", 149.080, 4.155], ["M9", 149.080, 6.155], ["M9", 149.080, 8.155], ["M9", 149.080, 10.155],
+    ["M9", 149.080, 12.155], ["M9", 149.080, 14.155], ["M9", 149.080, 16.155], ["M9", 149.080, 18.155],
+    ["M9", 145.080, 4.155], ["M9", 145.080, 6.155], ["M9", 145.080, 8.155], ["M9", 145.080, 10.155],
+    ["M9", 145.080, 12.155], ["M9", 145.080, 14.155], ["M9", 145.080, 16.155], ["M9", 145.080, 18.155],
+    ["M9", 141.080, 4.155], ["M9", 141.080, 6.155], ["M9", 141.080, 8.155], ["M9", 141.080, 10.155],
+    ["M9", 141.080, 12.155], ["M9", 141.080, 14.155], ["M9", 141.080, 16.155], ["M9", 141.080, 18.155],
+    ["M9", 137.080, 4.155], ["M9", 137.080, 6.155], ["M9", 137.080, 8.155], ["M9", 137.080, 10.155],
+    ["M9", 137.080, 12.155], ["M9", 137.080, 14.155], ["M9", 137.080, 16.155], ["M9", 137.080, 18.155],
+    ["M9", 149.080, 54.155], ["M9", 149.080, 56.155], ["M9", 149.080, 58.155], ["M9", 149.080, 60.155],
+    ["M9", 149.080, 62.155], ["M9", 149.080, 64.155], ["M9", 149.080, 66.155], ["M9", 149.080, 68.155],
+    ["M9", 145.080, 54.155], ["M9", 145.080, 56.155], ["M9", 145.080, 58.155], ["M9", 145.080, 60.155],
+    ["M9", 145.080, 62.155], ["M9", 145.080, 64.155], ["M9", 145.080, 66.155], ["M9", 145.080, 68.155],
+    ["M9", 141.080, 54.155], ["M9", 141.080, 56.155], ["M9", 141.080, 58.155], ["M9", 141.080, 60.155],
+    ["M9", 141.080, 62.155], ["M9", 141.080, 64.155], ["M9", 141.080, 66.155], ["M9", 141.080, 68.155],
+    ["M9", 137.080, 54.155], ["M9", 137.080, 56.155], ["M9", 137.080, 58.155], ["M9", 137.080, 60.155],
+    ["M9", 137.080, 62.155], ["M9", 137.080, 64.155], ["M9", 137.080, 66.155], ["M9", 137.080, 68.155],
+    ["M9", 149.080, 104.155], ["M9", 149.080, 106.155], ["M9", 149.080, 108.155], ["M9", 149.080, 110.155],
+    ["M9", 149.080, 112.155], ["M9", 149.080, 114.155], ["M9", 149.080, 116.155], ["M9", 149.080, 118.155],
+    ["M9", 145.080, 104.155], ["M9", 145.080, 106.155], ["M9", 145.080, 108.155], ["M9", 145.080, 110.155],
+    ["M9", 145.080, 112.155], ["M9", 145.080, 114.155], ["M9", 145.080, 116.155], ["M9", 145.080, 118.155],
+    ["M9", 141.080, 104.155], ["M9", 141.080, 106.155], ["M9", 141.080, 108.155], ["M9", 141.080, 110.155],
+    ["M9", 141.080, 112.155], ["M9", 141.080, 114.155], ["M9", 141.080, 116.155], ["M9", 141.080, 118.155],
+    ["M9", 137.080, 104.155], ["M9", 137.080, 106.155], ["M9", 137.080, 108.155], ["M9", 137.080, 110.155],
+    ["M9", 137.080, 112.155], ["M9", 137.080, 114.155], ["M9", 137.080, 116.155], ["M9", 137.080, 118.155],
 ]
 sources.VSS = [
-    ["M9", 23.080, 36.155], ["M9", 19.080, 36.155], ["M9", 15.080, 36.155], ["M9", 11.080, 36.155],
-    ["M9", 23.080, 86.155], ["M9", 19.080, 86.155], ["M9", 15.080, 86.155], ["M9", 11.080, 86.155],
-    ["M9", 71.080, 36.155], ["M9", 67.080, 36.155], ["M9", 63.080, 36.155], ["M9", 59.080, 36.155],
-    ["M9", 71.080, 86.155], ["M9", 67.080, 86.155], ["M9", 63.080, 86.155], ["M9", 59.080, 86.155],
-    ["M9", 123.080, 36.155], ["M9", 119.080, 36.155], ["M9", 115.080, 36.155], ["M9", 111.080, 36.155],
-    ["M9", 123.080, 86.155], ["M9", 119.080, 86.155], ["M9", 115.080, 86.155], ["M9", 111.080, 86.155],
-    ["M9", 171.080, 36.155], ["M9", 167.080, 36.155], ["M9", 163.080, 36.155], ["M9", 159.080, 36.155],
-    ["M9", 171.080, 86.155], ["M9", 167.080, 86.155], ["M9", 163.080, 86.155], ["M9", 159.080, 86.155],
+    ["M9", 23.080, 29.155], ["M9", 23.080, 31.155], ["M9", 23.080, 33.155], ["M9", 23.080, 35.155],
+    ["M9", 23.080, 37.155], ["M9", 23.080, 39.155], ["M9", 23.080, 41.155], ["M9", 23.080, 43.155],
+    ["M9", 19.080, 29.155], ["M9", 19.080, 31.155], ["M9", 19.080, 33.155], ["M9", 19.080, 35.155],
+    ["M9", 19.080, 37.155], ["M9", 19.080, 39.155], ["M9", 19.080, 41.155], ["M9", 19.080, 43.155],
+    ["M9", 15.080, 29.155], ["M9", 15.080, 31.155], ["M9", 15.080, 33.155], ["M9", 15.080, 35.155],
+    ["M9", 15.080, 37.155], ["M9", 15.080, 39.155], ["M9", 15.080, 41.155], ["M9", 15.080, 43.155],
+    ["M9", 11.080, 29.155], ["M9", 11.080, 31.155], ["M9", 11.080, 33.155], ["M9", 11.080, 35.155],
+    ["M9", 11.080, 37.155], ["M9", 11.080, 39.155], ["M9", 11.080, 41.155], ["M9", 11.080, 43.155],
+    ["M9", 23.080, 79.155], ["M9", 23.080, 81.155], ["M9", 23.080, 83.155], ["M9", 23.080, 85.155],
+    ["M9", 23.080, 87.155], ["M9", 23.080, 89.155], ["M9", 23.080, 91.155], ["M9", 23.080, 93.155],
+    ["M9", 19.080, 79.155], ["M9", 19.080, 81.155], ["M9", 19.080, 83.155], ["M9", 19.080, 85.155],
+    ["M9", 19.080, 87.155], ["M9", 19.080, 89.155], ["M9", 19.080, 91.155], ["M9", 19.080, 93.155],
+    ["M9", 15.080, 79.155], ["M9", 15.080, 81.155], ["M9", 15.080, 83.155], ["M9", 15.080, 85.155],
+    ["M9", 15.080, 87.155], ["M9", 15.080, 89.155], ["M9", 15.080, 91.155], ["M9", 15.080, 93.155],
+    ["M9", 11.080, 79.155], ["M9", 11.080, 81.155], ["M9", 11.080, 83.155], ["M9", 11.080, 85.155],
+    ["M9", 11.080, 87.155], ["M9", 11.080, 89.155], ["M9", 11.080, 91.155], ["M9", 11.080, 93.155],
+    ["M9", 71.080, 29.155], ["M9", 71.080, 31.155], ["M9", 71.080, 33.155], ["M9", 71.080, 35.155],
+    ["M9", 71.080, 37.155], ["M9", 71.080, 39.155], ["M9", 71.080, 41.155], ["M9", 71.080, 43.155],
+    ["M9", 67.080, 29.155], ["M9", 67.080, 31.155], ["M9", 67.080, 33.155], ["M9", 67.080, 35.155],
+    ["M9", 67.080, 37.155], ["M9", 67.080, 39.155], ["M9", 67.080, 41.155], ["M9", 67.080, 43.155],
+    ["M9", 63.080, 29.155], ["M9", 63.080, 31.155], ["M9", 63.080, 33.155], ["M9", 63.080, 35.155],
+    ["M9", 63.080, 37.155], ["M9", 63.080, 39.155], ["M9", 63.080, 41.155], ["M9", 63.080, 43.155],
+    ["M9", 59.080, 29.155], ["M9", 59.080, 31.155], ["M9", 59.080, 33.155], ["M9", 59.080, 35.155],
+    ["M9", 59.080, 37.155], ["M9", 59.080, 39.155], ["M9", 59.080, 41.155], ["M9", 59.080, 43.155],
+    ["M9", 71.080, 79.155], ["M9", 71.080, 81.155], ["M9", 71.080, 83.155], ["M9", 71.080, 85.155],
+    ["M9", 71.080, 87.155], ["M9", 71.080, 89.155], ["M9", 71.080, 91.155], ["M9", 71.080, 93.155],
+    ["M9", 67.080, 79.155], ["M9", 67.080, 81.155], ["M9", 67.080, 83.155], ["M9", 67.080, 85.155],
+    ["M9", 67.080, 87.155], ["M9", 67.080, 89.155], ["M9", 67.080, 91.155], ["M9", 67.080, 93.155],
+    ["M9", 63.080, 79.155], ["M9", 63.080, 81.155], ["M9", 63.080, 83.155], ["M9", 63.080, 85.155],
+    ["M9", 63.080, 87.155], ["M9", 63.080, 89.155], ["M9", 63.080, 91.155], ["M9", 63.080, 93.155],
+    ["M9", 59.080, 79.155], ["M9", 59.080, 81.155], ["M9", 59.080, 83.155], ["M9", 59.080, 85.155],
+    ["M9", 59.080, 87.155], ["M9", 59.080, 89.155], ["M9", 59.080, 91.155], ["M9", 59.080, 93.155],
+    ["M9", 123.080, 29.155], ["M9", 123.080, 31.155], ["M9", 123.080, 33.155], ["M9", 123.080, 35.155],
+    ["M9", 123.080, 37.155], ["M9", 123.080, 39.155], ["M9", 123.080, 41.155], ["M9", 123.080, 43.155],
+    ["M9", 119.080, 29.155], ["M9", 119.080, 31.155], ["M9", 119.080, 33.155], ["M9", 119.080, 35.155],
+    ["M9", 119.080, 37.155], ["M9", 119.080, 39.155], ["M9", 119.080, 41.155], ["M9", 119.080, 43.155],
+    ["M9", 115.080, 29.155], ["M9", 115.080, 31.155], ["M9", 115.080, 33.155], ["M9", 115.080, 35.155],
+    ["M9", 115.080, 37.155], ["M9", 115.080, 39.155], ["M9", 115.080, 41.155], ["M9", 115.080, 43.155],
+    ["M9", 111.080, 29.155], ["M9", 111.080, 31.155], ["M9", 111.080, 33.155], ["M9", 111.080, 35.155],
+    ["M9", 111.080, 37.155], ["M9", 111.080, 39.155], ["M9", 111.080, 41.155], ["M9", 111.080, 43.155],
+    ["M9", 123.080, 79.155], ["M9", 123.080, 81.155], ["M9", 123.080, 83.155], ["M9", 123.080, 85.155],
+    ["M9", 123.080, 87.155], ["M9", 123.080, 89.155], ["M9", 123.080, 91.155], ["M9", 123.080, 93.155],
+    ["M9", 119.080, 79.155], ["M9", 119.080, 81.155], ["M9", 119.080, 83.155], ["M9", 119.080, 85.155],
+    ["M9", 119.080, 87.155], ["M9", 119.080, 89.155], ["M9", 119.080, 91.155], ["M9", 119.080, 93.155],
+    ["M9", 115.080, 79.155], ["M9", 115.080, 81.155], ["M9", 115.080, 83.155], ["M9", 115.080, 85.155],
+    ["M9", 115.080, 87.155], ["M9", 115.080, 89.155], ["M9", 115.080, 91.155], ["M9", 115.080, 93.155],
+    ["M9", 111.080, 79.155], ["M9", 111.080, 81.155], ["M9", 111.080, 83.155], ["M9", 111.080, 85.155],
+    ["M9", 111.080, 87.155], ["M9", 111.080, 89.155], ["M9", 111.080, 91.155], ["M9", 111.080, 93.155],
+    ["M9", 171.080, 29.155], ["M9", 171.080, 31.155], ["M9", 171.080, 33.155], ["M9", 171.080, 35.155],
+    ["M9", 171.080, 37.155], ["M9", 171.080, 39.155], ["M9", 171.080, 41.155], ["M9", 171.080, 43.155],
+    ["M9", 167.080, 29.155], ["M9", 167.080, 31.155], ["M9", 167.080, 33.155], ["M9", 167.080, 35.155],
+    ["M9", 167.080, 37.155], ["M9", 167.080, 39.155], ["M9", 167.080, 41.155], ["M9", 167.080, 43.155],
+    ["M9", 163.080, 29.155], ["M9", 163.080, 31.155], ["M9", 163.080, 33.155], ["M9", 163.080, 35.155],
+    ["M9", 163.080, 37.155], ["M9", 163.080, 39.155], ["M9", 163.080, 41.155], ["M9", 163.080, 43.155],
+    ["M9", 159.080, 29.155], ["M9", 159.080, 31.155], ["M9", 159.080, 33.155], ["M9", 159.080, 35.155],
+    ["M9", 159.080, 37.155], ["M9", 159.080, 39.155], ["M9", 159.080, 41.155], ["M9", 159.080, 43.155],
+    ["M9", 171.080, 79.155], ["M9", 171.080, 81.155], ["M9", 171.080, 83.155], ["M9", 171.080, 85.155],
+    ["M9", 171.080, 87.155], ["M9", 171.080, 89.155], ["M9", 171.080, 91.155], ["M9", 171.080, 93.155],
+    ["M9", 167.080, 79.155], ["M9", 167.080, 81.155], ["M9", 167.080, 83.155], ["M9", 167.080, 85.155],
+    ["M9", 167.080, 87.155], ["M9", 167.080, 89.155], ["M9", 167.080, 91.155], ["M9", 167.080, 93.155],
+    ["M9", 163.080, 79.155], ["M9", 163.080, 81.155], ["M9", 163.080, 83.155], ["M9", 163.080, 85.155],
+    ["M9", 163.080, 87.155], ["M9", 163.080, 89.155], ["M9", 163.080, 91.155], ["M9", 163.080, 93.155],
+    ["M9", 159.080, 79.155], ["M9", 159.080, 81.155], ["M9", 159.080, 83.155], ["M9", 159.080, 85.155],
+    ["M9", 159.080, 87.155], ["M9", 159.080, 89.155], ["M9", 159.080, 91.155], ["M9", 159.080, 93.155],
 ]
 
 # structure
