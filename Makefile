@@ -76,7 +76,7 @@ ci:
 	@scripts/ci_steps.sh model-test ci-function place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
 
 equiv-place: $(FLOW_DIR)/place_checks.ok
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/place.v EQ_DIR=$(BUILD)/eq-place

@@ -87,7 +87,7 @@ are described in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: everything that continuous integration runs (about 15 minutes) |
-| `make ci` | model tests, bench and mutants, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
+| `make ci` | model tests, bench, coverage and mutants, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
 | `make bench` | the top-level bench in Verilator, every run |
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
