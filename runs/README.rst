@@ -283,3 +283,13 @@ all modes and corners, and their netlist column names the routed run.
      - 0
      - 11,834
      - Static drop and hold in shift
+   * - signoff-whole-4
+     - clean clone of 4e827e2
+     - whole sign-off, all modes, verdict open
+     - +17.5
+     - 0
+     - +16.4
+     - none over capacity
+     - 88 routing (128x64 pins), 0 DRC
+     - 9,019
+     - Whole sign-off runs

@@ -107,3 +107,46 @@ register files' current reaches the M9 straps only through the M8 straps over
 the macros and the stacks from their M4 stripes, and the stacks now have four
 columns of cuts. The grid over the macros needs more cuts or M9 straps over
 the macros with their own connection; neither has been tried.
+
+Fourth run (commit 4e827e2)
+---------------------------
+
+The fourth run carries the power grid with M7 and M8 straps across the core,
+the M5 straps over the register files, the hold stage for ``shift`` and the
+slower ``clk_b`` in ``low_rate_resets`` (``runs/power_grid.rst`` and
+``runs/mutants.rst``). It was started with ``--record``, and its
+``runs/signoff.csv`` is committed. The sign-off command took 23 minutes and
+the layout 2 minutes.
+
+Its verdict was ``SIGNOFF OPEN``: every check passed but ``routing``, which
+has only the open item of the 128x64 abstract. The project's own checks
+passed.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, bench, coverage, grid
+   PASS  equiv, macros, crossings, gatesim, mutants, lvs, electrical
+   PASS  parasitics, corners, slack, power, drc, rtl, ir
+   PASS  exceptions, clocks, constrained, sdc, goals
+   OPEN  routing      5 of 8 items passed
+         fail rules/Corner_Spacing/M4: 20 ... VDD and _010617_ at 110.810 87.972 um
+         fail rules/Lef58SpacingEndOfLine/M4: 20
+         fail rules/Metal_Spacing/M4: 48
+   figures: setup_slack_ns=0.017501 hold_slack_ns=0.016402 ir_drop_pct=1.826
+            power_mw=95.998 mutants_percent=86.7 router_violations=88
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 1.80 % (1138 of 63397 standard cells, at most 28 %)
+   PASS utilization: 47.93 % of a 21787.0 um2 core (target 48.0 +- 1.0)
+
+The static drop is 1.33% on VDD and 1.83% on VSS, both at the clock buffers
+of the register files near the top edge. Hold in ``shift`` at the fast corner
+is +16.4 ps, and the worst port hold in ``shift`` +40.9 ps at ``dsi1_data``.
+
+The 88 routing markers lie at the same pins as before. Each of them is a wire
+on a 0.024 um signal pin of a 128x64 file whose supply stripe ends 0.024 um
+away in x, in the kit's abstract. The wide-metal spacing of M4 (0.072 um from
+a stripe of 0.096 um) and the corner spacing (0.040 um) then hold against the
+pin itself, so any wire that overlaps such a pin breaks them, whatever its
+shape. The count moves with the routing (62 in run 3) and not with the grid.

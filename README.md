@@ -16,65 +16,76 @@ decided something.
 
 ## Status
 
-The design is **not signed off**. RTL, bench, reference model, constraints
-and the flow to a routed GDS exist, and `make signoff` runs from a clean
-checkout. Setup and hold close on every register in all three modes at every
-corner; the APB outputs miss hold in `shift` by 11.4 ps. The open items are
-listed in `signoff/pending`, each with its figure and reason, and below.
+The design is **not signed off**: the last whole sign-off (run 4, a clean
+clone of commit 4e827e2) ends `SIGNOFF OPEN`. Every check passes but
+`routing`, whose markers come from the kit's abstract of the 128x64 register
+file and are listed in `signoff/pending`. Setup and hold close on every path in
+all three modes at every corner, the static drop is under 2% on both rails,
+and the mutant bar is met. Later commits change CI, documents and records
+only.
 
 RTL freeze is declared at commit ca50330, whose last change to the RTL added
-assertions only. From here on an RTL change needs a reason from a report, a
-review or a failing test. The mutant bar is still open (see below).
+assertions only, and the RTL has not changed since. From here on an RTL change
+needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 3, `bench` |
-| Synthesized cells, 8 samples a cycle | planned 50,000 | 48,137 (62,216 at 12) | whole sign-off 3, `size`; `runs/synthesis.rst` |
-| Die outline | 1.5:1, long side east-west | 183.49 x 122.31 um (22,443 um2) | whole sign-off 3, `placement` |
-| Starting utilization | 48% | 47.93% | whole sign-off 3, `make design-figures` |
-| Setup slack, every mode and corner | 0 | +25.1 ps (`high`, SS) | whole sign-off 3, `slack` |
-| Hold slack, every mode and corner | 0 | -11.4 ps at `apb_prdata` in `shift`, FF; registers met | whole sign-off 3, `slack` |
-| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 250 ps | whole sign-off 3, `clocks` |
-| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 182 to 213 ps, 30.8 ps (link 106 ps, 11.0 ps) | whole sign-off 3, `make signoff-clocks` |
-| SLVT share | 28% | 3.21% (2,013 of 62,760 cells) | whole sign-off 3, `make design-figures` |
-| Static IR drop per rail | 3% | 74.9% VDD, 42.4% VSS, at the balance FIFOs | whole sign-off 3, `ir` |
-| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 3, `make scan-shift` |
-| DRC | no marker beyond a stock block's | none (27 M7 markers in run 3, fixed at 898ddac) | `signoff run --only drc` at 898ddac |
-| Routing check | no marker | 62 M4 markers at the 128x64 pin edges | whole sign-off 3, `routing` |
-| Line and branch coverage | 90% | 99.7%, 99.5% | whole sign-off 3, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 16 of 20 | whole sign-off 3, `mutants` |
+| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 4, `bench` |
+| Synthesized cells, 8 samples a cycle | planned 50,000 | 48,137 (62,216 at 12) | whole sign-off 4, `size`; `runs/synthesis.rst` |
+| Die outline | 1.5:1, long side east-west | 183.49 x 122.31 um (22,443 um2) | whole sign-off 4, `placement` |
+| Starting utilization | 48% | 47.93% | whole sign-off 4, `make design-figures` |
+| Setup slack, every mode and corner | 0 | +17.5 ps (`high`, SS); `low` +456.8, `shift` +514.6 at SS | whole sign-off 4, `slack` |
+| Hold slack, every mode and corner | 0 | +16.4 ps (`shift`, FF); `high` and `low` +22.5 at FF | whole sign-off 4, `slack` |
+| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 254.7 ps | whole sign-off 4, `clocks` |
+| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 182 to 213 ps, 30.8 ps (link 95 to 106 ps, 11.0 ps; pclk 86 to 95 ps, 9.1 ps) | whole sign-off 4, `make signoff-clocks` |
+| SLVT share | 28% | 1.80% (1,138 of 63,397 cells) | whole sign-off 4, `make design-figures` |
+| Static IR drop per rail, workload | 3% | 1.33% VDD, 1.83% VSS | whole sign-off 4, `ir` |
+| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 4, `make scan-shift` |
+| DRC | no marker beyond a stock block's | none | whole sign-off 4, `drc` |
+| Routing check | no marker | 88 M4 markers at the 128x64 pins | whole sign-off 4, `routing` |
+| Line and branch coverage | 90% | 99.7%, 99.5% | whole sign-off 4, `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | whole sign-off 4, `mutants` |
+| Power, workload | | 96.0 mW (register files 72.6 mW from their Liberty views) | whole sign-off 4, `power` |
 
-Open items, with their cause:
+Open item, with its cause:
 
 - **Routing at the 128x64 register files.** The kit's abstract of
-  `fakeregfile_128x64` starts its M4 supply stripes 0.048 um from the pin
-  edge, inside the end-of-line and corner spacing of any wire that reaches the
-  signal pin beside a stripe. The router reads a copy with the stripes 0.096 um
-  in, as in the 64x64 abstract, and finishes clean; the sign-off reads the
-  kit's abstract and finds 62 markers. See `runs/route_first.rst` and
-  `runs/signoff_whole.rst`.
-- **Mutants.** 25 of 30 are caught against a bar of 26. The five survivors
-  showed no difference at the ports under any legal sequence tried; the
-  reasoning for each is in `runs/mutants.rst`.
-- **Static IR drop.** The drop reaches 74.9% on VDD and 42.4% on VSS at the
-  balance FIFOs. The register files reach the M9 straps only through M8
-  straps over the macros and via stacks from their M4 stripes, which appear to
-  carry their current through too few cuts. Neither more cuts nor M9 straps over
-  the macros have been tried yet.
-- **Output hold at the APB port in shift.** 33 of 184 port endpoints miss
-  hold by up to 11.4 ps at the fast corner, because layout repairs hold with
-  the functional clocks only.
+  `fakeregfile_128x64` ends its M4 supply stripes 0.024 um from some of its
+  0.024 um signal pins. The wide-metal and corner spacing of M4 then fail
+  against any wire that overlaps such a pin, so no route to them can be clean.
+  The router reads a copy with the stripes 0.096 um in, as in the 64x64
+  abstract, and finishes clean; the sign-off reads the kit's abstract and finds
+  88 markers. See `runs/route_first.rst` and `runs/signoff_whole.rst`.
 
-The whole sign-off runs are recorded in `runs/signoff_whole.rst`: run 1 on
-commit b15a9e4 and run 3 on commit 62e7088, each from a clean clone with
-`make signoff`. Equivalence with the synthesized netlist, the comparison with
-the RTL, gate-level simulation, parasitics, power, LVS, grid, macros,
-crossings (with the run's stale open row aside), electrical, clocks, sdc,
-constrained, exceptions, and the project's scan shift, four-state run, clock
-report and design figures pass in run 3. `runs/signoff.csv` was written by
-that run's `--record`.
-The DRC fix of commit 898ddac was checked with `signoff run --only drc` and
-has not been through a whole run.
+Known weaknesses, not closed by any check:
+
+- The core and link clock muxes open both gates together for a few
+  nanoseconds when a power-on reset starts while source B is in use. The A
+  side's B-open synchronizer is reset by the power-on and reads B as closed
+  before B's own flop has closed it. This was seen in a simulation of the RTL
+  with a debug print, not in any check; the specification says that a gate
+  opens only after the other is seen closed.
+- The output FIFO's `no_record_overflow` assertion fires at 3 ns when the
+  registers start at all ones, before the reset has acted. The sign-off's
+  benches start differently and do not see it.
+- The equivalence job lets an unknown value of the RTL take any value,
+  because the RTL reads a few arrays past their end; not yet located.
+- `presetn` alone resets the committed configuration registers, so a
+  `presetn` that lands while a commit is in flight could let the core load
+  defaults. Not tested.
+- The four-state run only sees unknowns that reach an output through data
+  logic (`runs/own_checks.rst`).
+- Lockup latches between clock trees are timed only in `shift`; in the
+  functional modes their path into the next scan input has an 800 ps bound
+  and no hold check.
+- A clock below its listed frequency is run only for `clk_b`, at 187.5 MHz in
+  `low_rate_resets`; the specification allows every clock down to 100 MHz.
+- The sign-off's DRC runs its deck on 50 of the die's 247 windows.
+- Samples per cycle of 12 have not been simulated at gate level.
+
+The whole sign-off runs are recorded in `runs/signoff_whole.rst` and the work
+on the static drop and on hold in `shift` in `runs/power_grid.rst`.
+`runs/signoff.csv` was written by run 4's `--record`.
 
 ## Building and testing
 
