@@ -144,9 +144,17 @@ The static drop is 1.33% on VDD and 1.83% on VSS, both at the clock buffers
 of the register files near the top edge. Hold in ``shift`` at the fast corner
 is +16.4 ps, and the worst port hold in ``shift`` +40.9 ps at ``dsi1_data``.
 
-The 88 routing markers lie at the same pins as before. Each of them is a wire
-on a 0.024 um signal pin of a 128x64 file whose supply stripe ends 0.024 um
-away in x, in the kit's abstract. The wide-metal spacing of M4 (0.072 um from
-a stripe of 0.096 um) and the corner spacing (0.040 um) then hold against the
-pin itself, so any wire that overlaps such a pin breaks them, whatever its
-shape. The count moves with the routing (62 in run 3) and not with the grid.
+The 88 routing markers lie at the same pins as before. Each is a via landing
+or a wire end on a 0.024 um signal pin of a 128x64 file, or a wire passing
+the pin edge, that comes within the M4 spacing, end-of-line or corner rules of
+a supply stripe that the kit's abstract ends 0.024 um from the pins. The
+router sees the stripes 0.096 um in and has room there. The count moves with
+the routing (62 in run 3) and not with the grid.
+
+A router abstract closer to the kit's was tried with the flow of run 4: the
+kit's stripes, with each signal pin cut to its outer 0.008 um so that the
+router's access points would sit at the die side of the pins. The router then
+found no legal access point for 524 pins of the eight 128x64 files, about
+every pin within 0.05 um of a stripe in y, and stopped (``DRT-0073``). The
+flow keeps the copy with the stripes 0.096 um in.
+

@@ -51,10 +51,11 @@ Open item, with its cause:
 
 - **Routing at the 128x64 register files.** The kit's abstract of
   `fakeregfile_128x64` ends its M4 supply stripes 0.024 um from some of its
-  0.024 um signal pins. The wide-metal and corner spacing of M4 then fail
-  against any wire that overlaps such a pin, so no route to them can be clean.
-  The router reads a copy with the stripes 0.096 um in, as in the 64x64
-  abstract, and finishes clean; the sign-off reads the kit's abstract and finds
+  0.024 um signal pins. With that abstract the router did not converge
+  (1,427 violations), and with the pins cut to their outer 0.008 um it found
+  no legal access point for 524 pins. It therefore reads a copy with the
+  stripes 0.096 um in, as in the 64x64 abstract, and finishes clean; the
+  sign-off reads the kit's abstract and finds
   88 markers. See `runs/route_first.rst` and `runs/signoff_whole.rst`.
 
 Known weaknesses, not closed by any check:
