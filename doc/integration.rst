@@ -18,6 +18,12 @@ after it has seen the old source's gate closed, and that handshake runs on
 both clocks. A switch completes within about three cycles of each source,
 4.5 cycles of the slower clock.
 
+A power-on reset that starts while source B is in use opens source A's gate
+before B's gate has closed, for a few nanoseconds in an RTL simulation. The
+core or link clock then carries both sources merged while its domain is held
+in reset. This breaks the glitch-free rule of the specification for that
+interval only and has not been changed in the RTL.
+
 The neighbours balance their port registers to the block's insertion delay.
 ``make clock-report`` writes the table per domain, mode and corner into
 ``build/flow/clock_report.txt``, with the clock mux's own flops listed apart.
@@ -71,6 +77,17 @@ the decoder. The lane pads a slice that falls short with zero words and flags
 a slice that exceeds its size. Below about 5.5 bits per pixel even an
 all-zero slice exceeds its size, because the fill puts a floor of about 80
 bits under every block.
+
+Power
+-----
+
+The block takes VDD and VSS on its vertical M9 straps, 0.96 um wide, with a
+strap of each net every 4.0 um across the whole block. The SoC feeds them from
+its bumps or its own grid above M9. The static drop was judged with bumps at a
+pitch of 50 um for each rail, each a 16 um pad over the straps of its net, and
+with the register files at the power of their Liberty views, about 6.2 mW for a
+128x64 file. The register files draw their current through their M4 supply
+stripes, which the block's grid reaches from M5 straps over each macro.
 
 Scan
 ----
