@@ -28,17 +28,22 @@ set scan_controls [get_ports {scan_en scan_mode}]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $reset_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $residual_inputs
+# drivers; the hand-off timing views leave them out, since a view would count
+# a driving cell into every arc
+if {![info exists ::handoff_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $reset_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $residual_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $link_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $apb_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_controls
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
+}
+
+# loads
 set_load 5 $residual_outputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $link_inputs
 set_load 5 $link_outputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $apb_inputs
 set_load 5 $apb_outputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_controls
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
 set_load 5 $scan_outputs
 
 # residual ports, 45% of the core period

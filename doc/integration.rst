@@ -2,7 +2,11 @@ Integration notes
 =================
 
 Sapele-ESM is delivered as a hard block with its GDS, LEF, Liberty, netlist,
-parasitics and the constraints of its three modes. This page lists what the
+parasitics and the constraints of its three modes. ``make handoff`` writes
+them into ``build/handoff/``: a timing view and constraints for each mode at
+the slow, typical and fast corners, each view written in a session with only
+its own corner loaded and without the input driving cells, which the SoC's
+timing supplies. This page lists what the
 SoC must provide and what it can rely on at the block's boundary. The ports
 and registers are defined in the interface description, the coding and the
 timing of resets and switches in the specification.

@@ -21,7 +21,7 @@ define layout_stage
 	@grep -E '^(floorplan|macro|scan|taps|grid|place|timing|cts|route|finish|power)' $(FLOW_DIR)/$(1).log || true
 endef
 
-.PHONY: floorplan pdn place place-check place-check-selftest cts-trial cts clock-report shift-hold route finish gds power pictures
+.PHONY: floorplan pdn place place-check place-check-selftest cts-trial cts clock-report shift-hold route finish gds power handoff pictures
 
 # The 128x64 register file's supply stripes start 0.048 um from its pin edge, so
 # that a wire ending on a pin beside a stripe breaks the M4 end-of-line keep-out
@@ -173,6 +173,33 @@ $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/final.odb flow/power.tcl
 	$(call layout_stage,power)
 
 power: $(FLOW_DIR)/power_sources.toml
+
+# hand-off views: GDS, abstract, netlist, parasitics, and a timing view and
+# constraints for each mode and corner, each view in a session of its own
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := high low shift
+HANDOFF_CORNERS := slow typical fast
+handoff_libs_slow = $(SLOW_LIBS)
+handoff_libs_typical = $(TYPICAL_LIBS)
+handoff_libs_fast = $(FAST_LIBS)
+
+$(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_DIR)/final.gds flow/handoff_layout.tcl
+	@mkdir -p $(@D)
+	@echo "hand-off layout views, log in $(HANDOFF_DIR)/layout.log"
+	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/handoff_layout.tcl > $(HANDOFF_DIR)/layout.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef flow/handoff_timing.tcl $(wildcard constraints/*.sdc)
+	@echo "hand-off timing view $*, log in $(HANDOFF_DIR)/timing_$*.log"
+	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" $(LAYOUT_RUN) flow/handoff_timing.tcl \
+		> $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
+
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+
+handoff: $(HANDOFF_VIEWS)
+	@ls $(HANDOFF_DIR) | grep -E '\.(gds|lef|v|spef|lib|sdc)$$'
 
 # pictures for the documents; the viewer writes an image only when a plain
 # session opens it, so the picture run leaves out -gui

@@ -1,0 +1,23 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+set handoff_dir $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+
+# One corner a session, since with several corners loaded a view takes the
+# slow corner's clock-to-output.
+read_db $out_dir/final.odb
+foreach liberty $::env(HANDOFF_LIBS) {
+    read_liberty $liberty
+}
+set ::clock_tree_built 1
+
+# The view leaves the input drivers to the SoC's timing, since a driving cell
+# would be counted into every arc of the view.
+set ::handoff_view 1
+read_sdc constraints/${design}_$mode.sdc
+read_spef $handoff_dir/$design.spef
+
+write_timing_model -library_name ${design}_${mode}_$corner $handoff_dir/${design}_${mode}_$corner.lib
+write_sdc $handoff_dir/${design}_$mode.sdc
+report_checks -path_delay min_max -format end > $handoff_dir/${design}_${mode}_$corner.rpt

@@ -104,6 +104,7 @@ are described in `tools/README.rst`.
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | every layout stage to the final database and GDS (about 3 minutes on 8 threads) |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, and a Liberty view and SDC for each mode at the slow, typical and fast corners |
 | `make signoff` | the layout to GDS, the sign-off in all three modes, and the project's own checks (scan shift through every chain, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains) |
 
 Build results go to `build/`, which is never committed.
