@@ -63,6 +63,12 @@ running, and it leaves both muxes on source A. No reset changes the rate in
 use, so software that resets a domain at the low rate finds it still at the
 low rate.
 
+``presetn`` must stay off from two ``pclk`` cycles before a ``COMMIT`` write to
+five core clock cycles after it. The core loads the committed values in that
+interval, and ``presetn`` returns them to their reset values, so the lanes
+could load a mix of both. Nothing in the block guards this interval, and no
+test applies it.
+
 Rate switch
 -----------
 

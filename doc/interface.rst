@@ -287,6 +287,10 @@ Requests that meet
        (``apb_pslverr``)
    * - a flag set by hardware in the cycle in which software clears it
      - the flag stays set
+   * - ``presetn`` asserted from two ``pclk`` cycles before a ``COMMIT``
+       write to five core clock cycles after it
+     - the lanes may load a mix of the committed and the reset values, so
+       the SoC must not assert ``presetn`` in that interval
    * - any reset during a switch or a pause
      - the switch completes and the pause holds; see the specification
    * - ``link_rst_n`` while a slice's tail of zero words is sent

@@ -72,8 +72,9 @@ Known weaknesses, not closed by any check:
 - The equivalence job lets an unknown value of the RTL take any value,
   because the RTL reads a few arrays past their end; not yet located.
 - `presetn` alone resets the committed configuration registers, so a
-  `presetn` that lands while a commit is in flight could let the core load
-  defaults. Not tested.
+  `presetn` shortly before or after a `COMMIT` write could let the lanes load
+  a mix of committed and reset values. The interface now states the interval
+  as a rule for the SoC; nothing in the block guards it and no test applies it.
 - The four-state run only sees unknowns that reach an output through data
   logic (`runs/own_checks.rst`).
 - Lockup latches between clock trees are timed only in `shift`; in the
