@@ -82,7 +82,9 @@ Known weaknesses, not closed by any check:
   and no hold check.
 - A clock below its listed frequency is run only for `clk_b`, at 187.5 MHz in
   `low_rate_resets`; the specification allows every clock down to 100 MHz.
-- The sign-off's DRC runs its deck on 50 of the die's 247 windows.
+- The sign-off's DRC runs its deck on 50 of the die's 247 windows. On the
+  layout of run 4 the default draw and the draws of `--seed 2` to `--seed 5`
+  passed; windows that no draw reached have not been checked.
 - Samples per cycle of 12 have not been simulated at gate level.
 
 The whole sign-off runs are recorded in `runs/signoff_whole.rst` and the work
