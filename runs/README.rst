@@ -293,3 +293,13 @@ all modes and corners, and their netlist column names the routed run.
      - 88 routing (128x64 pins), 0 DRC
      - 9,019
      - Whole sign-off runs
+   * - signoff-whole-5
+     - clean clone of d0b86c5
+     - whole sign-off, all modes, verdict open
+     - +17.5
+     - 0
+     - +16.4
+     - none over capacity
+     - 88 routing (128x64 pins), 0 DRC
+     - 9,019
+     - Whole sign-off runs

@@ -158,3 +158,14 @@ found no legal access point for 524 pins of the eight 128x64 files, about
 every pin within 0.05 um of a stripe in y, and stopped (``DRT-0073``). The
 flow keeps the copy with the stripes 0.096 um in.
 
+Fifth run (commit d0b86c5)
+--------------------------
+
+The fifth run repeats the fourth on the commit that adds the hand-off views,
+whose change to the port constraints only moves the input driving cells under
+a condition that the hand-off views set. It took 26 minutes with the layout,
+ended ``SIGNOFF OPEN`` with 27 checks passed and ``routing`` open, and its
+``--record`` wrote the same figures as run 4: setup +17.5 ps, hold +16.4 ps,
+static drop 1.83%, 88 routing markers, power 96.0 mW, mutants 26 of 30. The
+project's own checks passed with the same chains, SLVT share and utilization.
+

@@ -16,13 +16,15 @@ decided something.
 
 ## Status
 
-The design is **not signed off**: the last whole sign-off (run 4, a clean
-clone of commit 4e827e2) ends `SIGNOFF OPEN`. Every check passes but
+The design is **not signed off**: the last whole sign-off (run 5, a clean
+clone of commit d0b86c5) ends `SIGNOFF OPEN`. Every check passes but
 `routing`, whose markers come from the kit's abstract of the 128x64 register
 file and are listed in `signoff/pending`. Setup and hold close on every path in
 all three modes at every corner, the static drop is under 2% on both rails,
-and the mutant bar is met. Later commits change CI, documents and records
-only.
+and the mutant bar is met. Run 5 gave the same figures as run 4 (commit
+4e827e2), which the table names; the commits between them add the hand-off
+views and change CI, documents and records, and leave the layout as it was.
+Later commits change records only.
 
 RTL freeze is declared at commit ca50330, whose last change to the RTL added
 assertions only, and the RTL has not changed since. From here on an RTL change
@@ -89,7 +91,8 @@ Known weaknesses, not closed by any check:
 
 The whole sign-off runs are recorded in `runs/signoff_whole.rst` and the work
 on the static drop and on hold in `shift` in `runs/power_grid.rst`.
-`runs/signoff.csv` was written by run 4's `--record`.
+`runs/signoff.csv` was written by run 4's `--record`, and run 5's `--record`
+wrote the same figures.
 
 ## Building and testing
 
