@@ -155,7 +155,7 @@ A router abstract closer to the kit's was tried with the flow of run 4: the
 kit's stripes, with each signal pin cut to its outer 0.008 um so that the
 router's access points would sit at the die side of the pins. The router then
 found no legal access point for 524 pins of the eight 128x64 files, about
-every pin within 0.05 um of a stripe in y, and stopped (``DRT-0073``). The
+every pin within 0.05 um of a stripe in y, and stopped. The
 flow keeps the copy with the stripes 0.096 um in.
 
 Fifth run (commit d0b86c5)
