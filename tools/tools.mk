@@ -45,6 +45,9 @@ VIEW_RUN = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
 SIM_THREADS ?= 4
 SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
+# routed netlist on the kit's cell models without their timing, under the rate-switch bench
+RATE_SWITCH_SIM = $(SIM_RUN) -nospecify --top rate_switch_tb
+
 # equivalence of a netlist with the RTL, macros compared at their pins
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_THREADS ?= 4
