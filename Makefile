@@ -14,6 +14,7 @@ help:
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include tb/rate_switch.mk
 -include model/model.mk
 -include signoff.mk
 

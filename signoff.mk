@@ -37,7 +37,7 @@ signoff-clocks: $(FLOW_DIR)/final.odb
 
 # The layout is built first and alone, so that no step starts a stage of the
 # flow while another runs it. Every step runs even when one before it fails.
-SIGNOFF_STEPS := signoff-run signoff-clocks scan-shift xprop design-figures
+SIGNOFF_STEPS := signoff-run signoff-clocks scan-shift rate-switch xprop design-figures
 SIGNOFF_MAKE ?= $(MAKE) --no-print-directory
 
 signoff:

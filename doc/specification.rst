@@ -377,10 +377,14 @@ carried into the core and link domains as a toggle.
    repeated whatever the neighbours' timing.
 
 The pause holds ``res*_ready`` and ``dsi*_valid`` low whatever reset occurs in
-between, and the status register shows it. A switch is complete, from the
-select change to the first full pulse of the new source, within about three
-cycles of each source, which is 4.5 cycles of the slower clock against a limit
-of eight.
+between, and the status register shows it.
+
+A mux's switch starts when the select register of its domain changes, which is
+the mux's select input, and is complete at the falling edge of the mux output
+that ends the first full pulse of the new source. It takes three cycles of the
+old source and two and a half to three and a half of the new one, which is at
+most five cycles of the slower clock at the 2:1 ratio of each mux, against a
+limit of eight.
 
 Memories
 --------
