@@ -100,13 +100,14 @@ CLOCK_PARASITICS ?= estimate
 CLOCK_REPORT ?= $(FLOW_DIR)/clock_report.txt
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
+CLOCK_CORNERS ?= slow typical fast
 CLOCK_LIMITED := clk_a clk_b lnk_a lnk_b pclk
 
 clock-report: $(CLOCK_REPORT_DB)
 	@rm -f $(CLOCK_REPORT)
 	@status=0; \
 	for mode in high low shift; do \
-		for corner in slow fast; do \
+		for corner in $(CLOCK_CORNERS); do \
 			$(FLOW_ENV) CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_TABLE=$(CLOCK_REPORT) \
 				CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 				CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_LIMITED="$(CLOCK_LIMITED)" $(LAYOUT_RUN) scripts/clock_report.tcl \
@@ -174,8 +175,9 @@ $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/final.odb flow/power.tcl
 
 power: $(FLOW_DIR)/power_sources.toml
 
-# hand-off views: GDS, abstract, netlist, parasitics, and a timing view and
-# constraints for each mode and corner, each view in a session of its own
+# hand-off views: GDS, abstract, netlist, parasitics of each corner, and a
+# timing view for each mode and corner and constraints for each mode, each
+# timing view in a session of its own
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := high low shift
 HANDOFF_CORNERS := slow typical fast
@@ -183,23 +185,51 @@ handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
 handoff_libs_fast = $(FAST_LIBS)
 
-$(HANDOFF_DIR)/$(DESIGN).spef: $(FLOW_DIR)/final.gds flow/handoff_layout.tcl
-	@mkdir -p $(@D)
+$(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(FLOW_DIR)/final.gds flow/handoff_layout.tcl
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@echo "hand-off layout views, log in $(HANDOFF_DIR)/layout.log"
 	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/handoff_layout.tcl > $(HANDOFF_DIR)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN).spef flow/handoff_timing.tcl $(wildcard constraints/*.sdc)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_timing.tcl $(wildcard constraints/*.sdc)
 	@echo "hand-off timing view $*, log in $(HANDOFF_DIR)/timing_$*.log"
 	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" $(LAYOUT_RUN) flow/handoff_timing.tcl \
 		> $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
 
-HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+# each mode's constraints come from its slow-corner session
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_%_slow.lib
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib)) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 
 handoff: $(HANDOFF_VIEWS)
 	@ls $(HANDOFF_DIR) | grep -E '\.(gds|lef|v|spef|lib|sdc)$$'
+
+# every view read back in a fresh session of the open timer, router database
+# and layout viewer that integration uses
+.PHONY: handoff-check handoff-check-selftest handoff-clocks
+HANDOFF_CHECK_DIR := $(BUILD)/handoff-check
+HANDOFF_CHECK_OPTIONS = --design $(DESIGN) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	--layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --libs-slow "$(SLOW_LIBS)" --libs-typical "$(TYPICAL_LIBS)" \
+	--libs-fast "$(FAST_LIBS)" --openroad "openroad -no_init -no_splash -exit" \
+	--sta "sta -no_init -no_splash -threads 2 -exit" --klayout "klayout -zz" --jobs $(THREADS)
+
+handoff-check: $(HANDOFF_VIEWS)
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	python3 scripts/handoff_check.py $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OPTIONS)
+
+# the check must fail on a timing view without one of its pins
+handoff-check-selftest: $(HANDOFF_VIEWS)
+	python3 scripts/handoff_check_selftest.py $(HANDOFF_DIR) $(BUILD)/handoff-check-selftest -- $(HANDOFF_CHECK_OPTIONS)
+
+# insertion and skew of every domain, mode and corner on extracted wires, and
+# the table of the integration notes generated from them
+handoff-clocks:
+	$(MAKE) --no-print-directory signoff-clocks
+	python3 scripts/clock_table.py $(FLOW_DIR)/clock_report_final.txt doc/integration.rst
 
 # pictures for the documents; the viewer writes an image only when a plain
 # session opens it, so the picture run leaves out -gui

@@ -15,9 +15,19 @@ set ::clock_tree_built 1
 # The view leaves the input drivers to the SoC's timing, since a driving cell
 # would be counted into every arc of the view.
 set ::handoff_view 1
+
+# The port budgets take the mean clock arrival when the constraints are read,
+# so the wires come first. The loads that the constraints set are timed
+# wrongly until the parasitics are read once more.
+read_spef $handoff_dir/${design}_$corner.spef
 read_sdc constraints/${design}_$mode.sdc
-read_spef $handoff_dir/$design.spef
+read_spef $handoff_dir/${design}_$corner.spef
 
 write_timing_model -library_name ${design}_${mode}_$corner $handoff_dir/${design}_${mode}_$corner.lib
-write_sdc $handoff_dir/${design}_$mode.sdc
+
+# One file of constraints a mode, written at the slow corner, so that each port
+# budget counts from the register nearest the mean clock arrival there.
+if {$corner eq "slow"} {
+    write_sdc $handoff_dir/${design}_$mode.sdc
+}
 report_checks -path_delay min_max -format end > $handoff_dir/${design}_${mode}_$corner.rpt

@@ -9,7 +9,11 @@ set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set limited_clocks $::env(CLOCK_LIMITED)
 
 read_db $::env(CLOCK_DB)
-foreach liberty [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}] {
+set corner_libraries [dict create slow $liberty_files typical $::env(FLOW_TYPICAL_LIBS) fast $fast_liberty_files]
+if {![dict exists $corner_libraries $corner]} {
+    error "CLOCK_CORNER is $corner, not slow, typical or fast"
+}
+foreach liberty [dict get $corner_libraries $corner] {
     read_liberty $liberty
 }
 read_sdc constraints/${design}_$mode.sdc
@@ -20,6 +24,10 @@ set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 if {$::env(CLOCK_PARASITICS) eq "extract"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # the timer sees extracted wires only through a parasitics file
+    set parasitics [file rootname $table]_${mode}_$corner.spef
+    write_spef $parasitics
+    read_spef $parasitics
 } elseif {$::env(CLOCK_PARASITICS) eq "estimate"} {
     set_wire_rc -clock -layer $trunk_layer
     estimate_parasitics -placement
@@ -59,7 +67,7 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
     if {$late eq "" || $early eq ""} {
         error "$name has no clock arrival in $mode at the $corner corner"
     }
-    dict lappend groups [list $group $clock] [list $late $early $name]
+    dict lappend groups [list $group $clock] [list $late $early $name [[$inst getMaster] isBlock]]
 }
 
 # Insertion is the late arrival of the rising edge with derates, and skew the
@@ -67,8 +75,8 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
 # the rise at the port.
 if {![file exists $table]} {
     set channel [open $table w]
-    puts $channel [format "%-5s %-6s %-9s %-8s %6s %9s %9s %9s %7s  %s" \
-        mode corner group clock pins "early_ps" "min_ps" "max_ps" "skew_ps" "latest pin"]
+    puts $channel [format "%-5s %-7s %-9s %-8s %6s %6s %9s %9s %9s %9s %7s  %s" \
+        mode corner group clock pins macros "early_ps" "min_ps" "mean_ps" "max_ps" "skew_ps" "latest pin"]
 } else {
     set channel [open $table a]
 }
@@ -79,6 +87,8 @@ foreach key [lsort [dict keys $groups]] {
     set latest [lindex [lsort -real -index 0 $arrivals] end]
     set least [lindex [lsort -real -index 0 $arrivals] 0]
     set earliest [lindex [lsort -real -index 1 $arrivals] 0 1]
+    set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 0}]] / [llength $arrivals]}]
+    set macros [tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 3}]]
     set skew [expr {[lindex $latest 0] - [lindex $least 0]}]
     set verdict ok
     if {$clock ni $limited_clocks} {
@@ -92,8 +102,8 @@ foreach key [lsort [dict keys $groups]] {
     if {$verdict ni {ok "no limit"}} {
         incr misses
     }
-    set line [format "%-5s %-6s %-9s %-8s %6d %9.1f %9.1f %9.1f %7.1f  %s" \
-        $mode $corner $group $clock [llength $arrivals] $earliest [lindex $least 0] \
+    set line [format "%-5s %-7s %-9s %-8s %6d %6d %9.1f %9.1f %9.1f %9.1f %7.1f  %s" \
+        $mode $corner $group $clock [llength $arrivals] $macros $earliest [lindex $least 0] $mean \
         [lindex $latest 0] $skew [lindex $latest 2]]
     puts $channel $line
     puts "clock report: $line"

@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+MODES = ["high", "low", "shift"]
+CORNERS = ["slow", "typical", "fast"]
+PHYSICAL_CELLS = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s", re.M)
+INNER_OBJECTS = re.compile(r"\bget_(cells|pins|nets|lib_cells)\b")
+INNER_OBJECT = re.compile(r"\s*\[get_(cells|pins|nets) (\{[^}]*\}|[^\]\s]+)\]")
+EMPTY_ARGUMENT = re.compile(r"\[list\s*\]|-(from|to|through)\s+(-|\d|$)")
+REFERENCE_PIN = re.compile(r"\s*-reference_pin\s+\[get_pins\s+(\{[^}]*\}|\S+)\]")
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Read each hand-off view back in the integration tools.")
+    parser.add_argument("handoff", type=Path)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--design", default="sapele_esm")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--layer-properties", required=True)
+    parser.add_argument("--libs-slow", required=True)
+    parser.add_argument("--libs-typical", required=True)
+    parser.add_argument("--libs-fast", required=True)
+    parser.add_argument("--openroad", required=True)
+    parser.add_argument("--sta", required=True)
+    parser.add_argument("--klayout", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--tolerance", type=float, default=5.0, help="largest port slack difference, ps")
+    return parser.parse_args()
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.lines = []
+
+    def fail(self, message):
+        self.failures.append(message)
+        self.say(f"FAIL  {message}")
+
+    def say(self, message):
+        self.lines.append(message)
+        print(message, flush=True)
+
+
+def netlist_ports(netlist):
+    text = netlist.read_text()
+    header = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+    if not header:
+        raise ValueError(f"{netlist} has no module")
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", header.group(3), re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if msb:
+                for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+                ports.setdefault(("bus", name), (int(msb), int(lsb), direction))
+            else:
+                ports[name] = direction
+    return header.group(1), ports, len(PHYSICAL_CELLS.findall(text))
+
+
+def write_wrapper(design, ports, path):
+    buses = {key[1]: value for key, value in ports.items() if isinstance(key, tuple)}
+    bits = {name for name in ports if isinstance(name, str) and "[" in name and name.split("[")[0] in buses}
+    singles = [name for name in ports if isinstance(name, str) and name not in bits]
+    declarations = [f"    {direction} [{msb}:{lsb}] {name};" for name, (msb, lsb, direction) in sorted(buses.items())]
+    declarations += [f"    {ports[name]} {name};" for name in sorted(singles)]
+    names = sorted(buses) + sorted(singles)
+    connections = ",\n".join(f"        .{name}({name})" for name in names)
+    path.write_text(f"module {design}_wrapper ({', '.join(names)});\n" + "\n".join(declarations) +
+                    f"\n\n    {design} u_block (\n{connections}\n    );\nendmodule\n")
+
+
+def derive_constraints(sdc, out, mode):
+    commands = []
+    for line in sdc.read_text().splitlines():
+        if commands and commands[-1].endswith("\\"):
+            commands[-1] = commands[-1][:-1] + " " + line.strip()
+        else:
+            commands.append(line)
+
+    references = set()
+    flat, wrapper = [], []
+    dropped = {}
+    for command in commands:
+        for match in REFERENCE_PIN.finditer(command):
+            references.add(match.group(1).strip("{}"))
+        bare = REFERENCE_PIN.sub("", command)
+        flat.append(bare)
+        word = bare.split()[0] if bare.split() else ""
+        if word == "current_design":
+            continue
+        # Inner objects are not in a view, and the view's arcs already carry
+        # the block's derates, which would otherwise count twice.
+        if INNER_OBJECTS.search(bare) or word == "set_timing_derate":
+            outer = INNER_OBJECT.sub("", bare)
+            if word == "set_timing_derate" or INNER_OBJECTS.search(outer) or EMPTY_ARGUMENT.search(outer) \
+                    or not re.search(r"\bget_(ports|clocks)\b", outer):
+                dropped[word] = dropped.get(word, 0) + 1
+                continue
+            bare = outer
+        wrapper.append(bare)
+
+    (out / f"netlist_{mode}.sdc").write_text("\n".join(flat) + "\n")
+    (out / f"view_{mode}.sdc").write_text("\n".join(wrapper) + "\n")
+    (out / f"reference_pins_{mode}.txt").write_text("\n".join(sorted(references)) + "\n")
+    return references, dropped
+
+
+def run(command, log, environment):
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env={**os.environ, **environment})
+    return result.returncode
+
+
+def read_table(path, columns):
+    rows = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != columns:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        rows.setdefault(fields[0], []).append(fields[1:])
+    return rows
+
+
+def slack_value(text):
+    text = text.strip()
+    if text in ("", "INF", "-INF", "inf", "-inf") or abs(float(text)) > 1e20:
+        return None
+    return float(text)
+
+
+def log_problems(log):
+    text = log.read_text(errors="replace")
+    return [line for line in text.splitlines()
+            if re.search(r"^(Error|\[ERROR)|not found|unknown|cannot|can't|No such", line, re.I)]
+
+
+def main():
+    options = parse_arguments()
+    check = Check()
+    out = options.out
+    out.mkdir(parents=True, exist_ok=True)
+    design = options.design
+    handoff = options.handoff
+
+    # every view present and not empty
+    views = {"gds": handoff / f"{design}.gds", "lef": handoff / f"{design}.lef", "netlist": handoff / f"{design}.v"}
+    views.update({f"spef {corner}": handoff / f"{design}_{corner}.spef" for corner in CORNERS})
+    views.update({f"sdc {mode}": handoff / f"{design}_{mode}.sdc" for mode in MODES})
+    views.update({f"liberty {mode} {corner}": handoff / f"{design}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS})
+    for name, path in views.items():
+        if not path.is_file() or path.stat().st_size == 0:
+            check.fail(f"{name}: {path} is missing or empty")
+    if check.failures:
+        return finish(check, out)
+
+    # netlist ports, wrapper and constraints
+    try:
+        top, ports, physical = netlist_ports(views["netlist"])
+    except (ValueError, UnicodeDecodeError) as error:
+        check.fail(f"netlist: {error}")
+        return finish(check, out)
+    bit_ports = {name: direction for name, direction in ports.items() if isinstance(name, str)}
+    if top != design:
+        check.fail(f"netlist: module {top}, not {design}")
+    if physical:
+        check.fail(f"netlist: {physical} tap, fill or decap instances")
+    check.say(f"netlist: module {top}, {len(bit_ports)} port bits, no tap, fill or decap instances"
+              if not physical else f"netlist: module {top}, {len(bit_ports)} port bits")
+    wrapper = out / "wrapper.v"
+    write_wrapper(design, ports, wrapper)
+    for mode in MODES:
+        references, dropped = derive_constraints(views[f"sdc {mode}"], out, mode)
+        left_out = ", ".join(f"{count} {word}" for word, count in sorted(dropped.items()))
+        check.say(f"sdc {mode}: {len(references)} reference pins; the view's copy leaves out {left_out}")
+
+    # sessions
+    libraries = {"slow": options.libs_slow, "typical": options.libs_typical, "fast": options.libs_fast}
+    sessions = {
+        "lef": (shlex.split(options.openroad) + ["scripts/handoff_lef.tcl"],
+                {"DESIGN": design, "CHECK_TECH_LEF": options.tech_lef, "CHECK_LEF": str(views["lef"]),
+                 "CHECK_PINS": str(out / "lef_pins.tsv")}),
+        "gds": (shlex.split(options.klayout) + ["-r", "scripts/handoff_gds.py", "-rd", f"gds={views['gds']}",
+                                                "-rd", f"layers={options.layer_properties}",
+                                                "-rd", f"out={out / 'gds.tsv'}"], {}),
+    }
+    for mode in MODES:
+        for corner in CORNERS:
+            sessions[f"view {mode} {corner}"] = (
+                shlex.split(options.sta) + ["scripts/handoff_view.tcl"],
+                {"DESIGN": design, "CHECK_VIEW": str(views[f"liberty {mode} {corner}"]), "CHECK_WRAPPER": str(wrapper),
+                 "CHECK_VIEW_PINS": str(out / f"view_pins_{mode}_{corner}.tsv"),
+                 "CHECK_SDC": str(out / f"view_{mode}.sdc"), "CHECK_SLACK": str(out / f"view_slack_{mode}_{corner}.tsv")})
+            sessions[f"netlist {mode} {corner}"] = (
+                shlex.split(options.sta) + ["scripts/handoff_netlist.tcl"],
+                {"DESIGN": design, "CHECK_LIBS": libraries[corner], "CHECK_NETLIST": str(views["netlist"]),
+                 "CHECK_SPEF": str(views[f"spef {corner}"]), "CHECK_SDC": str(out / f"netlist_{mode}.sdc"),
+                 "CHECK_REFERENCE_PINS": str(out / f"reference_pins_{mode}.txt"),
+                 "CHECK_SLACK": str(out / f"netlist_slack_{mode}_{corner}.tsv")})
+    logs = {name: out / (name.replace(" ", "_") + ".log") for name in sessions}
+    with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
+        codes = dict(zip(sessions, pool.map(lambda name: run(*sessions[name][:1], logs[name], sessions[name][1]), sessions)))
+    for name, code in codes.items():
+        problems = log_problems(logs[name])
+        if code != 0:
+            check.fail(f"{name}: exit {code}, log {logs[name]}")
+        for line in problems[:5]:
+            check.fail(f"{name}: {line.strip()}")
+
+    # abstract
+    signal_pins = {}
+    try:
+        for name, shapes in read_table(out / "lef_pins.tsv", 9).items():
+            kinds = {shape[1] for shape in shapes}
+            if kinds & {"POWER", "GROUND"}:
+                continue
+            edges = {(shape[2], shape[3]) for shape in shapes}
+            signal_pins[name] = (shapes[0][0], edges)
+            if any(edge in ("inside", "none") for edge, layer in edges):
+                check.fail(f"lef: pin {name} has a shape off the outline")
+        summary = {}
+        for name, (direction, edges) in signal_pins.items():
+            for edge in edges:
+                summary[edge] = summary.get(edge, 0) + 1
+        check.say("lef: " + (Path(logs["lef"]).read_text().split("abstract: ", 1)[1].splitlines()[0]
+                             if "abstract: " in logs["lef"].read_text() else "no macro line"))
+        for (edge, layer), count in sorted(summary.items()):
+            check.say(f"lef: {edge:5s} {layer:3s} {count:4d} pins")
+    except (OSError, ValueError) as error:
+        check.fail(f"lef: {error}")
+    compare_ports(check, "lef", bit_ports, {name: value[0] for name, value in signal_pins.items()})
+
+    # layout
+    try:
+        rows = [line.split("\t") for line in (out / "gds.tsv").read_text().splitlines()]
+        tops = [row[1] for row in rows if row[0] == "top"]
+        if tops != [design]:
+            check.fail(f"gds: top cells {tops}, not {design}")
+        for row in rows:
+            if row[0] == "top":
+                check.say(f"gds: top cell {row[1]}, {row[2]} x {row[3]} um")
+        layers = [f"{row[1]} {row[2]} ({row[3]})" for row in rows if row[0] == "layer"]
+        check.say(f"gds: {len(layers)} layers with shapes in the top cell: " + ", ".join(layers))
+        labels = {row[1] for row in rows if row[0] == "label"}
+        compare_ports(check, "gds labels", bit_ports, {name: None for name in labels - {"VDD", "VSS"}})
+    except (OSError, IndexError) as error:
+        check.fail(f"gds: {error}")
+
+    # parasitics: the ports of each file
+    for corner in CORNERS:
+        spef_ports = {}
+        names = {}
+        with open(views[f"spef {corner}"], errors="replace") as stream:
+            section = None
+            for line in stream:
+                if line.startswith("*D_NET"):
+                    break
+                if line.startswith("*NAME_MAP"):
+                    section = "map"
+                elif line.startswith("*PORTS"):
+                    section = "ports"
+                elif line.startswith("*") and not line[1:2].isdigit():
+                    section = None
+                elif section == "map" and line.startswith("*"):
+                    index, name = line.split(None, 1)
+                    names[index] = name.strip().replace("\\", "")
+                elif section == "ports" and line.strip() and not line.startswith("*D_NET"):
+                    fields = line.split()
+                    if len(fields) < 2:
+                        continue
+                    spef_ports[names.get(fields[0], fields[0])] = {"I": "input", "O": "output", "B": "inout"}.get(fields[1])
+        compare_ports(check, f"spef {corner}", bit_ports, spef_ports)
+
+    # views against the netlist
+    tolerance = options.tolerance
+    for mode in MODES:
+        for corner in CORNERS:
+            try:
+                view_pins = {name: rows[0][0] for name, rows in read_table(out / f"view_pins_{mode}_{corner}.tsv", 2).items()}
+                compare_ports(check, f"liberty {mode} {corner}", bit_ports, view_pins)
+                view = read_table(out / f"view_slack_{mode}_{corner}.tsv", 4)
+                flat = read_table(out / f"netlist_slack_{mode}_{corner}.tsv", 4)
+            except (OSError, ValueError) as error:
+                check.fail(f"liberty {mode} {corner}: {error}")
+                continue
+            compare_ports(check, f"netlist {mode} {corner} as read", bit_ports, {name: rows[0][0] for name, rows in flat.items()})
+            clocks = set(re.findall(r"create_clock .*\[get_ports \{?([^}\]]+)\}?\]", views[f"sdc {mode}"].read_text()))
+            compare_slacks(check, mode, corner, view, flat, tolerance, out, clocks)
+
+    return finish(check, out)
+
+
+def compare_ports(check, view, reference, found):
+    missing = sorted(set(reference) - set(found))
+    extra = sorted(set(found) - set(reference))
+    turned = sorted(name for name in set(reference) & set(found)
+                    if found[name] and found[name].lower() != reference[name].lower())
+    for label, names in (("missing", missing), ("not in the netlist", extra), ("of another direction", turned)):
+        if names:
+            check.fail(f"{view}: {len(names)} ports {label}: {', '.join(names[:6])}")
+    if not (missing or extra or turned):
+        check.say(f"{view}: all {len(reference)} ports")
+
+
+def compare_slacks(check, mode, corner, view, flat, tolerance, out, clocks):
+    worst = {"setup": (0.0, ""), "hold": (0.0, "")}
+    one_sided = []
+    lines = []
+    unloaded = sorted(port for port in flat if flat[port][0][1] == "unloaded")
+    for port in sorted(set(view) & set(flat) - clocks - set(unloaded)):
+        for column, kind in ((1, "setup"), (2, "hold")):
+            ours = slack_value(view[port][0][column])
+            theirs = slack_value(flat[port][0][column])
+            if (ours is None) != (theirs is None):
+                one_sided.append(f"{port} {kind}")
+                continue
+            if ours is None:
+                continue
+            difference = ours - theirs
+            lines.append(f"{port}\t{kind}\t{ours:.1f}\t{theirs:.1f}\t{difference:+.1f}")
+            if abs(difference) > abs(worst[kind][0]):
+                worst[kind] = (difference, port)
+    (out / f"compare_{mode}_{corner}.tsv").write_text("port\tcheck\tview_ps\tnetlist_ps\tdifference_ps\n" + "\n".join(lines) + "\n")
+    compared = len(lines)
+    text = f"compare {mode} {corner}: {compared} port slacks ({len(clocks)} clock ports and {len(unloaded)} unloaded inputs left out), largest difference setup {worst['setup'][0]:+.1f} ps " \
+           f"({worst['setup'][1]}), hold {worst['hold'][0]:+.1f} ps ({worst['hold'][1]})"
+    if compared == 0:
+        check.fail(f"compare {mode} {corner}: no port timed in both")
+    elif any(abs(value) > tolerance for value, port in worst.values()):
+        check.fail(text + f", over {tolerance:.1f} ps")
+    else:
+        check.say(text)
+    if one_sided:
+        check.fail(f"compare {mode} {corner}: {len(one_sided)} port checks timed in one only: {', '.join(one_sided[:6])}")
+
+
+def finish(check, out):
+    verdict = "FAIL" if check.failures else "PASS"
+    check.say(f"{verdict} handoff check, {len(check.failures)} failures")
+    (out / "summary.txt").write_text("\n".join(check.lines) + "\n")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
