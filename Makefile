@@ -74,7 +74,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-early equiv-place signoff
 ci:
-	@scripts/ci_steps.sh model-test ci-function place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
+	@scripts/ci_steps.sh model-test ci-function bench-clocks place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function

@@ -118,6 +118,7 @@ CASES = {
     "odd_words": [slice_of(128, 4, 130, rate_blocks, 1101), slice_of(64, 2, 72, rate_blocks, 1102)],
     "tiny_slices": [slice_of(64, 2, 192, rate_blocks, 1200 + index) for index in range(8)],
     "empty_last_step": [slice_of(72, 2, 192, zero_blocks, 1300), slice_of(72, 2, 128, zero_blocks, 1301)],
+    "commit_pair": [slice_of(128, 8, 112, small_blocks, 1400), slice_of(128, 8, 160, small_blocks, 1400)],
 }
 
 

@@ -32,6 +32,20 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# runs beyond the bench's twelve: presetn around a commit, start states and clocks below their listed rates
+[[extra_bench]]
+top = "sapele_esm_tb"
+files = ["tb/sapele_esm_tb.sv"]
+plusargs = [
+    "+test=presetn_commit",
+    "+test=presetn_commit_slow",
+    "+test=start_ones +verilator+rand+reset+1",
+    "+test=start_zeros +verilator+rand+reset+0",
+    "+test=slow_link",
+    "+test=slow_core",
+    "+test=equal_clocks",
+]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
