@@ -421,12 +421,16 @@ supply pins with ``global_connect`` and writes ``build/flow/final.odb`` and
 ``build/flow/final.gds`` with the platform's layer map, the cells kept as
 instances and the register files as empty black boxes.
 
-The abstract of the 128x64 register file puts its supply stripes 0.048 um
-from the pin edge, too close for any wire to end on the pins beside them. The
-flow reads a copy with the stripes 0.096 um from the edge, as in the 64x64
-file, which took detailed routing from 1,427 violations to none. The
-sign-off's routing check reads the abstract that its configuration names, and
-with the platform's own it finds 68 markers at those pin edges.
+The abstract of the 128x64 register file starts its supply stripes 0.048 um
+from the pin edge, 0.024 um from the nearest pins, which is inside the M4
+spacing of 0.072 um to a wide shape. The stripes and pins are fixed and are
+not judged against each other, but any routed metal past a pin's inner edge
+or in front of a stripe's end is. The flow therefore reads a copy of the kit's
+abstract, with its pins and stripes unchanged and an M4 obstruction from 0.024
+to 0.048 um along the pin edge, so that via landings and wire ends stay on the
+pins. Detailed routing ends with no violation, and the sign-off's
+routing check, which reads the kit's own abstract, found no marker on route-11
+(the record of the pin access at the 128x64 register files).
 
 .. image:: images/layout.png
    :width: 800

@@ -303,3 +303,43 @@ all modes and corners, and their netlist column names the routed run.
      - 88 routing (128x64 pins), 0 DRC
      - 9,019
      - Whole sign-off runs
+   * - route-11
+     - 48,137 cells, kit's 128x64 abstract with an obstruction over the pin gap
+     - final database, extracted, GDS
+     - +66.8
+     - 0
+     - +2.6
+     - none over capacity
+     - 0
+     - 11,839
+     - Pin access at the 128x64 register files
+   * - signoff-routing-1
+     - route-11
+     - sign-off routing with no marker (only the stale pending row failed), then macros and grid, passed
+     -
+     -
+     -
+     -
+     - 0 routing
+     -
+     - Pin access at the 128x64 register files
+   * - signoff-routing-2
+     - route-11
+     - sign-off routing with no pending row, passed
+     -
+     -
+     -
+     -
+     - 0 routing
+     -
+     - Pin access at the 128x64 register files
+   * - signoff-slack-6
+     - route-11
+     - sign-off slack, all passed
+     - +40.0
+     - 0
+     - +18.2
+     -
+     -
+     -
+     - Pin access at the 128x64 register files

@@ -42,6 +42,11 @@ The flow now reads a copy of the 128x64 abstract, written by
 64x64 file. Pins, obstructions and size are unchanged. The sign-off
 configuration has to name the same copy for that macro.
 
+The sign-off kept the kit's abstract and found markers at those pins. Route-11
+replaced this copy with one that keeps the kit's stripes and obstructs the gap
+in front of the pins (the record of the pin access at the 128x64 register
+files).
+
 .. list-table::
    :header-rows: 1
 

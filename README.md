@@ -17,14 +17,15 @@ decided something.
 ## Status
 
 The design is **not signed off**: the last whole sign-off (run 5, a clean
-clone of commit d0b86c5) ends `SIGNOFF OPEN`. Every check passes but
-`routing`, whose markers come from the kit's abstract of the 128x64 register
-file and are listed in `signoff/pending`. Setup and hold close on every path in
+clone of commit d0b86c5) ends `SIGNOFF OPEN`. Every check passed but
+`routing`, whose 88 markers at the pins of the 128x64 register files were
+router metal (see the open item below). Setup and hold close on every path in
 all three modes at every corner, the static drop is under 2% on both rails,
 and the mutant bar is met. Run 5 gave the same figures as run 4 (commit
 4e827e2), which the table names; the commits between them add the hand-off
 views and change CI, documents and records, and leave the layout as it was.
-Later commits change records only.
+Later commits change records, and the router's abstract of the 128x64 register
+file.
 
 RTL freeze is declared at commit ca50330, whose last change to the RTL added
 assertions only, and the RTL has not changed since. From here on an RTL change
@@ -53,12 +54,13 @@ Open item, with its cause:
 
 - **Routing at the 128x64 register files.** The kit's abstract of
   `fakeregfile_128x64` ends its M4 supply stripes 0.024 um from some of its
-  0.024 um signal pins. With that abstract the router did not converge
-  (1,427 violations), and with the pins cut to their outer 0.008 um it found
-  no legal access point for 524 pins. It therefore reads a copy with the
-  stripes 0.096 um in, as in the 64x64 abstract, and finishes clean; the
-  sign-off reads the kit's abstract and finds
-  88 markers. See `runs/route_first.rst` and `runs/signoff_whole.rst`.
+  0.024 um signal pins. Each of the 88 markers of runs 4 and 5 was metal that
+  the router added past a pin or in front of a stripe's end, where its copy of
+  the abstract showed the stripes 0.096 um in. None was the kit's pin and
+  stripe geometry alone. The router now reads the kit's abstract with an M4
+  obstruction over that gap and routes clean, and the routing check alone
+  finds no marker on that layout (route-11). The item stays open until a whole
+  sign-off has run on it. See `runs/regfile_pins.rst`.
 
 Known weaknesses, not closed by any check:
 
