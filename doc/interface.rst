@@ -163,6 +163,11 @@ Registers are 32 bits wide at word addresses. An access to any other address
 completes with ``apb_pslverr`` high, writes nothing and reads 0. Byte strobes
 select the bytes written. Reserved bits read 0 and ignore writes.
 
+The reset column gives the value after power-on. The ``presetn`` column says
+what ``presetn`` alone does. It resets the staged configuration, so a
+``COMMIT`` after it commits the reset values unless ``BPP`` and ``SLICE`` are
+written again, and it keeps the committed configuration that the lanes use.
+
 .. list-table::
    :header-rows: 1
 
@@ -170,47 +175,56 @@ select the bytes written. Reserved bits read 0 and ignore writes.
      - Name
      - Access
      - Reset
+     - ``presetn``
      - Fields
    * - 0x000
      - ``ID``
      - RO
      - 0x45534D01
+     -
      - block identifier
    * - 0x004
      - ``CONTROL``
      - WO
      - 0
+     - a pending commit stays pending
      - bit 0 ``COMMIT``, bit 1 ``RESUME``; write 1 to act, reads 0
    * - 0x008
      - ``RATE``
      - RW
      - 0
+     - kept
      - bit 0 ``RATE``: 0 high, 1 low; reads the rate in use
    * - 0x00C
      - ``STATUS``
      - RO, W1C
      - 0
+     - W1C bits cleared, RO bits kept
      - see below
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - 0
+     - reset
      - bit 0 switch done, bit 1 over-size, bit 2 framing error
    * - 0x020
      - ``BPP``
      - RW
      - 128
+     - reset
      - bits 7:0 ``BPP_X16``, bits per pixel in sixteenths, 64 to 192
    * - 0x024
      - ``SLICE``
      - RW
      - 0x006C_0F00
+     - reset
      - bits 11:0 ``WIDTH`` in pixels (multiple of 8, 64 to 3840), bits 24:16
        ``HEIGHT`` in lines (even, 2 to 256)
    * - 0x028
      - ``WORDS``
      - RO
      - 51840
+     - reset
      - bits 17:0, the slice size ``W`` in words of the staged configuration
 
 ``STATUS`` fields:
@@ -287,10 +301,9 @@ Requests that meet
        (``apb_pslverr``)
    * - a flag set by hardware in the cycle in which software clears it
      - the flag stays set
-   * - ``presetn`` asserted from two ``pclk`` cycles before a ``COMMIT``
-       write to five core clock cycles after it
-     - the lanes may load a mix of the committed and the reset values, so
-       the SoC must not assert ``presetn`` in that interval
+   * - ``presetn`` at any cycle around a ``COMMIT`` write
+     - the commit is lost to the reset or taken whole, and each lane loads
+       the old or the new configuration
    * - any reset during a switch or a pause
      - the switch completes and the pause holds; see the specification
    * - ``link_rst_n`` while a slice's tail of zero words is sent

@@ -292,12 +292,26 @@ The core and link clocks are each selected by a glitch-free mux
 (``esm_clk_mux``): three clock-gate cells, for source A, source B and
 ``scan_clk``, merged by one OR3 cell at the root of the tree. The select comes
 from a register of the mux's own domain and is synchronized into each source
-clock with two flops. A source's gate opens only after the other source's gate
-is seen closed, and ``scan_mode`` closes both functional gates and opens the
-scan gate. The mux reports the source in use back to its domain through two
-flops of that domain. ``pclk`` has the same structure with one functional
-source. Both functional sources of a mux must run whenever it switches or
-leaves power-on reset.
+clock with two flops. Each source side reports the state of its own gate to
+the other through a flop that follows the gate's enable, in reset too, and
+two flops of the other source. A closed gate opens only after the other
+source's gate is seen closed, an open gate stays open until the select moves,
+and ``scan_mode`` closes both functional gates and opens the scan gate. The
+mux reports the source in use back to its domain through two flops of that
+domain. ``pclk`` has the same structure with one functional source. An
+assertion in the mux checks, in reset too, that the enables of the two
+functional gates are never high together. This is stricter than the gates
+themselves, which open on the enable that their latch holds while the clock
+is low.
+
+Both functional sources of a mux must run whenever it switches. At power-on,
+source A must run and source B may be stopped, held low. If the A side still
+sees B's gate open after 63 cycles of source A in power-on, it takes source B
+as stopped and opens A without it, so power-on must then last at least 80
+cycles of source A. A stopped gate keeps the enable that it had when its clock
+stopped. A source B that stopped while its gate was open therefore passes its
+first cycles when it starts again, and must start only while its domain is in
+reset. Until then the mux's report to its domain shows source B in use.
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +342,15 @@ cycles of the slowest clock in use.
 
 *Power-on* is the state in which a domain's reset and ``presetn`` are asserted
 together (for the APB domain, all three resets). Only power-on resets the clock
-mux's select and handshake flops, the rate-switch request and resume toggles
-and their synchronized copies, and the pause state. The muxes leave power-on
-on source A. No reset changes the rate in use.
+muxes' synchronizers (but not the copy of B's gate state on the A side), the
+rate-switch request and resume toggles and their synchronized copies, the
+pause state, and the committed configuration with its commit toggle. The muxes
+leave power-on on source A. No reset changes the rate in use.
+
+The assertions of the design hold off while their domain is in reset, and
+from the start of a simulation until that reset has first acted. A flag that
+the first reset clears marks that start, so this holds for registers that
+start at all zeros or all ones. The mux check above is the exception.
 
 A reset of one domain alone does the following.
 
@@ -353,10 +373,13 @@ A reset of one domain alone does the following.
    link side has left reset.
 
 ``presetn``
-   The registers return to their reset values. The core and link domains keep
-   the configuration and the rate that they have loaded until software commits
-   new ones, and the rate field reads back the rate in use. A switch or a
-   pause in progress goes on unchanged.
+   The staged configuration, ``IRQ_ENABLE`` and the status flags that software
+   clears return to their reset values. The committed configuration, a commit
+   in progress, the rate and a switch or pause in progress are kept, and the
+   rate field reads back the rate in use. A commit is therefore whole against
+   ``presetn`` at any cycle. A ``COMMIT`` write is either lost to the reset or
+   taken with the staged values that it finds, and each lane loads the old or
+   the new configuration.
 
 Rate switch
 -----------
