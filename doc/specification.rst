@@ -350,7 +350,9 @@ leave power-on on source A. No reset changes the rate in use.
 The assertions of the design hold off while their domain is in reset, and
 from the start of a simulation until that reset has first acted. A flag that
 the first reset clears marks that start, so this holds for registers that
-start at all zeros or all ones. The mux check above is the exception.
+start at all zeros or all ones. The mux check above holds off only until
+the first reset of each of its two sides has acted, and is checked in every
+later reset.
 
 A reset of one domain alone does the following.
 
