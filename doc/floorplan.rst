@@ -371,40 +371,38 @@ the limits. The figures below are those of ``high``; ``low`` differs by under
      - slow
      - 267.3 to 303.4
      - 36.1
-     - 182.2 to 213.0
-     - 30.8
+     - 250.0 to 285.3
+     - 35.3
    * - core, ``clk_a``
      - fast
      - 174.2 to 196.5
      - 22.3
-     - 115.2 to 135.3
-     - 20.1
+     - 160.1 to 182.2
+     - 22.0
    * - link, ``lnk_a``
      - slow
      - 153.4 to 163.2
      - 9.8
-     - 95.4 to 106.4
-     - 11.0
+     - 142.7 to 151.8
+     - 9.0
    * - APB, ``pclk``
      - slow
      - 147.4 to 150.7
      - 3.3
-     - 85.9 to 94.9
-     - 9.1
+     - 138.6 to 144.7
+     - 6.1
    * - mux flops, ``clk_a``
      - slow
      - 123.5 to 124.9
      -
-     - 65.3
+     - 105.7 to 106.7
      -
 
-The estimates after the tree lie 60 to 90 ps above the flow's extracted
-figures of the routed layout at the slow corner. The sign-off's own
-extraction puts the mean arrival of ``clk_a`` in ``high`` at 227.4 ps at the
-slow corner, above the flow's latest pin, so the neighbours balance to the
-sign-off's figures until the two extractions agree. Sign-off passes its clock
-checks on this layout, with a worst clock slew of 28.6 ps at the typical
-corner.
+The routed figures are those of ``make signoff-clocks`` on ``route-11``. The
+estimates after the tree lie 6 to 18 ps above them at the slow corner. The
+flow reads its extraction back from SPEF with the sign-off's cut resistances,
+and its mean ``clk_a`` arrival in ``high`` at the slow corner, 253.9 ps, is
+within 1 ps of the sign-off's (run record "Extraction against the sign-off's").
 
 Routing
 -------
@@ -415,6 +413,9 @@ edge over its capacity. 69 edges, scattered over the core, exceed the adjusted
 capacity by one or two tracks, and 40 after repair. Repair then works on the global routes, and
 detailed routing ends with no violation. The kit states no antenna rules, and
 the antenna check finds nothing on the global or the detailed routes.
+``make eco`` repairs setup, hold and the electrical limits on extracted wires
+at both corners, under the flow constraints and then in ``shift``, and routes
+again only the nets that the repair touched (run record "ECO stage").
 ``make finish`` fills every row with the fillers of its threshold, joins all
 supply pins with ``global_connect`` and writes ``build/flow/final.odb`` and
 ``final.def``. ``make gds`` merges the cells' own layouts into
@@ -440,10 +441,10 @@ routing check, which reads the kit's own abstract, found no marker on route-11
 
    * - Result of the final database
      - Value
-   * - Worst setup slack, slow corner, extracted
-     - +45.5 ps
-   * - Worst hold slack, fast corner, extracted
-     - +3.9 ps
+   * - Worst setup slack, slow corner, extracted (``route-11``)
+     - +19.9 ps
+   * - Worst hold slack, fast corner, extracted (``route-11``)
+     - +23.2 ps
    * - Router violations
      - 0
    * - Cells, without taps and fillers

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 define_corners slow fast
 foreach liberty $liberty_files {
     read_liberty -corner slow $liberty
@@ -26,8 +26,14 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
 # Extraction drops the router's patches, so timing on extracted wires follows
-# the writes.
+# the writes. The timer sees the extraction only once it is read back from
+# SPEF, and until then it times the routed design with no wire load at all.
+foreach {layer resistance} $cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 5 -format end > $out_dir/final_setup_$corner.rpt
     report_checks -corner $corner -path_delay min -group_path_count 5 -format end > $out_dir/final_hold_$corner.rpt

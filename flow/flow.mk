@@ -142,10 +142,30 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
 
 route: $(FLOW_DIR)/route.odb
 
-# fill, supplies and the final database, timed on extracted wires
-FINISH_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/finish.tcl $(FLOW_DIR)/route.sha
+# repair on extracted wires at both corners, under the flow constraints and
+# then in shift, and routes of what changed; a pass with nothing to repair
+# hands its database on as it is
+.PHONY: eco
+ECO_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/eco.tcl $(FLOW_DIR)/route.sha
 
-$(FLOW_DIR)/finish.sha: FORCE | $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/eco.sha: FORCE | $(FLOW_DIR)/route.odb
+	$(call content_stamp,$(ECO_INPUTS),$(FAST_LIBS))
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
+	@for mode in functional shift; do \
+		echo "layout stage eco, $$mode, log in $(FLOW_DIR)/eco_$$mode.log"; \
+		$(FLOW_ENV) ECO_MODE=$$mode $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco_$$mode.log 2>&1 \
+			|| { tail -30 $(FLOW_DIR)/eco_$$mode.log; exit 1; }; \
+		grep -E '^eco' $(FLOW_DIR)/eco_$$mode.log; \
+	done
+	@touch $@
+
+eco: $(FLOW_DIR)/eco.odb
+
+# fill, supplies and the final database, timed on extracted wires
+FINISH_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/finish.tcl $(FLOW_DIR)/eco.sha
+
+$(FLOW_DIR)/finish.sha: FORCE | $(FLOW_DIR)/eco.odb
 	$(call content_stamp,$(FINISH_INPUTS),$(FAST_LIBS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.sha

@@ -25,6 +25,9 @@ write_verilog -remove_cells $physical_masters $handoff_dir/$design.v
 # Parasitics for each corner of the sign-off, slow with maximum RC, fast with
 # minimum RC. The kit's extraction rules hold a single model, so all three
 # corners take model 0 and their files differ only in name.
+foreach {layer resistance} $cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+}
 foreach {corner model} {slow 0 typical 0 fast 0} {
     define_process_corner -ext_model_index $model $corner
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules

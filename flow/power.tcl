@@ -9,7 +9,12 @@ read_sdc constraints/${design}_high.sdc
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+foreach {layer resistance} $cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/power.spef
+read_spef $out_dir/power.spef
 
 # cells at the timer's default activity, register files at their stated power
 set block [ord::get_db_block]

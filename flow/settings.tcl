@@ -64,6 +64,10 @@ set stack_rows 4
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
+# extraction as at sign-off: the platform's rules with these cut resistances,
+# in ohms a cut; the platform's setRC.tcl leaves V9 at none
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -119,3 +123,9 @@ set route_adjustment 0.25
 set route_iterations 100
 # the filler step fills each threshold's implant with its own fillers
 set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# repair on extracted wires after routing, in ps; a corner whose worst slack
+# is below a margin is repaired up to it. The hold margin covers the 9.8 ps by
+# which the flow's extraction read hold above the sign-off's at some endpoints.
+set eco_setup_margin 20
+set eco_hold_margin 10

@@ -8,7 +8,10 @@ them is an estimate.
 
 Routed figures are those of the flow constraints on extracted wires, with
 hold at the fast corner. Sign-off rows carry the sign-off's worst figures over
-all modes and corners, and their netlist column names the routed run.
+all modes and corners, and their netlist column names the routed run. Up to
+route-11 the extraction never reached the flow's timer, so those routed
+figures rest on pin loads without wires (the record on extraction against the
+sign-off's).
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +346,23 @@ all modes and corners, and their netlist column names the routed run.
      -
      -
      - Pin access at the 128x64 register files
+   * - route-12
+     - 48,137 cells, extraction read back from SPEF, ECO stage
+     - final database, extracted, GDS
+     - +19.9
+     - 0
+     - +23.2
+     - none over capacity
+     - 0
+     - 11,834
+     - Extraction against the sign-off's; ECO stage
+   * - signoff-slack-7
+     - route-12
+     - sign-off slack and clocks, all passed
+     - +26.6
+     - 0
+     - +16.4
+     -
+     -
+     -
+     - Extraction against the sign-off's

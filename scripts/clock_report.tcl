@@ -23,11 +23,15 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 if {$::env(CLOCK_PARASITICS) eq "extract"} {
+    foreach {layer resistance} $cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+    }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     # the timer sees extracted wires only through a parasitics file
     set parasitics [file rootname $table]_${mode}_$corner.spef
     write_spef $parasitics
     read_spef $parasitics
+    file delete $parasitics
 } elseif {$::env(CLOCK_PARASITICS) eq "estimate"} {
     set_wire_rc -clock -layer $trunk_layer
     estimate_parasitics -placement
