@@ -53,10 +53,14 @@ set_false_path -hold -from [get_cells {u_core_ctrl.ack_q* u_core_ctrl.u_switch.r
 set_max_delay -ignore_clock_latency 800 -from [get_cells {u_lane*.u_ofifo.write_gray* u_lane*.u_ofifo.record_write_gray*}] -to [get_cells {u_lane*.u_ofifo.u_write_gray_sync.stage1_q* u_lane*.u_ofifo.u_record_write_sync.stage1_q*}]
 # no hold relation between the core and link clocks
 set_false_path -hold -from [get_cells {u_lane*.u_ofifo.write_gray* u_lane*.u_ofifo.record_write_gray*}] -to [get_cells {u_lane*.u_ofifo.u_write_gray_sync.stage1_q* u_lane*.u_ofifo.u_record_write_sync.stage1_q*}]
-# word flags and slice records are read only behind a synchronized write pointer
-set_max_delay -ignore_clock_latency 2000 -from [get_cells {u_lane*.u_ofifo.sideband[* u_lane*.u_ofifo.record[*}] -to [get_clocks $link_clock]
-# no hold relation between the core and link clocks
-set_false_path -hold -from [get_cells {u_lane*.u_ofifo.sideband[* u_lane*.u_ofifo.record[*}] -to [get_clocks $link_clock]
+# In shift the link clock is the scan clock, and a bound to it would also take
+# the chain paths from these flops, with their hold checks.
+if {$constraint_mode ne "shift"} {
+    # word flags and slice records are read only behind a synchronized write pointer
+    set_max_delay -ignore_clock_latency 2000 -from [get_cells {u_lane*.u_ofifo.sideband[* u_lane*.u_ofifo.record[*}] -to [get_clocks $link_clock]
+    # no hold relation between the core and link clocks
+    set_false_path -hold -from [get_cells {u_lane*.u_ofifo.sideband[* u_lane*.u_ofifo.record[*}] -to [get_clocks $link_clock]
+}
 
 # output fifos, link to core
 # gray read pointers and the open flag into the core synchronizers
