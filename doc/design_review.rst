@@ -187,3 +187,105 @@ plan as stated.
      - A layout stage repairs hold under the shift constraints before
        routing.
      - sign-off ``slack``, ``output_hold/shift/FF``
+
+Review of the routed design
+---------------------------
+
+A review of the documents, constraints, flow, records and layout picture of the
+first routed design found the cases below. Each was first shown by a test or
+run on the design as it stood, then fixed at its cause where that run failed.
+The RTL changes cite the finding in their commit messages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R3-1
+     - A power-on reset while a mux is on source B opened both gates for a few
+       nanoseconds, since the A side's copy of B's gate state was reset to
+       closed before B's own flop had closed. At six of eight phases the mux
+       outputs had phases down to 87 ps (core) and 29 ps (link).
+     - high
+     - The A side's copy of B's state has no reset, and both sides' report
+       flops follow their gates in reset too, so a closed A gate waits for B's
+       own flop. A source B that stays silent for 63 cycles of A in power-on
+       is taken as stopped. An assertion in each mux checks that both enables
+       are never high together.
+     - ``make bench-clocks`` (``mux_power_on`` at eight phases); the mux
+       assertion in every bench run (``low_rate_resets`` failed on it before)
+   * - R3-2
+     - The RTL read three arrays past their end, so the equivalence job let
+       unknown reference values take any value.
+     - medium
+     - The layout table of the group coder has 16 entries, the word queue's
+       merge window and its entry read have defined values past the window.
+       The equivalence job no longer lets unknowns of the reference take any
+       value.
+     - ``make equiv`` on the synthesized and placed netlists; lint without
+       range warnings
+   * - R3-3
+     - ``presetn`` shortly before a ``COMMIT`` write reset the committed
+       values that the core was about to load. With the core at 104 MHz, lane
+       1 loaded a configuration that was neither the old nor the new one. At
+       the listed core rate the run passed.
+     - high
+     - The committed configuration and its toggle reset at power-on only.
+       The interface's rule for the SoC is gone.
+     - bench ``presetn_commit`` and ``presetn_commit_slow``
+   * - R3-4
+     - The flow's timing on extracted wires read faster than the sign-off's
+       (mean ``clk_a`` arrival 186 against 255 ps, setup +41 against
+       +17.5 ps). The extraction never reached the flow's timer, which timed
+       the routed design with pin loads and no wires.
+     - high
+     - Every extraction of the flow sets the sign-off's cut resistances and
+       is read back from SPEF. Arrivals now agree within 2 ps and hold within
+       1.3 ps. The flow's extractor reads about 12% more capacitance, so its
+       setup stays 10 to 15 ps below the sign-off's.
+     - correlation table in ``runs/extraction.rst``; ``make signoff-clocks``
+       against the sign-off's ``clocks``
+   * - R3-5
+     - The sign-off found 88 M4 markers at the 128x64 register files' pins,
+       where the router read a copy of the abstract with the supply stripes
+       moved in. Every marker was router metal past a pin's inner edge or in
+       front of a stripe's end, none the kit's geometry alone.
+     - high
+     - The router reads the kit's abstract with an M4 obstruction over the
+       gap between the pins and the stripes.
+     - ``signoff run --only routing``; ``scripts/regfile_markers.py``
+       classifies each marker (``runs/regfile_pins.rst``)
+   * - R3-6
+     - The flow had no ECO stage, so every late fix re-ran the layout from the
+       tree.
+     - medium
+     - ``make eco`` repairs the routed database at both corners on the
+       extracted wires, under the flow constraints and then under the shift
+       constraints, routes the changed nets again and hands the result to the
+       finish stage. It passes the database on unchanged where nothing is
+       below its margins (setup 20 ps, hold 10 ps).
+     - ``runs/eco.rst``; the stage stops on a database that it cannot route
+       clean
+   * - R3-7
+     - ``no_record_overflow`` and 23 other assertions fired in the first
+       nanosecond when the registers started at all ones, before any reset
+       had acted.
+     - low
+     - Each assertion holds off while its domain is in reset and until that
+       reset has first acted. The mux check holds off only until both its
+       sides' first reset.
+     - bench ``start_ones`` and ``start_zeros``; the four-state run
+   * - R3-8
+     - Only ``clk_b`` had been run below its listed frequency.
+     - medium
+     - No fix needed: the link clocks at 100 MHz against the core, the core at
+       200 and 100 MHz against the link, and every core and link clock at
+       100 MHz with ``pclk`` all pass bit-exact with a commit during a slice.
+       ``pclk`` is listed at 100 MHz and the link clocks may not go below it,
+       so ``pclk`` faster than a link clock is outside the specification, and
+       equal rates are its limit.
+     - bench ``slow_link``, ``slow_core`` and ``equal_clocks``
