@@ -187,6 +187,14 @@ plan as stated.
      - A layout stage repairs hold under the shift constraints before
        routing.
      - sign-off ``slack``, ``output_hold/shift/FF``
+   * - L-3
+     - In ``shift`` the link clock is the scan clock, so the output FIFO's
+       bound from its records and word flags to the link clock also took the
+       chain paths from those flops and removed their hold checks. Once a
+       chain ended on a record flop, ``scan_out`` read -3.2 ns in the flow.
+     - medium
+     - The bound and its hold exception apply outside ``shift`` only.
+     - the layout's ECO stage in ``shift``; sign-off ``slack``
 
 Review of the routed design
 ---------------------------
