@@ -32,7 +32,8 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
-# runs beyond the bench's twelve: presetn around a commit, start states and clocks below their listed rates
+# runs beyond the bench's twelve: presetn around a commit, start states, clocks below their listed
+# rates and power-on with source B stopped
 [[extra_bench]]
 top = "sapele_esm_tb"
 files = ["tb/sapele_esm_tb.sv"]
@@ -44,6 +45,7 @@ plusargs = [
     "+test=slow_link",
     "+test=slow_core",
     "+test=equal_clocks",
+    "+test=b_stopped",
 ]
 
 # scan
