@@ -10,9 +10,9 @@ set_max_delay -ignore_clock_latency 800 -from [get_cells u_core_ctrl.u_switch.se
 # no hold relation between the tree and the raw sources
 set_false_path -hold -from [get_cells u_core_ctrl.u_switch.select_q*] -to [get_cells {u_core_mux.two_sources.u_select_in_a.stage1_q* u_core_mux.two_sources.u_select_in_b.stage1_q*}]
 # handshake between the two sources, which are asynchronous
-set_max_delay -ignore_clock_latency 800 -from [get_cells {u_core_mux.two_sources.a_closed_q* u_core_mux.two_sources.b_open_q*}] -to [get_cells {u_core_mux.two_sources.u_a_closed_in_b.stage1_q* u_core_mux.two_sources.u_b_open_in_a.stage1_q*}]
+set_max_delay -ignore_clock_latency 800 -from [get_cells {u_core_mux.two_sources.a_closed_q* u_core_mux.two_sources.b_open_q* u_core_mux.two_sources.b_reset_closed_q*}] -to [get_cells {u_core_mux.two_sources.u_a_closed_in_b.stage1_q* u_core_mux.two_sources.u_b_open_in_a.stage1_q* u_core_mux.two_sources.u_b_reset_closed_in_a.stage1_q*}]
 # no hold relation between asynchronous sources
-set_false_path -hold -from [get_cells {u_core_mux.two_sources.a_closed_q* u_core_mux.two_sources.b_open_q*}] -to [get_cells {u_core_mux.two_sources.u_a_closed_in_b.stage1_q* u_core_mux.two_sources.u_b_open_in_a.stage1_q*}]
+set_false_path -hold -from [get_cells {u_core_mux.two_sources.a_closed_q* u_core_mux.two_sources.b_open_q* u_core_mux.two_sources.b_reset_closed_q*}] -to [get_cells {u_core_mux.two_sources.u_a_closed_in_b.stage1_q* u_core_mux.two_sources.u_b_open_in_a.stage1_q* u_core_mux.two_sources.u_b_reset_closed_in_a.stage1_q*}]
 # the source in use returns from the raw b source to the core tree
 set_max_delay -ignore_clock_latency 800 -from [get_cells u_core_mux.two_sources.b_open_q*] -to [get_cells u_core_mux.two_sources.u_source_report.stage1_q*]
 # no hold relation between the raw source and the tree
@@ -24,9 +24,9 @@ set_max_delay -ignore_clock_latency 800 -from [get_cells u_link_ctrl.u_switch.se
 # no hold relation between the tree and the raw sources
 set_false_path -hold -from [get_cells u_link_ctrl.u_switch.select_q*] -to [get_cells {u_link_mux.two_sources.u_select_in_a.stage1_q* u_link_mux.two_sources.u_select_in_b.stage1_q*}]
 # handshake between the two sources, which are asynchronous
-set_max_delay -ignore_clock_latency 800 -from [get_cells {u_link_mux.two_sources.a_closed_q* u_link_mux.two_sources.b_open_q*}] -to [get_cells {u_link_mux.two_sources.u_a_closed_in_b.stage1_q* u_link_mux.two_sources.u_b_open_in_a.stage1_q*}]
+set_max_delay -ignore_clock_latency 800 -from [get_cells {u_link_mux.two_sources.a_closed_q* u_link_mux.two_sources.b_open_q* u_link_mux.two_sources.b_reset_closed_q*}] -to [get_cells {u_link_mux.two_sources.u_a_closed_in_b.stage1_q* u_link_mux.two_sources.u_b_open_in_a.stage1_q* u_link_mux.two_sources.u_b_reset_closed_in_a.stage1_q*}]
 # no hold relation between asynchronous sources
-set_false_path -hold -from [get_cells {u_link_mux.two_sources.a_closed_q* u_link_mux.two_sources.b_open_q*}] -to [get_cells {u_link_mux.two_sources.u_a_closed_in_b.stage1_q* u_link_mux.two_sources.u_b_open_in_a.stage1_q*}]
+set_false_path -hold -from [get_cells {u_link_mux.two_sources.a_closed_q* u_link_mux.two_sources.b_open_q* u_link_mux.two_sources.b_reset_closed_q*}] -to [get_cells {u_link_mux.two_sources.u_a_closed_in_b.stage1_q* u_link_mux.two_sources.u_b_open_in_a.stage1_q* u_link_mux.two_sources.u_b_reset_closed_in_a.stage1_q*}]
 # the source in use returns from the raw b source to the link tree
 set_max_delay -ignore_clock_latency 800 -from [get_cells u_link_mux.two_sources.b_open_q*] -to [get_cells u_link_mux.two_sources.u_source_report.stage1_q*]
 # no hold relation between the raw source and the tree

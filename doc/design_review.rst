@@ -220,12 +220,19 @@ The RTL changes cite the finding in their commit messages.
        outputs had phases down to 87 ps (core) and 29 ps (link).
      - high
      - The A side's copy of B's state has no reset, and both sides' report
-       flops follow their gates in reset too, so a closed A gate waits for B's
-       own flop. A source B that stays silent for 63 cycles of A in power-on
-       is taken as stopped. An assertion in each mux checks that both enables
-       are never high together.
-     - ``make bench-clocks`` (``mux_power_on`` at eight phases); the mux
-       assertion in every bench run (``low_rate_resets`` failed on it before)
+       flops follow their gates in reset too, so a closed A gate waits for
+       B's own flop. A power-on while a switch was opening B still opened both
+       gates (five of six points, link phases down to 0.16 ns), since B's
+       report of a gate that had just opened had not yet arrived. In power-on
+       a closed A gate now also waits until B reports its gate closed from
+       within its own power-on. An assertion in each mux checks that both
+       enables are never high together. A time-out that let A open without a
+       stopped source B was tried and withdrawn, because B's gate kept its
+       enable and passed its first pulse when B started again (``b_stopped``
+       failed on the assertion). Both sources must run during power-on.
+     - ``make bench-clocks`` (``mux_power_on`` at eight phases,
+       ``switch_power_on`` at twelve points of a switch); the mux assertion in
+       every bench run (``low_rate_resets`` failed on it before)
    * - R3-2
      - The RTL read three arrays past their end, so the equivalence job let
        unknown reference values take any value.

@@ -304,14 +304,11 @@ functional gates are never high together. This is stricter than the gates
 themselves, which open on the enable that their latch holds while the clock
 is low.
 
-Both functional sources of a mux must run whenever it switches. At power-on,
-source A must run and source B may be stopped, held low. If the A side still
-sees B's gate open after 63 cycles of source A in power-on, it takes source B
-as stopped and opens A without it, so power-on must then last at least 80
-cycles of source A. A stopped gate keeps the enable that it had when its clock
-stopped. A source B that stopped while its gate was open therefore passes its
-first cycles when it starts again, and must start only while its domain is in
-reset. Until then the mux's report to its domain shows source B in use.
+Both functional sources of a mux must run whenever it switches and throughout
+power-on. Power-on may come at any point of a switch. A report of B's gate as
+closed can then be stale, since a switch may be opening B, so in power-on a
+closed A gate opens only once B reports its gate closed from within its own
+power-on, through a flop of its own and two flops of source A.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +335,8 @@ flops and used as a synchronous reset. A domain is *in reset* in every cycle in
 which its synchronized reset is asserted. No port accepts or presents a
 transfer while the logic behind it is in reset. In scan mode the synchronized
 resets are held inactive. A reset input must be held asserted for at least four
-cycles of the slowest clock in use.
+cycles of the slowest clock in use, and power-on for at least sixteen, so that
+a mux on source B hands its domain over to source A within it.
 
 *Power-on* is the state in which a domain's reset and ``presetn`` are asserted
 together (for the APB domain, all three resets). Only power-on resets the clock

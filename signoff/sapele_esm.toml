@@ -45,7 +45,6 @@ plusargs = [
     "+test=slow_link",
     "+test=slow_core",
     "+test=equal_clocks",
-    "+test=b_stopped",
 ]
 
 # scan
@@ -94,8 +93,8 @@ reason = "asynchronous reset inputs, each synchronized by two flops in every dom
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_ctrl.u_switch.select_q", "u_link_ctrl.u_switch.select_q", "u_core_mux.two_sources.a_closed_q", "u_core_mux.two_sources.b_open_q", "u_link_mux.two_sources.a_closed_q", "u_link_mux.two_sources.b_open_q"]
-reason = "clock mux select and gate handshake, single levels that change once a switch and are held while both sources run"
+from = ["u_core_ctrl.u_switch.select_q", "u_link_ctrl.u_switch.select_q", "u_core_mux.two_sources.a_closed_q", "u_core_mux.two_sources.b_open_q", "u_core_mux.two_sources.b_reset_closed_q", "u_link_mux.two_sources.a_closed_q", "u_link_mux.two_sources.b_open_q", "u_link_mux.two_sources.b_reset_closed_q"]
+reason = "clock mux select, gate handshake and power-on report, single levels that change once a switch or a power-on and are held while both sources run"
 
 [[crossing]]
 scheme = "synchroniser"
