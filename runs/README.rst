@@ -366,3 +366,13 @@ sign-off's).
      -
      -
      - Extraction against the sign-off's
+   * - signoff-whole-6
+     - clean clone of 3ab444b
+     - whole sign-off, all modes, every check but record passed
+     - +46.9
+     - 0
+     - +21.2
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 9,026
+     - Whole sign-off runs

@@ -169,3 +169,40 @@ ended ``SIGNOFF OPEN`` with 27 checks passed and ``routing`` open, and its
 static drop 1.83%, 88 routing markers, power 96.0 mW, mutants 26 of 30. The
 project's own checks passed with the same chains, SLVT share and utilization.
 
+
+Sixth run (commit 3ab444b)
+--------------------------
+
+The sixth run carries the RTL fixes of the review of the routed design
+(R3-1 to R3-3 and R3-7 in the design review, before the last change to the
+clock mux), the router's abstract with the obstruction over the register
+files' pin gap, the extraction read back from SPEF, the ECO stage and the
+output FIFO's crossing bound outside ``shift`` (L-3). It ran without
+``--record`` and took 27 minutes for the sign-off command and 3 for the
+layout.
+
+Every check passed but ``record``, whose figures had moved against the
+committed ``runs/signoff.csv`` of run 4. The project's own checks, the
+rate-switch run among them, passed.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, bench, coverage, equiv
+   PASS  grid, lvs, crossings, macros, electrical, parasitics, corners
+   PASS  slack, gatesim, rtl, drc, mutants, power, routing, ir, clocks
+   PASS  exceptions, constrained, sdc, goals
+   FAIL  record       14 of 16 items passed
+         fail excepted_endpoints: 1226, recorded as 3002 (within 0.02)
+         fail setup_slack_ns: 0.04689, recorded as 0.017501 (within 0.0178)
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS rate switch: phases, switch times and words on both lanes
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 1.44 % (898 of 62278 standard cells, at most 28 %)
+   PASS utilization: 47.89 % of a 21787.0 um2 core (target 48.0 +- 1.0)
+
+Routing passed with no marker. Setup was +46.9 ps (``high``, SS), hold
++21.2 ps at FF in every mode, static drop 1.83% on VSS, power 95.7 mW and
+mutants 26 of 30. The endpoints that an exception covers fell from 3,002 to
+1,226, because the output FIFO's bound to the link clock no longer takes the
+scan paths in ``shift``. The next run records the figures.
