@@ -157,3 +157,45 @@ written when the entry is not). The ``empty_last_step`` case was aimed at the
 first. It passes on that mutant, because the last step is loaded while the
 word before it is still in M2, and the branch that the mutant changes is taken
 only when the last step arrives after that word has moved on to M3.
+
+After the review of the routed design
+-------------------------------------
+
+The review of the routed design changed the clock mux, the register block's
+commit, the array reads and the assertions, and added seven runs in a second
+bench list of the same top (``[[extra_bench]]``), which counts for coverage
+and mutants but not at a release. The draw moved with the new text of the
+clock mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and bench
+     - All modules
+     - Control logic
+   * - so-mut on 91e407d
+     - twelve runs, first RTL fix of the review
+     - 26 of 30
+     - 16 of 20
+   * - so-mut on 6d1acb1
+     - with ``b_stopped``, which caught the stuck reset of the stopped-B
+       time-out
+     - 27 of 30
+     - 16 of 20
+   * - so-func on 5bede65
+     - the time-out and ``b_stopped`` withdrawn, the power-on report from B
+       added
+     - 26 of 30
+     - 16 of 20
+
+The survivors of the last draw over all modules are 1, 2 and 16 (the three
+of the table above, 16 being the earlier 15) and 14, the A side's copy of B's
+power-on report stuck at 0 in the core mux
+(``esm_clk_mux.v:67``). With that mutant a mux that enters power-on on
+source B opens A only when power-on ends, and the domain, which was reset on
+B's clock before B closed, starts two cycles later. No port of the top bench
+shows that. ``make bench-clocks`` now checks that each mux output runs when
+power-on ends, and fails on this mutant in 19 of its 20 runs (a copy of the
+RTL with the term tied low). That bench does not count for the sign-off's
+draw. The four survivors in control logic are those listed above.
