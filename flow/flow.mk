@@ -243,7 +243,8 @@ handoff-check: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_CHECK_DIR)
 	python3 scripts/handoff_check.py $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OPTIONS)
 
-# the check must fail on a timing view without one of its pins
+# the check must fail on a timing view without one of its pins, and on one
+# whose clock-to-output arcs of a port are 50 ps late
 handoff-check-selftest: $(HANDOFF_VIEWS)
 	python3 scripts/handoff_check_selftest.py $(HANDOFF_DIR) $(BUILD)/handoff-check-selftest -- $(HANDOFF_CHECK_OPTIONS)
 

@@ -23,6 +23,9 @@ read_spef $handoff_dir/${design}_$corner.spef
 read_sdc constraints/${design}_$mode.sdc
 read_spef $handoff_dir/${design}_$corner.spef
 
+# The derates stay in this session. The view's checks take them in, and its
+# delay arcs are written without them, so that the SoC's own derates on the
+# instance count once. A -cell_check derate there would count twice.
 write_timing_model -library_name ${design}_${mode}_$corner $handoff_dir/${design}_${mode}_$corner.lib
 
 # One file of constraints a mode, written at the slow corner, so that each port

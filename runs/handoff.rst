@@ -1,10 +1,13 @@
 Hand-off views read back
 ========================
 
-``make handoff`` was run on the layout of commit 2b883d7 (the built tree of
-whole sign-off run 5's commit, unchanged), with the hand-off rules and scripts
-of this record, and ``make handoff-check`` then read every view back. The
-layout was not rebuilt.
+The hand-off views were first written and read back on the layout of commit
+2b883d7 (Hand-off). For the read-back's differences, ``make handoff`` was run
+again on the layout of commit 3ab444b, whose stage stamps matched the sources,
+so that only the GDS was written again, and ``make handoff-check`` read every
+view back before and after the changes of this record. The views were written
+once more after a comment in the view session changed, and the check gave the
+same figures to 0.1 ps.
 
 Hand-off
 --------
@@ -50,75 +53,175 @@ here.
 Read-back
 ---------
 
-Each view was read once in a fresh session: the abstract with the technology
+Each view is read once in a fresh session: the abstract with the technology
 LEF in OpenROAD, the GDS in KLayout, each of the nine timing views in OpenSTA
 through a wrapper that instantiates the block, and the netlist in OpenSTA
 with each corner's parasitics and the cells of that corner, in each mode.
 Both timing sessions read the mode's hand-off constraints with the reference
-pins taken out, because a timing view has no inner pins; the netlist session
-looks the reference pins up instead. The wrapper's copy also leaves out the
-lines that name inner cells, pins or nets (31 in ``high``) and the six derates,
-which a view already carries.
+pins taken out, because a timing view has no inner pins. The netlist session
+looks the reference pins up instead. The wrapper's copy leaves out the lines
+that name inner cells, pins or nets (31 in ``high``), and the four derates on
+the register files' Liberty cells, which the wrapper does not have. The check
+compares the worst setup and hold slack through every port, with a tolerance
+of 5.0 ps.
+
+Before this record, the check failed in every mode and corner on three kinds
+of difference. Each had a cause in the read-back itself.
+
+Derates on the output arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper's copy of the constraints left out the two design-wide derates, on
+the view that the views carry them already. The views carry them only in
+their checks. Their delay arcs are written without derates, so that the SoC's
+own derates on the instance apply to them once, and a derate without
+``-cell_check`` leaves checks alone. With the derates kept in the wrapper, the
+output slacks match the netlist's, and the input checks stay as they were,
+so nothing counts twice. The view session keeps its derates, and its comment
+now says why.
 
 .. code-block:: text
 
-   netlist: module sapele_esm, 688 port bits, no tap, fill or decap instances
-   lef: macro sapele_esm, class BLOCK, 183.492 x 122.310 um
-   lef: all 688 ports
-   gds: top cell sapele_esm, 183.492 x 122.310 um
-   gds labels: all 688 ports
-   spef slow: all 688 ports
-   liberty high slow: all 688 ports
-   FAIL  compare high slow: 1152 port slacks (5 clock ports and 16 unloaded inputs left out),
-         largest difference setup -226.4 ps (scan_out[11]), hold +22.1 ps (res0_ready), over 5.0 ps
-   FAIL  compare high slow: 145 port checks timed in one only: apb_irq setup, apb_irq hold, ...
-   FAIL  compare shift slow: 1320 port checks timed in one only: ...
-   FAIL handoff check, 18 failures
+   high, SS, wrapper without / with the 5% derates, view minus netlist (ps)
+   res0_ready       setup +29.9 / +2.3    hold +20.3 / -0.1
+   dsi0_data[26]    setup +28.6 / +0.0    hold +20.4 / -0.2
+   res0_data[5]     setup  -0.0 / -0.0    hold  -0.5 / -0.5
 
-Every view was found and read, and every one has the netlist's 688 port bits
-with their directions. The check fails on the comparison of port slacks, in
-every mode and corner, for three causes:
+Bounds without clock latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets, and outside ``shift`` the chain ends, are bounded by ``set_max_delay
+-ignore_clock_latency``. A timing view counts the block's clock tree into every
+arc and check, from its clock pin, and keeps no separate latency that the
+option could leave out. This is a limitation of the Liberty model as
+``write_timing_model`` writes it, not a fault of a view. The netlist session
+now times these bounds a second time with latency and without uncertainty,
+as a view's neighbour does, and the check compares the views with that. The
+difference to the bound as the sign-off reads it is printed on its own line
+(``known``) and listed under the remaining differences below.
+
+.. code-block:: text
+
+   high, SS, view minus netlist (ps)   latency-free bound   with latency
+   core_rst_n setup                    +43.2                -0.0
+   scan_in[13] setup                   +215.9               +0.0
+   scan_out[1] setup                   -253.0               -0.7
+
+APB registers untimed in the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_mode`` at 0 the enable of the APB mux's gate
+(``u_pclk_mux.u_gate_a``) is held at 1, and OpenSTA then passes no rising edge
+through it. In ``shift`` the same holds for the three scan gates and for the
+test enables of the 23 gates of the lanes. The netlist session, and only it,
+now sets each clock gate pin that is held at 1 to don't-care
+(``set_logic_dc``), where the gate's output is not itself held, and leaves out
+the gating check of an enable behind a held test enable. It prints every pin
+it opens (1 in ``high`` and ``low``, 26 in ``shift``). The constraints are
+unchanged. OpenSTA's ``set_sense -type clock -positive`` on the gate's output
+was tried first and changed nothing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports, ``high``, SS
-     - View minus netlist (ps)
-     - Cause
-   * - residual inputs (``res0_data[5]``)
-     - 0.0
-     - agree
-   * - outputs (``res0_ready``, ``dsi0_data[3]``)
-     - +28.9 setup, +22.1 hold; +19.4, +17.5
-     - the view's clock-to-output arcs leave out the 5% derates
-   * - ``dsi0_ready``
-     - -9.1 setup, -5.7 hold
-     - not explained
-   * - ``core_rst_n``, ``scan_out[11]``
-     - +63.3, -226.4
-     - the view counts clock latency into bounds that the constraints set
-       without it
-   * - APB ports
-     - timed in the view only
-     - OpenSTA passes no rising edge through the APB mux's gate, whose enable
-       is held at 1, so the netlist leaves the APB registers untimed
+   * - Mode, SS
+     - Port checks compared, before
+     - After
+     - Largest difference, before (ps)
+     - After (ps)
+   * - ``high``
+     - 1152, 145 in the view only
+     - 1297, none in one only
+     - -232.5 (``scan_out[12]``)
+     - -10.9 (``dsi0_ready`` hold)
+   * - ``low``
+     - 1152, 145 in the view only
+     - 1297, none in one only
+     - -232.9 (``scan_out[12]``)
+     - -11.0 (``dsi0_ready`` hold)
+   * - ``shift``
+     - 7, 1320 in the view only
+     - 1327, none in one only
+     - +43.2 (``core_rst_n``)
+     - +6.6 (``res0_ready`` setup)
 
-In ``shift`` the scan gates' enables are held at 1 too, and OpenSTA times
-almost nothing of the netlist. The check stays failing on these, and the
-integration notes list them as open items.
+Remaining differences
+~~~~~~~~~~~~~~~~~~~~~
+
+The check still fails, on seven of the nine mode and corner pairs, and passes
+``shift`` at the typical and fast corners:
+
+.. code-block:: text
+
+   FAIL  compare high slow: 1297 port slacks (5 clock ports and 16 unloaded inputs left out),
+         largest difference setup -5.8 ps (apb_pwrite), hold -10.9 ps (dsi0_ready), 9 over 5.0 ps: ...
+   FAIL  compare high typical: ... 1 over 5.0 ps: dsi0_ready hold -7.3
+   FAIL  compare shift slow: ... 10 over 5.0 ps: res0_ready setup +6.6, apb_pstrb[2] hold -6.1, ...
+   compare shift typical: 1327 port slacks ..., largest difference setup -4.1 ps (apb_pwrite), hold -4.5 ps (apb_pstrb[0])
+   FAIL handoff check, 7 failures
+
+Of 1,297 port checks in ``high`` at SS, 1,282 agree within 1 ps. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - View minus netlist, SS / TT / FF (ps)
+     - Cause
+   * - ``dsi0_ready`` hold
+     - -10.9 / -7.3 / -5.2
+     - not found
+   * - ``apb_pstrb[*]``, ``apb_paddr[3]`` hold
+     - down to -6.3 at SS
+     - not found
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite`` setup
+     - -5.8 at SS
+     - not found
+   * - ``res0_ready`` setup, ``shift``
+     - +6.6 / +2.5 / +1.2
+     - not found
+   * - resets, latency-free bound
+     - +43.2 / +34.8 / +30.6
+     - inner clock latency (known)
+   * - ``scan_in``, latency-free bound
+     - up to +216.6 at SS
+     - inner clock latency (known)
+   * - ``scan_out``, latency-free bound
+     - down to -255.1 at SS
+     - inner clock latency (known)
+
+All but one of the unexplained differences leave the view with less slack than
+the netlist. The view's ``lnk_a`` tree (a latest clock-tree path of 133.5 ps)
+agrees with the netlist's latency of the register that ``dsi0_ready`` holds
+against (133.3 ps without derate), so the difference lies in the data paths or
+the check values as the layout tool's timer computes them, and was not traced
+further. The tolerance was left at 5.0 ps. The known differences matter to
+the SoC for the resets and ``scan_in``, where a view reads more slack than
+the block has.
+
+OpenSTA's own ``write_timing_model`` was tried on the same netlist,
+parasitics and constraints in a scratch session, against the same netlist
+figures. Its view read up to 150 ps more hold slack at the outputs and up to
+43 ps more setup slack at the APB inputs, so the views stay with the layout
+tool.
 
 Check of the check
 ------------------
 
-``make handoff-check-selftest`` takes ``dsi1_last`` out of the ``high``
-typical view and runs the check on a copy of the views, which must fail on
-that pin. It did, both in the wrapper's link and in the port comparison:
+``make handoff-check-selftest`` runs the check on a copy of the views with
+two faults: ``dsi1_last`` taken out of the ``high`` typical view, and the
+delay tables of ``res0_ready`` in the ``high`` slow view made 50 ps later.
+The check must fail on both. It did:
 
 .. code-block:: text
 
-   FAIL  view high typical: Warning 201: .../wrapper.v line 45, instance u_block port dsi1_last not found.
-   FAIL  liberty high typical: 1 ports missing: dsi1_last
-   selftest: the check fails a timing view without dsi1_last
+   selftest: the check fails a timing view without dsi1_last: FAIL  liberty high typical: 1 ports missing: dsi1_last
+   selftest: the check fails res0_ready arcs 50 ps late in the high slow view (4 tables):
+     FAIL  compare high slow: ... largest difference setup -50.2 ps (res0_ready), hold +47.4 ps (res0_ready), ...
+
+The latency-counting pass fails the check if a port of a latency-free bound
+is missing from its table, and a session that ends with an error or reports
+an error fails it too. Neither was provoked here.
 
 Not read or not checked
 -----------------------
@@ -129,7 +232,10 @@ Not read or not checked
 - The constraints were read on the netlist only with the reference pins taken
   out, so the budgets as the neighbours see them were not timed here. The
   sign-off times them.
-- The netlist session reports 34 drivers without parasitics (``CON`` pins of
-  adder cells), and the check does not judge that count.
+- The netlist session reports 40 drivers without parasitics (34 on the
+  earlier layout, ``CON`` pins of adder cells), and the check does not judge
+  that count. Which they are on this layout was not looked at.
 - The three parasitic files hold one extraction. A second rules model for
   maximum and minimum RC was not available in the kit.
+- The don't-care on the held clock gate pins was checked by the slacks it
+  brings back, not against the sign-off's own timing of those registers.

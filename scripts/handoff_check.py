@@ -15,6 +15,8 @@ INNER_OBJECTS = re.compile(r"\bget_(cells|pins|nets|lib_cells)\b")
 INNER_OBJECT = re.compile(r"\s*\[get_(cells|pins|nets) (\{[^}]*\}|[^\]\s]+)\]")
 EMPTY_ARGUMENT = re.compile(r"\[list\s*\]|-(from|to|through)\s+(-|\d|$)")
 REFERENCE_PIN = re.compile(r"\s*-reference_pin\s+\[get_pins\s+(\{[^}]*\}|\S+)\]")
+IGNORE_LATENCY = re.compile(r"\s+-ignore_clock_latency\b\s*")
+PORT_NAME = re.compile(r"\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\]")
 
 
 def parse_arguments():
@@ -89,6 +91,8 @@ def derive_constraints(sdc, out, mode):
 
     references = set()
     flat, wrapper = [], []
+    latency = ["set_clock_uncertainty -setup 0 [all_clocks]"]
+    latency_ports = set()
     dropped = {}
     for command in commands:
         for match in REFERENCE_PIN.finditer(command):
@@ -98,21 +102,28 @@ def derive_constraints(sdc, out, mode):
         word = bare.split()[0] if bare.split() else ""
         if word == "current_design":
             continue
-        # Inner objects are not in a view, and the view's arcs already carry
-        # the block's derates, which would otherwise count twice.
-        if INNER_OBJECTS.search(bare) or word == "set_timing_derate":
+        # The view's delay arcs leave the derates to the instance, as the SoC
+        # sets them, so the design-wide derates stay. Its checks carry them
+        # already, and a derate without -cell_check leaves checks alone.
+        if INNER_OBJECTS.search(bare):
             outer = INNER_OBJECT.sub("", bare)
-            if word == "set_timing_derate" or INNER_OBJECTS.search(outer) or EMPTY_ARGUMENT.search(outer) \
+            if INNER_OBJECTS.search(outer) or EMPTY_ARGUMENT.search(outer) \
                     or not re.search(r"\bget_(ports|clocks)\b", outer):
                 dropped[word] = dropped.get(word, 0) + 1
                 continue
-            bare = outer
-        wrapper.append(bare)
+        else:
+            outer = bare
+        # bounds on ports without clock latency, which a view counts in
+        if word == "set_max_delay" and IGNORE_LATENCY.search(bare):
+            latency.append(IGNORE_LATENCY.sub(" ", bare))
+            latency_ports.update(name.strip("{}") for name in PORT_NAME.findall(outer))
+        wrapper.append(outer)
 
     (out / f"netlist_{mode}.sdc").write_text("\n".join(flat) + "\n")
     (out / f"view_{mode}.sdc").write_text("\n".join(wrapper) + "\n")
+    (out / f"latency_{mode}.sdc").write_text("\n".join(latency) + "\n")
     (out / f"reference_pins_{mode}.txt").write_text("\n".join(sorted(references)) + "\n")
-    return references, dropped
+    return references, dropped, latency_ports
 
 
 def run(command, log, environment):
@@ -178,10 +189,12 @@ def main():
               if not physical else f"netlist: module {top}, {len(bit_ports)} port bits")
     wrapper = out / "wrapper.v"
     write_wrapper(design, ports, wrapper)
+    latency_ports = {}
     for mode in MODES:
-        references, dropped = derive_constraints(views[f"sdc {mode}"], out, mode)
+        references, dropped, latency_ports[mode] = derive_constraints(views[f"sdc {mode}"], out, mode)
         left_out = ", ".join(f"{count} {word}" for word, count in sorted(dropped.items()))
-        check.say(f"sdc {mode}: {len(references)} reference pins; the view's copy leaves out {left_out}")
+        check.say(f"sdc {mode}: {len(references)} reference pins; the view's copy leaves out {left_out}; "
+                  f"{len(latency_ports[mode])} ports bounded without clock latency")
 
     # sessions
     libraries = {"slow": options.libs_slow, "typical": options.libs_typical, "fast": options.libs_fast}
@@ -205,7 +218,9 @@ def main():
                 {"DESIGN": design, "CHECK_LIBS": libraries[corner], "CHECK_NETLIST": str(views["netlist"]),
                  "CHECK_SPEF": str(views[f"spef {corner}"]), "CHECK_SDC": str(out / f"netlist_{mode}.sdc"),
                  "CHECK_REFERENCE_PINS": str(out / f"reference_pins_{mode}.txt"),
-                 "CHECK_SLACK": str(out / f"netlist_slack_{mode}_{corner}.tsv")})
+                 "CHECK_SLACK": str(out / f"netlist_slack_{mode}_{corner}.tsv"),
+                 "CHECK_LATENCY_SDC": str(out / f"latency_{mode}.sdc"),
+                 "CHECK_LATENCY_SLACK": str(out / f"netlist_latency_slack_{mode}_{corner}.tsv")})
     logs = {name: out / (name.replace(" ", "_") + ".log") for name in sessions}
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         codes = dict(zip(sessions, pool.map(lambda name: run(*sessions[name][:1], logs[name], sessions[name][1]), sessions)))
@@ -289,12 +304,13 @@ def main():
                 compare_ports(check, f"liberty {mode} {corner}", bit_ports, view_pins)
                 view = read_table(out / f"view_slack_{mode}_{corner}.tsv", 4)
                 flat = read_table(out / f"netlist_slack_{mode}_{corner}.tsv", 4)
+                with_latency = read_table(out / f"netlist_latency_slack_{mode}_{corner}.tsv", 4)
             except (OSError, ValueError) as error:
                 check.fail(f"liberty {mode} {corner}: {error}")
                 continue
             compare_ports(check, f"netlist {mode} {corner} as read", bit_ports, {name: rows[0][0] for name, rows in flat.items()})
             clocks = set(re.findall(r"create_clock .*\[get_ports \{?([^}\]]+)\}?\]", views[f"sdc {mode}"].read_text()))
-            compare_slacks(check, mode, corner, view, flat, tolerance, out, clocks)
+            compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports[mode], tolerance, out, clocks)
 
     return finish(check, out)
 
@@ -311,36 +327,59 @@ def compare_ports(check, view, reference, found):
         check.say(f"{view}: all {len(reference)} ports")
 
 
-def compare_slacks(check, mode, corner, view, flat, tolerance, out, clocks):
+def compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports, tolerance, out, clocks):
     worst = {"setup": (0.0, ""), "hold": (0.0, "")}
+    over = []
     one_sided = []
     lines = []
+    latency_worst = {}
     unloaded = sorted(port for port in flat if flat[port][0][1] == "unloaded")
+    missing = sorted(latency_ports - set(with_latency))
+    if missing:
+        check.fail(f"compare {mode} {corner}: {len(missing)} ports bounded without clock latency not in the netlist: "
+                   f"{', '.join(missing[:6])}")
     for port in sorted(set(view) & set(flat) - clocks - set(unloaded)):
+        # A view counts the block's clock latency into every arc, so a bound
+        # without latency is compared with the netlist timed with it. What
+        # the bound itself reads is kept as a known difference of the view.
+        reference = with_latency if port in latency_ports else flat
         for column, kind in ((1, "setup"), (2, "hold")):
             ours = slack_value(view[port][0][column])
-            theirs = slack_value(flat[port][0][column])
+            theirs = slack_value(reference[port][0][column])
             if (ours is None) != (theirs is None):
                 one_sided.append(f"{port} {kind}")
                 continue
             if ours is None:
                 continue
             difference = ours - theirs
-            lines.append(f"{port}\t{kind}\t{ours:.1f}\t{theirs:.1f}\t{difference:+.1f}")
+            signoff = slack_value(flat[port][0][column])
+            lines.append(f"{port}\t{kind}\t{ours:.1f}\t{theirs:.1f}\t{difference:+.1f}\t"
+                         + (f"{ours - signoff:+.1f}" if port in latency_ports and signoff is not None else ""))
             if abs(difference) > abs(worst[kind][0]):
                 worst[kind] = (difference, port)
-    (out / f"compare_{mode}_{corner}.tsv").write_text("port\tcheck\tview_ps\tnetlist_ps\tdifference_ps\n" + "\n".join(lines) + "\n")
+            if abs(difference) > tolerance:
+                over.append((abs(difference), f"{port} {kind} {difference:+.1f}"))
+            if port in latency_ports and signoff is not None:
+                group = re.sub(r"\[\d+\]$", "", port)
+                known = ours - signoff
+                if group not in latency_worst or abs(known) > abs(latency_worst[group][0]):
+                    latency_worst[group] = (known, port)
+    (out / f"compare_{mode}_{corner}.tsv").write_text(
+        "port\tcheck\tview_ps\tnetlist_ps\tdifference_ps\tview_minus_bound_without_latency_ps\n" + "\n".join(lines) + "\n")
     compared = len(lines)
     text = f"compare {mode} {corner}: {compared} port slacks ({len(clocks)} clock ports and {len(unloaded)} unloaded inputs left out), largest difference setup {worst['setup'][0]:+.1f} ps " \
            f"({worst['setup'][1]}), hold {worst['hold'][0]:+.1f} ps ({worst['hold'][1]})"
     if compared == 0:
         check.fail(f"compare {mode} {corner}: no port timed in both")
-    elif any(abs(value) > tolerance for value, port in worst.values()):
-        check.fail(text + f", over {tolerance:.1f} ps")
+    elif over:
+        check.fail(text + f", {len(over)} over {tolerance:.1f} ps: " + ", ".join(item for size, item in sorted(over, reverse=True)[:8]))
     else:
         check.say(text)
     if one_sided:
         check.fail(f"compare {mode} {corner}: {len(one_sided)} port checks timed in one only: {', '.join(one_sided[:6])}")
+    if latency_worst:
+        check.say(f"known   {mode} {corner}: view minus the bounds without clock latency, the block's own latency: "
+                  + ", ".join(f"{group} {value:+.1f} ps" for group, (value, port) in sorted(latency_worst.items())))
 
 
 def finish(check, out):
