@@ -376,3 +376,13 @@ sign-off's).
      - 0 routing, 0 DRC
      - 9,026
      - Whole sign-off runs
+   * - signoff-whole-7
+     - clean clone of 5bede65
+     - whole sign-off, all modes, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +15.5
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 9,057
+     - Whole sign-off runs

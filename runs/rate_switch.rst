@@ -310,3 +310,12 @@ Not covered
 - Only the layout in ``build/flow`` at the time of this record. The target
   reads whatever ``final.odb`` is there and has to be run again on a new
   layout.
+
+On the layout of the review's RTL
+---------------------------------
+
+Whole sign-off run 7 (a clean clone of commit 5bede65, whose clock mux waits
+in power-on for B's report from within its own power-on) ran ``make
+rate-switch`` on its routed netlist of 63,124 instances. Switch times,
+shortest phases and words came out as in the table above, 7,870 ``clk_a``
+cycles in all, and all three checks passed.

@@ -206,3 +206,38 @@ Routing passed with no marker. Setup was +46.9 ps (``high``, SS), hold
 mutants 26 of 30. The endpoints that an exception covers fell from 3,002 to
 1,226, because the output FIFO's bound to the link clock no longer takes the
 scan paths in ``shift``. The next run records the figures.
+
+Seventh run (commit 5bede65)
+----------------------------
+
+The seventh run adds the clock mux's wait in power-on for B's report from
+within its own power-on (R3-1 in the design review) to the sixth. It was
+started with ``--record``, and its ``runs/signoff.csv`` is committed. The
+sign-off command took 27 minutes and the layout 3.
+
+Its verdict was ``SIGNOFF PASS``, and the project's own checks passed.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, placement, coverage, equiv
+   PASS  grid, lvs, crossings, macros, electrical, parasitics, slack
+   PASS  corners, gatesim, drc, power, routing, mutants, rtl, ir
+   PASS  exceptions, constrained, clocks, sdc, goals
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=47409 die_area_um2=22443 power_mw=96.071
+            setup_slack_ns=0.039777 hold_slack_ns=0.01549 excepted_endpoints=1238
+   SIGNOFF PASS sapele_esm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS rate switch: phases, switch times and words on both lanes
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 1.86 % (1176 of 63114 standard cells, at most 28 %)
+   PASS utilization: 47.90 % of a 21787.0 um2 core (target 48.0 +- 1.0)
+
+Setup is +39.8 ps (``high``, SS), hold +15.5 ps (``shift``, FF) and +21.5 ps
+in ``high`` and ``low`` at FF. The mean ``clk_a`` arrival at the registers in
+``high`` at SS is 272.6 ps, 19.7 ps more than in run 6, whose tree the mux
+change rebuilt. The static drop is 1.35% on VDD and 1.92% on VSS, power
+96.1 mW, coverage 99.7% of lines and 99.8% of branches, and mutants 26 of 30
+and 16 of 20. The DRC deck ran on its default window draw with no marker,
+and routing found none.
