@@ -5,7 +5,7 @@ XR display SoC, in ASAP7 at 1.125 GHz. Each lane takes one panel's quantized
 residuals, codes each 8x2 block into four substreams with a group code, orders
 the substreams' 64-bit words as the decoder will request them, and hands them
 to a DSI-2 controller on the link clock. The block is one flat level,
-`sapele_esm`, of 48,137 synthesized cells and ten register-file macros, with
+`sapele_esm`, of 47,409 synthesized cells and ten register-file macros, with
 six clocks and three modes (`high`, `low`, `shift`).
 
 ![Routed layout](doc/images/layout.png)
@@ -16,85 +16,89 @@ decided something.
 
 ## Status
 
-The design is **not signed off**: the last whole sign-off (run 5, a clean
-clone of commit d0b86c5) ends `SIGNOFF OPEN`. Every check passed but
-`routing`, whose 88 markers at the pins of the 128x64 register files were
-router metal (see the open item below). Setup and hold close on every path in
-all three modes at every corner, the static drop is under 2% on both rails,
-and the mutant bar is met. Run 5 gave the same figures as run 4 (commit
-4e827e2), which the table names; the commits between them add the hand-off
-views and change CI, documents and records, and leave the layout as it was.
-Later commits change records, and the router's abstract of the 128x64 register
-file.
+The design is **signed off** at commit 5bede65: whole sign-off run 7, a
+`make signoff` in a clean clone of that commit, ended `SIGNOFF PASS` in all
+three modes, and the project's own checks passed (scan shift through every
+chain, the rate-switch run on the routed netlist, the four-state run, clock
+insertion and skew, SLVT share, outline, utilization and chains). The commits
+after 5bede65 change the clock bench, the hand-off read-back, the tools'
+notes and the records, and leave the RTL, the constraints and the layout as
+run 7 built them. The figures below are those of run 7.
 
-RTL freeze is declared at commit ca50330, whose last change to the RTL added
-assertions only, and the RTL has not changed since. From here on an RTL change
-needs a reason from a report, a review or a failing test.
+RTL freeze was declared at commit ca50330. The review of the routed design
+(design review, Review of the routed design) changed the RTL after it: the
+clock mux at power-on, array reads past their end, the commit against
+`presetn` and the assertions before reset. Each change names its finding.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 4, `bench` |
-| Synthesized cells, 8 samples a cycle | planned 50,000 | 48,137 (62,216 at 12) | whole sign-off 4, `size`; `runs/synthesis.rst` |
-| Die outline | 1.5:1, long side east-west | 183.49 x 122.31 um (22,443 um2) | whole sign-off 4, `placement` |
-| Starting utilization | 48% | 47.93% | whole sign-off 4, `make design-figures` |
-| Setup slack, every mode and corner | 0 | +17.5 ps (`high`, SS); `low` +456.8, `shift` +514.6 at SS | whole sign-off 4, `slack` |
-| Hold slack, every mode and corner | 0 | +16.4 ps (`shift`, FF); `high` and `low` +22.5 at FF | whole sign-off 4, `slack` |
-| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 254.7 ps | whole sign-off 4, `clocks` |
-| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 182 to 213 ps, 30.8 ps (link 95 to 106 ps, 11.0 ps; pclk 86 to 95 ps, 9.1 ps) | whole sign-off 4, `make signoff-clocks` |
-| SLVT share | 28% | 1.80% (1,138 of 63,397 cells) | whole sign-off 4, `make design-figures` |
-| Static IR drop per rail, workload | 3% | 1.33% VDD, 1.83% VSS | whole sign-off 4, `ir` |
-| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 4, `make scan-shift` |
-| DRC | no marker beyond a stock block's | none | whole sign-off 4, `drc` |
-| Routing check | no marker | 88 M4 markers at the 128x64 pins | whole sign-off 4, `routing` |
-| Line and branch coverage | 90% | 99.7%, 99.5% | whole sign-off 4, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | whole sign-off 4, `mutants` |
-| Power, workload | | 96.0 mW (register files 72.6 mW from their Liberty views) | whole sign-off 4, `power` |
+| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 7, `bench` |
+| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 (61,947 at 12) | whole sign-off 7, `size`; synthesis at 12 on the same RTL |
+| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | whole sign-off 7, `placement` |
+| Starting utilization | 48% | 47.90% | whole sign-off 7, `make design-figures` |
+| Setup slack, every mode and corner | 0 | +39.8 ps (`high`, SS); `low` +445.9, `shift` +451.0 at SS | whole sign-off 7, `slack` |
+| Hold slack, every mode and corner | 0 | +15.5 ps (`shift`, FF); `high` and `low` +21.5 at FF | whole sign-off 7, `slack` |
+| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 272.6 ps | whole sign-off 7, `clocks` |
+| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 280.9 to 312.4 ps, 31.6 ps (link 141.2 to 151.9 ps, 10.7 ps; pclk 140.2 to 147.8 ps, 7.6 ps) | whole sign-off 7, `make signoff-clocks` |
+| SLVT share | 28% | 1.86% (1,176 of 63,114 cells) | whole sign-off 7, `make design-figures` |
+| Static IR drop per rail, workload | 3% | 1.35% VDD, 1.92% VSS | whole sign-off 7, `ir` |
+| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 7, `make scan-shift` |
+| DRC | no marker beyond a stock block's | none | whole sign-off 7, `drc` |
+| Routing check | no marker | none | whole sign-off 7, `routing` |
+| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | 444.5 ps and 1,000.1 ps, 4.17 to 4.99 cycles, 1,536 words a lane | whole sign-off 7, `make rate-switch` |
+| Line and branch coverage | 90% | 99.7%, 99.8% | whole sign-off 7, `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | whole sign-off 7, `mutants` |
+| Power, workload | | 96.1 mW (register files 72.6 mW from their Liberty views) | whole sign-off 7, `power` |
 
-Open item, with its cause:
+The register files have a typical view only, so every figure that rests on
+them (their timing at SS and FF, their power, the drop near them) is an
+estimate.
 
-- **Routing at the 128x64 register files.** The kit's abstract of
-  `fakeregfile_128x64` ends its M4 supply stripes 0.024 um from some of its
-  0.024 um signal pins. Each of the 88 markers of runs 4 and 5 was metal that
-  the router added past a pin or in front of a stripe's end, where its copy of
-  the abstract showed the stripes 0.096 um in. None was the kit's pin and
-  stripe geometry alone. The router now reads the kit's abstract with an M4
-  obstruction over that gap and routes clean, and the routing check alone
-  finds no marker on that layout (route-11). The item stays open until a whole
-  sign-off has run on it. See `runs/regfile_pins.rst`.
+Open items:
+
+- `make handoff-check` reads every hand-off view back and fails on seven
+  port checks, where a timing view and the netlist with its parasitics
+  differ by 5.2 to 11.0 ps (hold at `dsi0_ready` and the APB inputs, setup
+  at `res0_ready` in `shift`), for a cause not yet found. A timing view also
+  cannot carry the latency-free bounds of the resets and scan ports. See
+  `runs/handoff.rst` and the integration notes' open items.
+- The four survivors of the sign-off's draw over all modules and the four in
+  control logic have no test that catches them (`runs/mutants.rst`). One of
+  them, the stuck power-on report in the core mux, is caught by `make
+  bench-clocks`, which the draw does not count.
 
 Known weaknesses, not closed by any check:
 
-- The core and link clock muxes open both gates together for a few
-  nanoseconds when a power-on reset starts while source B is in use. The A
-  side's B-open synchronizer is reset by the power-on and reads B as closed
-  before B's own flop has closed it. This was seen in a simulation of the RTL
-  with a debug print, not in any check; the specification says that a gate
-  opens only after the other is seen closed.
-- The output FIFO's `no_record_overflow` assertion fires at 3 ns when the
-  registers start at all ones, before the reset has acted. The sign-off's
-  benches start differently and do not see it.
-- The equivalence job lets an unknown value of the RTL take any value,
-  because the RTL reads a few arrays past their end; not yet located.
-- `presetn` alone resets the committed configuration registers, so a
-  `presetn` shortly before or after a `COMMIT` write could let the lanes load
-  a mix of committed and reset values. The interface now states the interval
-  as a rule for the SoC; nothing in the block guards it and no test applies it.
+- Both sources of each clock mux must run throughout power-on. A source B
+  that is stopped then keeps its gate's enable, and the A side waits for B's
+  report. A time-out for a stopped B was tried and withdrawn (design review,
+  R3-1).
+- The mux assertion holds off until each side's first reset has acted,
+  since the gates' state is undefined before it. A power-up from random
+  register state can merge both sources until the resets act.
+- The rate-switch run uses one set of source phases and offsets. Its phase
+  check would miss an overlap in which B rises during A's high phase, since
+  the merged pulse only grows longer; the mux assertion and the clock bench
+  cover that case in the RTL.
+- The runs of the second bench list (`[[extra_bench]]`: `presetn` around a
+  `COMMIT`, the start states and the slow clocks) count for coverage and
+  mutants, but the sign-off's `bench` check runs only the twelve of the
+  main list; `make bench` runs all nineteen.
 - The four-state run only sees unknowns that reach an output through data
   logic (`runs/own_checks.rst`).
 - Lockup latches between clock trees are timed only in `shift`; in the
   functional modes their path into the next scan input has an 800 ps bound
   and no hold check.
-- A clock below its listed frequency is run only for `clk_b`, at 187.5 MHz in
-  `low_rate_resets`; the specification allows every clock down to 100 MHz.
-- The sign-off's DRC runs its deck on 50 of the die's 247 windows. On the
-  layout of run 4 the default draw and the draws of `--seed 2` to `--seed 5`
-  passed; windows that no draw reached have not been checked.
+- The flow's extraction reads about 12% more wire capacitance than the
+  sign-off's, so the flow's setup slack stays 10 to 15 ps below it
+  (`runs/extraction.rst`).
+- The sign-off's DRC runs its deck on 50 of the die's 247 windows, in its
+  default draw; windows that no draw reached have not been checked on this
+  layout.
 - Samples per cycle of 12 have not been simulated at gate level.
 
-The whole sign-off runs are recorded in `runs/signoff_whole.rst` and the work
-on the static drop and on hold in `shift` in `runs/power_grid.rst`.
-`runs/signoff.csv` was written by run 4's `--record`, and run 5's `--record`
-wrote the same figures.
+The whole sign-off runs are recorded in `runs/signoff_whole.rst`, and
+`runs/signoff.csv` was written by run 7's `--record`.
 
 ## Building and testing
 
@@ -107,12 +111,17 @@ are described in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: everything that continuous integration runs (about 15 minutes) |
-| `make ci` | model tests, bench, coverage and mutants, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
-| `make bench` | the top-level bench in Verilator, every run |
+| `make ci` | model tests, bench, coverage and mutants, the clock-mux bench, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
+| `make bench` | the top-level bench in Verilator, every run of both lists |
+| `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked |
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make gds` | every layout stage to the final database and GDS (about 3 minutes on 8 threads) |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, and a Liberty view and SDC for each mode at the slow, typical and fast corners |
-| `make signoff` | the layout to GDS, the sign-off in all three modes, and the project's own checks (scan shift through every chain, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains) |
+| `make gds` | every layout stage to the final database and GDS, the ECO stage included (about 3 minutes on 8 threads) |
+| `make eco` | repair of the routed database on extracted wires at both corners and in `shift`, and routing of what changed |
+| `make rate-switch` | both clock muxes switched four times on the routed netlist while both lanes stream; `make rate-switch-selftest` shows each check failing on a bad input |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF per corner, a Liberty view for each mode and corner and an SDC for each mode |
+| `make handoff-check` | each hand-off view read back in a fresh session, and the timing views compared with the netlist; `make handoff-check-selftest` shows it failing |
+| `make handoff-clocks` | the clock report on extracted wires and the insertion tables of the integration notes |
+| `make signoff` | the layout to GDS, the sign-off in all three modes, and the project's own checks (scan shift through every chain, the rate-switch run, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains) |
 
 Build results go to `build/`, which is never committed.
