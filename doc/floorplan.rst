@@ -398,7 +398,7 @@ the limits. The figures below are those of ``high``; ``low`` differs by under
      - 105.7 to 106.7
      -
 
-The routed figures are those of ``make signoff-clocks`` on ``route-11``. The
+The routed figures are those of ``make signoff-clocks`` on ``route-12``. The
 estimates after the tree lie 6 to 18 ps above them at the slow corner. The
 flow reads its extraction back from SPEF with the sign-off's cut resistances,
 and its mean ``clk_a`` arrival in ``high`` at the slow corner, 253.9 ps, is
@@ -441,9 +441,9 @@ routing check, which reads the kit's own abstract, found no marker on route-11
 
    * - Result of the final database
      - Value
-   * - Worst setup slack, slow corner, extracted (``route-11``)
+   * - Worst setup slack, slow corner, extracted (``route-12``)
      - +19.9 ps
-   * - Worst hold slack, fast corner, extracted (``route-11``)
+   * - Worst hold slack, fast corner, extracted (``route-12``)
      - +23.2 ps
    * - Router violations
      - 0
