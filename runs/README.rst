@@ -386,3 +386,13 @@ sign-off's).
      - 0 routing, 0 DRC
      - 9,057
      - Whole sign-off runs
+   * - signoff-whole-8
+     - clean clone of 71650dd, release 1.0
+     - whole sign-off, all modes, SIGNOFF PASS, record compared
+     - +39.8
+     - 0
+     - +15.5
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 9,057
+     - Whole sign-off runs

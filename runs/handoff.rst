@@ -239,3 +239,30 @@ Not read or not checked
   maximum and minimum RC was not available in the kit.
 - The don't-care on the held clock gate pins was checked by the slacks it
   brings back, not against the sign-off's own timing of those registers.
+
+Release run
+-----------
+
+``make handoff`` and ``make handoff-check`` ran in the clean clone of release
+1.0 (commit 71650dd) after its whole sign-off, so every view was built from
+committed files on the release layout. All views were written and read back:
+the abstract (macro ``sapele_esm``, class ``BLOCK``, 183.492 x 122.310 um,
+688 ports on M4 to M7), the GDS (top cell ``sapele_esm``, 20 layers, labels
+for all 688 ports), the netlist (688 port bits, no tap, fill or decap
+instances) and every timing view with all 688 ports. The comparison failed in
+all nine modes and corners:
+
+.. code-block:: text
+
+   FAIL  compare high slow: 1297 port slacks, largest difference setup -12.1 ps (apb_pwdata[6]),
+         hold -15.5 ps (apb_pwrite), 9 over 5.0 ps
+   FAIL  compare high typical: ... 3 over 5.0 ps: apb_pwrite hold -13.1, apb_pwdata[6] setup -7.8, ...
+   FAIL  compare shift slow: 1327 port slacks, ... hold -15.6 ps (apb_pwrite), 9 over 5.0 ps
+   known high slow: core_rst_n +67.0 ps, link_rst_n +39.9 ps, presetn +39.1 ps,
+         scan_in +233.4 ps, scan_out -274.7 ps
+   FAIL handoff check, 9 failures
+
+The differences moved with the layout: on the layout of commit 3ab444b the
+largest were at ``dsi0_ready`` (11.0 ps) and ``res0_ready`` in ``shift``, here
+at ``apb_pwrite`` and ``apb_pwdata[6]``. Every difference over 5 ps leaves
+the view with less slack than the netlist. The cause was not traced.

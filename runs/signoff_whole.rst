@@ -241,3 +241,32 @@ change rebuilt. The static drop is 1.35% on VDD and 1.92% on VSS, power
 96.1 mW, coverage 99.7% of lines and 99.8% of branches, and mutants 26 of 30
 and 16 of 20. The DRC deck ran on its default window draw with no marker,
 and routing found none.
+
+Eighth run, release 1.0 (commit 71650dd)
+----------------------------------------
+
+The eighth run is the release run: ``make signoff`` in a clean clone of commit
+71650dd, which adds to run 7's commit the clock bench's check at the end of
+power-on, the hand-off read-back, the records of run 7 with its
+``runs/signoff.csv``, the README and the layout picture. The RTL, the
+constraints and the layout scripts are those of run 7. The layout took 2
+minutes and the sign-off command 26.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, placement, coverage, equiv
+   PASS  grid, lvs, crossings, macros, electrical, parasitics, slack
+   PASS  corners, gatesim, drc, power, routing, mutants, rtl, ir, record
+   PASS  exceptions, constrained, clocks, sdc, goals
+   figures: synth_cells=47409 die_area_um2=22443 power_mw=96.071
+            setup_slack_ns=0.039777 hold_slack_ns=0.01549 excepted_endpoints=1238
+   SIGNOFF PASS sapele_esm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS rate switch: phases, switch times and words on both lanes
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 1.86 % (1176 of 63114 standard cells, at most 28 %)
+   PASS utilization: 47.90 % of a 21787.0 um2 core (target 48.0 +- 1.0)
+
+Every figure equals run 7's, and ``record`` compared them with the committed
+``runs/signoff.csv`` and passed.

@@ -56,12 +56,14 @@ estimate.
 
 Open items:
 
-- `make handoff-check` reads every hand-off view back and fails on seven
-  port checks, where a timing view and the netlist with its parasitics
-  differ by 5.2 to 11.0 ps (hold at `dsi0_ready` and the APB inputs, setup
-  at `res0_ready` in `shift`), for a cause not yet found. A timing view also
-  cannot carry the latency-free bounds of the resets and scan ports. See
-  `runs/handoff.rst` and the integration notes' open items.
+- `make handoff-check` reads every hand-off view back, and its comparison of
+  each timing view with the netlist and its parasitics fails at three to
+  nine ports in each mode and corner. The views read up to 15.6 ps less hold
+  slack (`apb_pwrite`) and 12.1 ps less setup slack (`apb_pwdata[6]`,
+  `dsi0_ready`) than the netlist at the slow corner, pessimistic in every
+  case, for a cause not yet found. A timing view also cannot carry the
+  latency-free bounds of the resets and scan ports. See `runs/handoff.rst` and
+  the integration notes' open items.
 - The four survivors of the sign-off's draw over all modules and the four in
   control logic have no test that catches them (`runs/mutants.rst`). One of
   them, the stuck power-on report in the core mux, is caught by `make
