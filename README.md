@@ -16,14 +16,15 @@ decided something.
 
 ## Status
 
-The design is **signed off** at commit 5bede65: whole sign-off run 7, a
-`make signoff` in a clean clone of that commit, ended `SIGNOFF PASS` in all
-three modes, and the project's own checks passed (scan shift through every
-chain, the rate-switch run on the routed netlist, the four-state run, clock
-insertion and skew, SLVT share, outline, utilization and chains). The commits
-after 5bede65 change the clock bench, the hand-off read-back, the tools'
-notes and the records, and leave the RTL, the constraints and the layout as
-run 7 built them. The figures below are those of run 7.
+**Release 1.0 is commit 71650dd, and it is signed off.** Whole sign-off run
+8, a `make signoff` in a clean clone of that commit, ended `SIGNOFF PASS` in
+all three modes with every figure compared against `runs/signoff.csv`, and
+the project's own checks passed (scan shift through every chain, the
+rate-switch run on the routed netlist, the four-state run, clock insertion
+and skew, SLVT share, outline, utilization and chains). Run 7, on commit
+5bede65 with the same RTL, constraints and layout scripts, wrote that record
+with the same figures. The figures below are those of run 8, and the commits
+after 71650dd change records and documents only.
 
 RTL freeze was declared at commit ca50330. The review of the routed design
 (design review, Review of the routed design) changed the RTL after it: the
@@ -32,23 +33,23 @@ clock mux at power-on, array reads past their end, the commit against
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 7, `bench` |
-| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 (61,947 at 12) | whole sign-off 7, `size`; synthesis at 12 on the same RTL |
-| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | whole sign-off 7, `placement` |
-| Starting utilization | 48% | 47.90% | whole sign-off 7, `make design-figures` |
-| Setup slack, every mode and corner | 0 | +39.8 ps (`high`, SS); `low` +445.9, `shift` +451.0 at SS | whole sign-off 7, `slack` |
-| Hold slack, every mode and corner | 0 | +15.5 ps (`shift`, FF); `high` and `low` +21.5 at FF | whole sign-off 7, `slack` |
-| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 272.6 ps | whole sign-off 7, `clocks` |
-| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 280.9 to 312.4 ps, 31.6 ps (link 141.2 to 151.9 ps, 10.7 ps; pclk 140.2 to 147.8 ps, 7.6 ps) | whole sign-off 7, `make signoff-clocks` |
-| SLVT share | 28% | 1.86% (1,176 of 63,114 cells) | whole sign-off 7, `make design-figures` |
-| Static IR drop per rail, workload | 3% | 1.35% VDD, 1.92% VSS | whole sign-off 7, `ir` |
-| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 7, `make scan-shift` |
-| DRC | no marker beyond a stock block's | none | whole sign-off 7, `drc` |
-| Routing check | no marker | none | whole sign-off 7, `routing` |
-| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | 444.5 ps and 1,000.1 ps, 4.17 to 4.99 cycles, 1,536 words a lane | whole sign-off 7, `make rate-switch` |
-| Line and branch coverage | 90% | 99.7%, 99.8% | whole sign-off 7, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | whole sign-off 7, `mutants` |
-| Power, workload | | 96.1 mW (register files 72.6 mW from their Liberty views) | whole sign-off 7, `power` |
+| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 8, `bench` |
+| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 (61,947 at 12) | whole sign-off 8, `size`; synthesis at 12 on the same RTL |
+| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | whole sign-off 8, `placement` |
+| Starting utilization | 48% | 47.90% | whole sign-off 8, `make design-figures` |
+| Setup slack, every mode and corner | 0 | +39.8 ps (`high`, SS); `low` +445.9, `shift` +451.0 at SS | whole sign-off 8, `slack` |
+| Hold slack, every mode and corner | 0 | +15.5 ps (`shift`, FF); `high` and `low` +21.5 at FF | whole sign-off 8, `slack` |
+| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 272.6 ps | whole sign-off 8, `clocks` |
+| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 280.9 to 312.4 ps, 31.6 ps (link 141.2 to 151.9 ps, 10.7 ps; pclk 140.2 to 147.8 ps, 7.6 ps) | whole sign-off 8, `make signoff-clocks` |
+| SLVT share | 28% | 1.86% (1,176 of 63,114 cells) | whole sign-off 8, `make design-figures` |
+| Static IR drop per rail, workload | 3% | 1.35% VDD, 1.92% VSS | whole sign-off 8, `ir` |
+| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 8, `make scan-shift` |
+| DRC | no marker beyond a stock block's | none | whole sign-off 8, `drc` |
+| Routing check | no marker | none | whole sign-off 8, `routing` |
+| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | 444.5 ps and 1,000.1 ps, 4.17 to 4.99 cycles, 1,536 words a lane | whole sign-off 8, `make rate-switch` |
+| Line and branch coverage | 90% | 99.7%, 99.8% | whole sign-off 8, `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | whole sign-off 8, `mutants` |
+| Power, workload | | 96.1 mW (register files 72.6 mW from their Liberty views) | whole sign-off 8, `power` |
 
 The register files have a typical view only, so every figure that rests on
 them (their timing at SS and FF, their power, the drop near them) is an
@@ -100,7 +101,7 @@ Known weaknesses, not closed by any check:
 - Samples per cycle of 12 have not been simulated at gate level.
 
 The whole sign-off runs are recorded in `runs/signoff_whole.rst`, and
-`runs/signoff.csv` was written by run 7's `--record`.
+`runs/signoff.csv` was written by run 7's `--record` and compared by run 8.
 
 ## Building and testing
 
