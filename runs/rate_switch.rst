@@ -319,3 +319,9 @@ in power-on for B's report from within its own power-on) ran ``make
 rate-switch`` on its routed netlist of 63,124 instances. Switch times,
 shortest phases and words came out as in the table above, 7,870 ``clk_a``
 cycles in all, and all three checks passed.
+
+In the clean clone of release 1.0 (commit 71650dd), after its whole sign-off
+(run 8), ``make rate-switch`` passed with the figures of run 7, and ``make
+rate-switch-selftest`` failed each check on its bad input: the forced overlap
+left a low phase of 299.1 ps at the core mux, the held synchronizer made core
+switch 0 take 11.98 cycles, and the flipped bit gave one mismatch on lane 1.
