@@ -270,3 +270,8 @@ minutes and the sign-off command 26.
 
 Every figure equals run 7's, and ``record`` compared them with the committed
 ``runs/signoff.csv`` and passed.
+
+In the same clone, ``signoff run signoff/sapele_esm.toml --only drc --seed N``
+for N from 2 to 5, each into an output folder of its own, passed (3 of 3
+items each), so five draws of the deck's windows are clean on the release
+layout.

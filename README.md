@@ -95,9 +95,9 @@ Known weaknesses, not closed by any check:
 - The flow's extraction reads about 12% more wire capacitance than the
   sign-off's, so the flow's setup slack stays 10 to 15 ps below it
   (`runs/extraction.rst`).
-- The sign-off's DRC runs its deck on 50 of the die's 247 windows, in its
-  default draw; windows that no draw reached have not been checked on this
-  layout.
+- The sign-off's DRC runs its deck on 50 of the die's 247 windows. On the
+  release layout the default draw and the draws of `--seed 2` to `--seed 5`
+  passed; windows that no draw reached have not been checked.
 - Samples per cycle of 12 have not been simulated at gate level.
 
 The whole sign-off runs are recorded in `runs/signoff_whole.rst`, and
