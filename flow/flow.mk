@@ -214,10 +214,12 @@ $(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(FLOW_DIR)/final.gds flow/handoff_layout.tc
 	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/handoff_layout.tcl > $(HANDOFF_DIR)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_timing.tcl $(wildcard constraints/*.sdc)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_timing.tcl $(LAYOUT_VIEW_TIMER) \
+		$(wildcard constraints/*.sdc)
 	@echo "hand-off timing view $*, log in $(HANDOFF_DIR)/timing_$*.log"
 	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
-		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" $(LAYOUT_RUN) flow/handoff_timing.tcl \
+		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" HANDOFF_TIMER=$(LAYOUT_VIEW_TIMER) \
+		$(LAYOUT_RUN) flow/handoff_timing.tcl \
 		> $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
 
 # each mode's constraints come from its slow-corner session
@@ -232,21 +234,28 @@ handoff: $(HANDOFF_VIEWS)
 
 # every view read back in a fresh session of the open timer, router database
 # and layout viewer that integration uses
-.PHONY: handoff-check handoff-check-selftest handoff-clocks
+.PHONY: handoff-check handoff-check-selftest handoff-clocks handoff-bounds
 HANDOFF_CHECK_DIR := $(BUILD)/handoff-check
 HANDOFF_CHECK_OPTIONS = --design $(DESIGN) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	--layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --libs-slow "$(SLOW_LIBS)" --libs-typical "$(TYPICAL_LIBS)" \
 	--libs-fast "$(FAST_LIBS)" --openroad "openroad -no_init -no_splash -exit" \
-	--sta "sta -no_init -no_splash -threads 2 -exit" --klayout "klayout -zz" --jobs $(THREADS)
+	--sta "sta -no_init -no_splash -threads 2 -exit" --klayout "klayout -zz" --jobs $(THREADS) \
+	--bounds doc/integration.rst
 
 handoff-check: $(HANDOFF_VIEWS)
 	@rm -rf $(HANDOFF_CHECK_DIR)
 	python3 scripts/handoff_check.py $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OPTIONS)
 
-# the check must fail on a timing view without one of its pins, and on one
-# whose clock-to-output arcs of a port are 50 ps late
+# the check must fail on a timing view without one of its pins, on one whose
+# clock-to-output arcs of a port are 50 ps late, and on a wrong figure in the
+# integration notes' table of bounds without clock latency
 handoff-check-selftest: $(HANDOFF_VIEWS)
 	python3 scripts/handoff_check_selftest.py $(HANDOFF_DIR) $(BUILD)/handoff-check-selftest -- $(HANDOFF_CHECK_OPTIONS)
+
+# the integration notes' table of bounds without clock latency, from the last
+# make handoff-check
+handoff-bounds:
+	python3 scripts/bound_table.py $(HANDOFF_CHECK_DIR) doc/integration.rst $(if $(BOUND_RUN),--run '$(BOUND_RUN)')
 
 # insertion and skew of every domain, mode and corner on extracted wires, and
 # the table of the integration notes generated from them

@@ -10,6 +10,11 @@ read_db $out_dir/final.odb
 foreach liberty $::env(HANDOFF_LIBS) {
     read_liberty $liberty
 }
+
+# The view's arcs must be timed as the sign-off times the block, from each
+# arc's own tables. The layout tool's settings for that come from tools/.
+source $::env(HANDOFF_TIMER)
+
 set ::clock_tree_built 1
 
 # The view leaves the input drivers to the SoC's timing, since a driving cell

@@ -266,3 +266,205 @@ The differences moved with the layout: on the layout of commit 3ab444b the
 largest were at ``dsi0_ready`` (11.0 ps) and ``res0_ready`` in ``shift``, here
 at ``apb_pwrite`` and ``apb_pwdata[6]``. Every difference over 5 ps leaves
 the view with less slack than the netlist. The cause was not traced.
+
+Review of release 1.0
+---------------------
+
+The figures of this section come from the release layout of commit 71650dd.
+The synthesis, layout and hand-off results of the release run above were
+copied into a fresh build folder, and the working tree was that of commit
+b8bd6de with the changes of this section. The stage stamps matched, so ``make
+handoff`` wrote only the nine timing views again. The hand-off constraints
+that it wrote are the same as the release run's below their header. ``make
+handoff-check`` ran two sessions at a time of two threads each.
+
+Paths through the views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For the worst port of each class the path was listed with the clock expanded
+(``report_checks -through`` the port, ``-format full_clock_expanded``, slew,
+load and input pins) in three sessions: the view in its wrapper, the netlist
+with its parasitics as ``make handoff-check`` reads it, and the layout tool's
+session that writes the view. The view's listing holds only the port and one
+check value, so the netlist's and the layout tool's listings were aligned
+point by point, and the view's value was compared with what the layout
+tool's path gives.
+
+None of the suspected causes showed in the listings. The layout tool passes
+``pclk`` through the APB gate whose enable the mode holds at 1, and its clock
+paths agree with the netlist session's to 0.2 ps, so the don't-care of the
+netlist session changes nothing there. The input slew at the port is 0 in
+both, since the hand-off constraints name no driving cell, and the output
+load is 5 fF in both (8.72 fF with the wire at ``res0_ready``). The clock
+slews at the registers and the library setup and hold times agree to 0.05
+ps. The paths part first inside the data path, at a gate that the port
+reaches on several inputs (``apb_pwdata[6]`` reaches ``A2``, ``A3`` and
+``B2`` of ``_084471_``):
+
+.. code-block:: text
+
+   high, SS, delay of each point (ps)           netlist   layout tool
+   apb_pwdata[6] setup, to u_regs.pslverr_q
+     clock pclk to the register                  112.88    112.85
+     input3469/Y    BUFx2                         23.54     23.54
+     _051323_/Y     AND2x2                        34.43     34.44
+     _051375_/Y     AO21x1                        40.60     40.61
+     _084467_/Y     OA331x1, A3 rise              54.15     54.58   first to part
+     _084471_/Y     OA331x1, A3 fall              72.03     76.58
+     _084472_/Y     OA331x1, A2 fall              71.15     77.82
+     port to D                                   399.18    411.22
+     library setup time                           34.96     34.95
+     setup at the port, less latency             321.26    333.32   view 333.39
+
+   dsi0_ready setup, to u_lane0.u_link_out.padding
+     clock lnk_a to the register                 114.72    114.70
+     _084546_/Y     AO32x1, B1 rise               55.28     62.86   first to part
+     _084547_/Y     AO32x1, A2 rise               38.57     43.09
+     port to D                                   386.11    398.18
+     setup at the port, less latency             305.61    317.67   view 317.67
+
+   apb_pwrite hold, to u_regs.access_ok_q
+     clock pclk to the register                  132.42    132.31
+     input3473/Y    BUFx2                         23.01     23.01
+     _050834_/Y     INVx1                         16.82     16.84
+     _084472_/Y     OA331x1, B1 fall              47.13     27.74   first to part
+     _084473_/Y     AND3x1                        22.74     22.74
+     port to D                                   135.97    116.61
+     library hold time                             5.41      5.41
+     hold at the port, less latency                1.86     21.11   view 21.11
+
+The netlist's worst hold path from ``apb_pwrite`` ends at
+``u_regs.prdata_q[1]`` and asks 5.56 ps at the port, so the view read 15.5 ps
+less slack there. ``res0_ready`` in ``shift`` no longer differs on this
+layout: the view reads 642.67 ps from ``scan_clk`` to the port, the netlist
+642.30 ps and the layout tool 642.32 ps, and the first point to part is the
+slew at ``_048480_/Y`` (NOR2x1, 106.87 against 107.41 ps). The 6.6 ps on the
+layout of commit 3ab444b was not looked at again.
+
+``report_dcalc`` on ``_084471_`` (``A3`` to ``Y``, falling) reads the same
+table value in both timers, 68.60 ps, and the layout tool adds 4.33 ps for
+inputs of the gate that switch at once, which with the 5% derate gives its
+76.58 ps. On the early side it takes 20.89 ps off ``_084472_`` (``B1``). By
+default the layout tool times the inputs of a gate that one signal reaches by
+several ways as switching at once. OpenSTA, and so the sign-off, times each
+arc from its own table.
+
+Fix
+~~~
+
+The session that writes the timing views now sources the layout tool's timer
+settings from ``tools/`` before it reads the parasitics, and these time each
+input of a gate on its own. The setting and its log lines are described in
+the tools' README (Hand-off timing views). With it, the layout tool's listings are the netlist's:
+the worst hold path of ``apb_pwrite`` goes to ``u_regs.prdata_q[1]`` in 131.48
+ps from the port (netlist 131.41 ps), and ``_084471_/Y``, ``_084472_/Y`` and
+``_084546_/Y`` read 72.03, 71.15 and 55.28 ps. The layout stages keep the
+default and were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Release run, setup / hold (ps), ports over 5 ps
+     - Views written again, setup / hold (ps), ports over 5 ps
+   * - ``high``, SS
+     - -12.1 (``apb_pwdata[6]``) / -15.5 (``apb_pwrite``), 9
+     - -1.0 (``scan_out[2]``) / -0.3 (``apb_prdata[7]``), 0
+   * - ``high``, TT
+     - -7.8 / -13.1, 3
+     - -0.5 (``res1_valid``) / -0.2 (``res1_ready``), 0
+   * - ``high``, FF
+     - -5.8 / -9.7, 3
+     - -0.5 (``scan_out[11]``) / -0.2 (``res1_ready``), 0
+   * - ``low``, SS
+     - -12.1 / -15.5, 9
+     - -1.1 (``scan_out[2]``) / -0.3 (``apb_prdata[7]``), 0
+   * - ``low``, TT
+     - -7.8 / -13.1, 3
+     - -0.5 (``apb_prdata[31]``) / -0.2 (``dsi1_data[55]``), 0
+   * - ``low``, FF
+     - -5.8 / -9.7, 3
+     - -0.5 (``scan_out[11]``) / -0.2 (``res1_ready``), 0
+   * - ``shift``, SS
+     - -11.5 / -15.6, 9
+     - +0.9 (``dsi1_ready``) / +1.6 (``apb_pwdata[8]``), 0
+   * - ``shift``, TT
+     - -7.4 / -13.1, 3
+     - +0.7 (``dsi1_data[45]``) / +0.8 (``apb_pwdata[11]``), 0
+   * - ``shift``, FF
+     - -5.5 / -9.7, 3
+     - -0.6 (``apb_prdata[28]``) / +0.5 (``apb_pwdata[8]``), 0
+
+In the release run the largest differences were at ``apb_pwdata[6]`` and
+``apb_pwrite`` in every row. The tolerance stayed at 5.0 ps, and the check
+passed:
+
+.. code-block:: text
+
+   compare high slow: 1297 port slacks (5 clock ports and 16 unloaded inputs left out),
+         largest difference setup -1.0 ps (scan_out[2]), hold -0.3 ps (apb_prdata[7])
+   compare shift slow: 1327 port slacks (6 clock ports and 16 unloaded inputs left out),
+         largest difference setup +0.9 ps (dsi1_ready), hold +1.6 ps (apb_pwdata[8])
+   PASS handoff check, 0 failures
+
+The hold difference of ``apb_pwdata[8]`` in ``shift`` at SS leaves the view
+1.6 ps optimistic. Its paths part first at the early output slew of
+``_051391_`` (OA331x1, ``B3`` falling, reached on that input only), 11.77 ps in
+the netlist and 15.99 ps in the layout tool, which makes the next buffer 1.44
+ps slower there. It was not traced further.
+
+Bounds without clock latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes now give the SoC each bound without clock latency per
+port, mode and corner (Port budgets, Bounds without clock latency): the
+bound, the register at its inner end, and the share left to the SoC, which
+is the netlist's slack of the bound with nothing outside the block. The
+notes say that a view's figure at these ports must not be used. The table is
+written by ``scripts/bound_table.py`` (``make handoff-bounds``) from the
+check's netlist sessions, which now also write the worst path of each bound
+with its register. ``make handoff-check`` compares the table with them in
+every mode and corner, and still prints what a view reads beyond each bound
+(``known``). On the release layout every figure agreed to 0.05 ps:
+
+.. code-block:: text
+
+   known   high slow: a view reads beyond the bounds without clock latency, by the block's own
+         latency: core_rst_n +67.0 ps, link_rst_n +39.9 ps, presetn +39.1 ps, scan_in +232.8 ps,
+         scan_out -274.5 ps
+   bounds  high slow: 35 ports against the integration notes' table, largest difference -0.05 ps (scan_in[4])
+   bounds  shift slow: 3 ports against the integration notes' table, largest difference +0.03 ps (presetn)
+
+No bound was moved into a form that a view carries. A view's checks count the
+block's latency from its clock pins, and a bound relative to a clock would
+not be equally true of an asynchronous reset or a static chain end.
+
+``make handoff-check-selftest`` now adds a third fault, a copy of the
+integration notes with the slow share of ``core_rst_n`` 10 ps too large, and
+the check must fail on each of the three. It did:
+
+.. code-block:: text
+
+   selftest: the check fails a timing view without dsi1_last: FAIL  liberty high typical: 1 ports missing: dsi1_last
+   selftest: the check fails res0_ready arcs 50 ps late in the high slow view (4 tables):
+     FAIL  compare high slow: ... largest difference setup -52.3 ps (res0_ready), hold +47.4 ps (res0_ready), ...
+   selftest: the check fails the share of core_rst_n 10 ps off in the bound table:
+     FAIL  bounds  high slow: ... 1 wrong: core_rst_n share 673.8 ps in the table, 663.8 ps in the netlist
+
+A table without rows was seen to fail the check once, before the table was
+first written. A missing row, a wrong register and a port without such a
+bound fail it too, which was tried on the compare alone, not in a whole run.
+
+Not run or not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The views were written again in a working tree on the copied release
+  build, not in a clean clone of a commit, and they were not handed over.
+- The sign-off was not run again. The views take no part in it.
+- The layout stages still time the inputs of a gate as switching at once.
+  Their effect on the stages' repairs and on the flow's figures against the
+  sign-off's was not measured.
+- The SoC's two forms of each bound were not tried in a top-level session.
+  The shares assume an ideal edge at each input and 5 fF on each output.
+- ``res0_ready`` in ``shift`` was not timed again on the layout of commit
+  3ab444b, where it differed by 6.6 ps.

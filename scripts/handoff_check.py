@@ -8,6 +8,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import bound_table
+
 MODES = ["high", "low", "shift"]
 CORNERS = ["slow", "typical", "fast"]
 PHYSICAL_CELLS = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s", re.M)
@@ -17,6 +19,9 @@ EMPTY_ARGUMENT = re.compile(r"\[list\s*\]|-(from|to|through)\s+(-|\d|$)")
 REFERENCE_PIN = re.compile(r"\s*-reference_pin\s+\[get_pins\s+(\{[^}]*\}|\S+)\]")
 IGNORE_LATENCY = re.compile(r"\s+-ignore_clock_latency\b\s*")
 PORT_NAME = re.compile(r"\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\]")
+BOUND_VALUE = re.compile(r"\s(-?\d+(?:\.\d+)?)\s*$")
+# the integration notes give the bounds' figures to 0.1 ps
+BOUND_TOLERANCE = 0.1
 
 
 def parse_arguments():
@@ -34,6 +39,8 @@ def parse_arguments():
     parser.add_argument("--klayout", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest port slack difference, ps")
+    parser.add_argument("--bounds", type=Path, required=True,
+                        help="the integration notes, whose table of the bounds without clock latency is checked")
     return parser.parse_args()
 
 
@@ -92,7 +99,7 @@ def derive_constraints(sdc, out, mode):
     references = set()
     flat, wrapper = [], []
     latency = ["set_clock_uncertainty -setup 0 [all_clocks]"]
-    latency_ports = set()
+    latency_ports = {}
     dropped = {}
     for command in commands:
         for match in REFERENCE_PIN.finditer(command):
@@ -116,13 +123,16 @@ def derive_constraints(sdc, out, mode):
         # bounds on ports without clock latency, which a view counts in
         if word == "set_max_delay" and IGNORE_LATENCY.search(bare):
             latency.append(IGNORE_LATENCY.sub(" ", bare))
-            latency_ports.update(name.strip("{}") for name in PORT_NAME.findall(outer))
+            value = BOUND_VALUE.search(bare)
+            for name in PORT_NAME.findall(outer):
+                latency_ports[name.strip("{}")] = float(value.group(1)) if value else None
         wrapper.append(outer)
 
     (out / f"netlist_{mode}.sdc").write_text("\n".join(flat) + "\n")
     (out / f"view_{mode}.sdc").write_text("\n".join(wrapper) + "\n")
     (out / f"latency_{mode}.sdc").write_text("\n".join(latency) + "\n")
     (out / f"reference_pins_{mode}.txt").write_text("\n".join(sorted(references)) + "\n")
+    (out / f"bound_ports_{mode}.txt").write_text("".join(f"{port}\t{bound}\n" for port, bound in sorted(latency_ports.items())))
     return references, dropped, latency_ports
 
 
@@ -219,6 +229,8 @@ def main():
                  "CHECK_SPEF": str(views[f"spef {corner}"]), "CHECK_SDC": str(out / f"netlist_{mode}.sdc"),
                  "CHECK_REFERENCE_PINS": str(out / f"reference_pins_{mode}.txt"),
                  "CHECK_SLACK": str(out / f"netlist_slack_{mode}_{corner}.tsv"),
+                 "CHECK_BOUND_PORTS": str(out / f"bound_ports_{mode}.txt"),
+                 "CHECK_BOUNDS": str(out / f"bounds_{mode}_{corner}.tsv"),
                  "CHECK_LATENCY_SDC": str(out / f"latency_{mode}.sdc"),
                  "CHECK_LATENCY_SLACK": str(out / f"netlist_latency_slack_{mode}_{corner}.tsv")})
     logs = {name: out / (name.replace(" ", "_") + ".log") for name in sessions}
@@ -295,6 +307,13 @@ def main():
                     spef_ports[names.get(fields[0], fields[0])] = {"I": "input", "O": "output", "B": "inout"}.get(fields[1])
         compare_ports(check, f"spef {corner}", bit_ports, spef_ports)
 
+    # the integration notes' table of the bounds without clock latency
+    try:
+        table = bound_table.read_table(options.bounds)
+    except (OSError, ValueError) as error:
+        check.fail(f"bounds: {error}")
+        table = None
+
     # views against the netlist
     tolerance = options.tolerance
     for mode in MODES:
@@ -305,12 +324,15 @@ def main():
                 view = read_table(out / f"view_slack_{mode}_{corner}.tsv", 4)
                 flat = read_table(out / f"netlist_slack_{mode}_{corner}.tsv", 4)
                 with_latency = read_table(out / f"netlist_latency_slack_{mode}_{corner}.tsv", 4)
+                bounds = read_table(out / f"bounds_{mode}_{corner}.tsv", 4)
             except (OSError, ValueError) as error:
                 check.fail(f"liberty {mode} {corner}: {error}")
                 continue
             compare_ports(check, f"netlist {mode} {corner} as read", bit_ports, {name: rows[0][0] for name, rows in flat.items()})
             clocks = set(re.findall(r"create_clock .*\[get_ports \{?([^}\]]+)\}?\]", views[f"sdc {mode}"].read_text()))
             compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports[mode], tolerance, out, clocks)
+            if table is not None:
+                compare_bounds(check, mode, corner, table, bounds, latency_ports[mode])
 
     return finish(check, out)
 
@@ -334,7 +356,7 @@ def compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports,
     lines = []
     latency_worst = {}
     unloaded = sorted(port for port in flat if flat[port][0][1] == "unloaded")
-    missing = sorted(latency_ports - set(with_latency))
+    missing = sorted(set(latency_ports) - set(with_latency))
     if missing:
         check.fail(f"compare {mode} {corner}: {len(missing)} ports bounded without clock latency not in the netlist: "
                    f"{', '.join(missing[:6])}")
@@ -378,8 +400,49 @@ def compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports,
     if one_sided:
         check.fail(f"compare {mode} {corner}: {len(one_sided)} port checks timed in one only: {', '.join(one_sided[:6])}")
     if latency_worst:
-        check.say(f"known   {mode} {corner}: view minus the bounds without clock latency, the block's own latency: "
+        check.say(f"known   {mode} {corner}: a view reads beyond the bounds without clock latency, by the block's own latency: "
                   + ", ".join(f"{group} {value:+.1f} ps" for group, (value, port) in sorted(latency_worst.items())))
+
+
+def compare_bounds(check, mode, corner, table, found, bounds):
+    # The SoC takes these bounds from the integration notes, since a view
+    # can't carry them, so the table must hold what the netlist reads: the
+    # bound, the register at its inner end and the share that the block
+    # leaves of it.
+    wrong = []
+    worst = (0.0, "")
+    for port, bound in sorted(bounds.items()):
+        row = table.get((port, mode, corner))
+        if port not in found or found[port][0][1] == "none":
+            wrong.append(f"{port} has no path in the netlist")
+            continue
+        if row is None:
+            wrong.append(f"{port} is not in the table")
+            continue
+        share, register = found[port][0][1:]
+        if bound is None or abs(row["bound"] - bound) > BOUND_TOLERANCE:
+            wrong.append(f"{port} bound {row['bound']:g} ps in the table, {bound} ps in the constraints")
+        if row["register"] != register:
+            wrong.append(f"{port} register {row['register']} in the table, {register} in the netlist")
+        measured = slack_value(share)
+        if measured is None:
+            wrong.append(f"{port} share not timed")
+            continue
+        difference = row["share"] - measured
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, port)
+        if abs(difference) > BOUND_TOLERANCE:
+            wrong.append(f"{port} share {row['share']:.1f} ps in the table, {measured:.1f} ps in the netlist")
+    extra = sorted(port for port, row_mode, row_corner in table
+                   if row_mode == mode and row_corner == corner and port not in bounds)
+    if extra:
+        wrong.append(f"{len(extra)} ports in the table without such a bound: {', '.join(extra[:6])}")
+    text = (f"bounds  {mode} {corner}: {len(bounds)} ports against the integration notes' table, "
+            f"largest difference {worst[0]:+.2f} ps ({worst[1] or 'none'})")
+    if wrong:
+        check.fail(text + f", {len(wrong)} wrong: " + ", ".join(wrong[:6]))
+    else:
+        check.say(text)
 
 
 def finish(check, out):

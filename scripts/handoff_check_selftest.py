@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 SHIFT_PS = 50.0
+BOUND_OFF_PS = 10.0
 
 
 def pin_group(text, pin):
@@ -64,20 +65,32 @@ def main():
         sys.exit(f"selftest: res0_ready in {late.name} has no delay tables")
     late.write_text(text[:found[0]] + group + text[found[1]:])
 
+    # the integration notes with the slow share of core_rst_n 10 ps off
+    notes = Path(check_options[check_options.index("--bounds") + 1])
+    text = notes.read_text()
+    row = re.search(r"(   \* - ``core_rst_n``\n(?:     - .*\n){3}     - )(-?\d+\.\d)\n", text)
+    if not row:
+        sys.exit(f"selftest: {notes} has no row of core_rst_n in its bound table")
+    wrong_notes = work / notes.name
+    wrong_notes.write_text(text[:row.start(2)] + f"{float(row.group(2)) + BOUND_OFF_PS:.1f}" + text[row.end(2):])
+
     log = work / "check.log"
     with open(log, "w") as stream:
         result = subprocess.run([sys.executable, "scripts/handoff_check.py", str(views), "--out", str(work / "check"),
-                                 *check_options], stdout=stream, stderr=subprocess.STDOUT)
+                                 *check_options, "--bounds", str(wrong_notes)], stdout=stream, stderr=subprocess.STDOUT)
     lines = log.read_text().splitlines()
     missing_pin = [line for line in lines if "liberty high typical" in line and "dsi1_last" in line]
     late_arc = [line for line in lines if line.startswith("FAIL") and "compare high slow" in line
                 and re.search(r"res0_ready setup -\d", line)]
+    wrong_bound = [line for line in lines if line.startswith("FAIL") and "bounds  high slow" in line
+                   and "core_rst_n share" in line]
     if result.returncode == 0:
-        print(f"selftest: the check passed both broken views, log {log}")
+        print(f"selftest: the check passed all three faults, log {log}")
         return 1
     misses = 0
     for found, fault in ((missing_pin, "a timing view without dsi1_last"),
-                         (late_arc, f"res0_ready arcs {SHIFT_PS:.0f} ps late in the high slow view ({tables} tables)")):
+                         (late_arc, f"res0_ready arcs {SHIFT_PS:.0f} ps late in the high slow view ({tables} tables)"),
+                         (wrong_bound, f"the share of core_rst_n {BOUND_OFF_PS:.0f} ps off in the bound table")):
         if found:
             print(f"selftest: the check fails {fault}: {found[0].strip()[:300]}")
         else:

@@ -74,6 +74,34 @@ report_checks -path_delay min_max -format end
 report_tns
 report_wns
 
+# the worst path of each bound without clock latency, with the register at its
+# inner end, for the integration notes' table
+set channel [open $::env(CHECK_BOUND_PORTS)]
+set bound_ports [split [string trim [read $channel]] \n]
+close $channel
+set channel [open $::env(CHECK_BOUNDS) w]
+foreach line $bound_ports {
+    if {$line eq ""} {
+        continue
+    }
+    lassign [split $line \t] name bound
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "input"} {
+        set path [lindex [find_timing_paths -from $port -path_delay max -sort_by_slack] 0]
+        set end endpoint
+    } else {
+        set path [lindex [find_timing_paths -to $port -path_delay max -sort_by_slack] 0]
+        set end startpoint
+    }
+    if {$path eq ""} {
+        puts $channel [join [list $name $bound none none] \t]
+        continue
+    }
+    set register [get_cells -of_objects [get_property $path $end]]
+    puts $channel [join [list $name $bound [get_property $path slack] [get_full_name $register]] \t]
+}
+close $channel
+
 # The reset and static scan bounds leave clock latency out, which a timing
 # view can't, since its arcs count from the block's clock pins. Those bounds
 # are set again with latency and without uncertainty, as a view's neighbour

@@ -57,14 +57,21 @@ estimate.
 
 Open items:
 
-- `make handoff-check` reads every hand-off view back, and its comparison of
-  each timing view with the netlist and its parasitics fails at three to
-  nine ports in each mode and corner. The views read up to 15.6 ps less hold
-  slack (`apb_pwrite`) and 12.1 ps less setup slack (`apb_pwdata[6]`,
-  `dsi0_ready`) than the netlist at the slow corner, pessimistic in every
-  case, for a cause not yet found. A timing view also cannot carry the
-  latency-free bounds of the resets and scan ports. See `runs/handoff.rst` and
-  the integration notes' open items.
+- The timing views of the release run read up to 15.6 ps less hold slack
+  (`apb_pwrite`) and 12.1 ps less setup slack (`apb_pwdata[6]`,
+  `dsi0_ready`) than the netlist, because the layout tool timed the inputs of
+  a gate that one signal reaches by several ways as switching at once, which
+  the sign-off does not. The hand-off session now times each input on its
+  own (`tools/`, Hand-off timing views). Written again from the release
+  layout, the views agree with the netlist within 1.6 ps in all nine modes
+  and corners, and `make handoff-check` passes (record Hand-off views read
+  back, Review of release 1.0). The views for the SoC must be written again
+  from the release layout in a clean clone, since those of the release run
+  lack the setting.
+- A timing view can't carry the bounds without clock latency of the resets
+  and, outside `shift`, of the chain ends. The integration notes give the SoC
+  these bounds per port, mode and corner (Port budgets, Bounds without clock
+  latency), and `make handoff-check` compares that table with the netlist.
 - The four survivors of the sign-off's draw over all modules and the four in
   control logic have no test that catches them (`runs/mutants.rst`). One of
   them, the stuck power-on report in the core mux, is caught by `make
@@ -123,7 +130,8 @@ are described in `tools/README.rst`.
 | `make eco` | repair of the routed database on extracted wires at both corners and in `shift`, and routing of what changed |
 | `make rate-switch` | both clock muxes switched four times on the routed netlist while both lanes stream; `make rate-switch-selftest` shows each check failing on a bad input |
 | `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF per corner, a Liberty view for each mode and corner and an SDC for each mode |
-| `make handoff-check` | each hand-off view read back in a fresh session, and the timing views compared with the netlist; `make handoff-check-selftest` shows it failing |
+| `make handoff-check` | each hand-off view read back in a fresh session, the timing views compared with the netlist, and the integration notes' table of bounds without clock latency compared with the netlist; `make handoff-check-selftest` shows it failing |
+| `make handoff-bounds` | that table of the integration notes, written from the last `make handoff-check` |
 | `make handoff-clocks` | the clock report on extracted wires and the insertion tables of the integration notes |
 | `make signoff` | the layout to GDS, the sign-off in all three modes, and the project's own checks (scan shift through every chain, the rate-switch run, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains) |
 
