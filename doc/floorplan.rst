@@ -324,7 +324,12 @@ the slow and fast corners. Ahead of the trees it puts a buffer on every data
 port, and four ``BUFx2_ASAP7_75t_R`` behind each scan input. Shift times the
 scan inputs from the core tree's mean arrival, which the flow constraints do
 not, and the first flop of a chain whose clock comes late needs that delay
-for hold. Repair may not touch these chains.
+for hold. Repair may not touch these chains. Hold repair after the tree, in
+``shift`` and on the global routes puts no buffer where it would leave a path
+less than 88.9 ps of setup slack (a tenth of the ``clk_a`` period), and delays
+the short branch of such a path instead. The ECO stage keeps 20 ps, its own
+setup margin. The session that repairs hold in ``shift`` holds the flow
+constraints as a second mode, so that it sees the functional setup too.
 
 The core tree starts at the mux in the middle of the die. A
 ``BUFx16f_ASAP7_75t_SL`` behind the merge cell drives a scripted H-tree of four
@@ -338,7 +343,11 @@ below the gates and tap buffers, with a skew bound of 40 ps. The register
 files' clock pins are held back from it and then joined to the tap that
 serves their place, each through a ``BUFx4_ASAP7_75t_SL`` 2 um from its pin.
 A leaf whose registers see the clock more than 30 ps before the latest leaf
-then gets a delay buffer at its root, which took 29 buffers in two passes.
+then gets a ``BUFx2_ASAP7_75t_SL`` named ``clock_pad_*`` at the root of its own
+tree, one a pass. The register-file buffers stay on the tap or gate copy
+ahead of the pads, so that each pad drives one load and delays only
+registers. The run in the record "Repair placement" took 32 pads in two
+passes.
 
 The link and APB trees are small, 333 and 142 clock pins, and are built by the
 tree step from their muxes near the east edge and near the APB pins. The 36

@@ -130,7 +130,13 @@ clock_tree_synthesis -clk_nets [concat $leaf_nets $local_nets $source_nets] -buf
 source flow/clock_memories.tcl
 
 # Even out the core leaves. A leaf whose registers see the clock more than
-# leaf_window before the latest gets a buffer at its root, one a pass.
+# leaf_window before the latest gets a buffer at the root of its own tree, one
+# a pass. The register-file buffers stay on the tap or gate copy ahead of the
+# pads, so that a pad drives a single load and delays only registers.
+proc sta_pin {iterm} {
+    get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc register_clock_pins {net} {
     set pins {}
     set pending [list $net]
@@ -144,12 +150,16 @@ proc register_clock_pins {net} {
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
-            } else {
-                lappend pins [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend pins [sta_pin $iterm]
             }
         }
     }
     return $pins
+}
+
+proc is_memory_buffer {iterm} {
+    string match clock_memory_buffer_* [[$iterm getInst] getName]
 }
 
 set leaf_drivers {}
@@ -160,24 +170,36 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
     estimate_parasitics -placement
     set latest {}
     foreach driver $leaf_drivers {
-        set arrival 0
+        set arrival ""
         foreach pin [register_clock_pins [$driver getNet]] {
-            set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+            set pin_arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $pin_arrival > $arrival} {
+                set arrival $pin_arrival
+            }
         }
         lappend latest $arrival
     }
-    set last [tcl::mathfunc::max {*}$latest]
+    set timed [lsearch -all -inline -not -exact $latest ""]
+    set last [tcl::mathfunc::max {*}$timed]
     set padded 0
     foreach driver $leaf_drivers arrival $latest {
-        if {$arrival < $last - $leaf_window} {
-            set box [[$driver getInst] getBBox]
-            insert_buffer -buffer_cell $leaf_delay_cell -net [[$driver getNet] getName] \
-                -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
-            incr padded
+        if {$arrival eq "" || $arrival >= $last - $leaf_window} {
+            continue
         }
+        set loads {}
+        foreach iterm [[$driver getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![is_memory_buffer $iterm]} {
+                lappend loads [sta_pin $iterm]
+            }
+        }
+        set box [[$driver getInst] getBBox]
+        insert_buffer -buffer_cell $leaf_delay_cell -net [[$driver getNet] getName] -load_pins $loads \
+            -buffer_name clock_pad_ -net_name clock_pad_net_ \
+            -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+        incr padded
     }
     puts [format "cts: leaf pass %d, leaves from %.1f to %.1f ps, %d padded" $pass \
-        [tcl::mathfunc::min {*}$latest] $last $padded]
+        [tcl::mathfunc::min {*}$timed] $last $padded]
     if {$padded == 0} {
         break
     }
@@ -193,7 +215,8 @@ source flow/memory_hold.tcl
 # setup and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+    -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

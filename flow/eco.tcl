@@ -127,7 +127,7 @@ if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$repair_hold} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 }
 
 # Only new and resized cells are legalized, so the unchanged ones are locked

@@ -119,9 +119,10 @@ clock-report: $(CLOCK_REPORT_DB)
 	done; \
 	cat $(CLOCK_REPORT); exit $$status
 
-# hold at the ports in shift, under the shift constraints
-SHIFT_HOLD_INPUTS := flow/settings.tcl flow/memory_hold.tcl flow/shift_hold.tcl $(FLOW_DIR)/cts.sha \
-	constraints/clocks.sdc constraints/modes.sdc constraints/ports.sdc constraints/crossings.sdc $(FLOW_SHIFT_SDC)
+# hold at the ports in shift, under the shift constraints, with the flow
+# constraints as a second mode for functional setup
+SHIFT_HOLD_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/shift_hold.tcl $(FLOW_DIR)/cts.sha \
+	constraints/clocks.sdc constraints/modes.sdc constraints/ports.sdc constraints/crossings.sdc $(FLOW_SHIFT_SDC) $(FLOW_SDC)
 
 $(FLOW_DIR)/shift_hold.sha: FORCE | $(FLOW_DIR)/cts.odb
 	$(call content_stamp,$(SHIFT_HOLD_INPUTS),$(FAST_LIBS))

@@ -31,7 +31,8 @@ puts [format "timing: global route, worst hold slack %.1f ps" [expr {[sta::worst
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
+    -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repaired.rpt
 estimate_parasitics -global_routing

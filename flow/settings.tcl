@@ -113,6 +113,15 @@ set scan_input_delay_cells 4
 # repair after the clock tree, in ps
 set setup_margin 0
 set hold_margin 25
+# Hold repair puts no buffer where a path would keep less setup slack than
+# this, a tenth of the clk_a period, and delays the short branch instead.
+# Paths near the worst lost up to 78 ps of setup between the tree's estimates
+# and the extracted wires of the release layout.
+set hold_setup_margin 88.9
+# Delay on the short branches takes more buffers than one chain on a shared
+# stretch. Under the default cap of 20 % of the cells, hold repair on the
+# release tree stopped with ends still short of hold.
+set hold_buffer_percent 30
 
 # hold in shift, repaired on estimates before routing
 set shift_hold_margin 25
