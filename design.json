@@ -46,16 +46,15 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls",
-      "+test=core_reset",
-      "+test=link_reset",
-      "+test=apb_reset",
+      "+test=core_reset,link_reset,apb_reset",
       "+test=rate_switch",
       "+test=low_rate_resets",
-      "+test=slices",
-      "+test=review",
-      "+test=config_change",
+      "+test=slices,review,config_change",
       "+test=registers",
-      "+test=power_on"
+      "+test=power_on",
+      "+test=presetn_commit",
+      "+test=presetn_commit_slow",
+      "+test=slow_link,slow_core,equal_clocks"
     ]
   },
   "spec": "doc/specification.rst",

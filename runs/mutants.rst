@@ -199,3 +199,230 @@ shows that. ``make bench-clocks`` now checks that each mux output runs when
 power-on ends, and fails on this mutant in 19 of its 20 runs (a copy of the
 RTL with the term tied low). That bench does not count for the sign-off's
 draw. The four survivors in control logic are those listed above.
+
+One bench list
+--------------
+
+The tests of the second bench list now stand in design.json's list, so that the
+sign-off's ``bench`` check runs them at a release. A run names one test or
+several, separated by commas (``+test=slow_link,slow_core,equal_clocks``). The
+tests of a run follow one another with a power-on of 200 ns between them, in
+which the bench returns to its state at time zero and the clocks to their
+listed periods, and each test then starts with its own power-on as before.
+``make bench`` runs the same list. Only the two start-state runs are left in
+the second list, because the gate-level check cannot start them from their
+start state (the record of the project's own checks, Start-state runs).
+
+``power_on_again`` now holds power-on for 200 ns, twenty pclk cycles against
+the sixteen of the slowest clock that the specification asks for. It also
+checks that both lanes are ready within three core cycles of the release of
+``core_rst_n``, which are the two cycles of the reset synchronizer and the
+first cycle after the domain leaves reset. A mux on source B hands its domain
+over to source A within power-on, so the bound is the same as after a power-on
+on source A, where the power-on run measures three cycles.
+
+The draws below were run on commit b8bd6de with the changes of this round,
+except so-mut-0, which was run on b8bd6de itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All modules
+     - Control logic
+   * - so-mut-0
+     - twelve runs and seven in the second list
+     - 26 of 30
+     - 16 of 20
+   * - so-mut-1
+     - eleven runs, the start-state tests first in two of them
+     - 27 of 30
+     - 16 of 20
+   * - so-mut-2
+     - eleven runs, and the two start-state runs in the second list
+     - 27 of 30
+     - 16 of 20
+   * - so-mut-3
+     - as so-mut-2, with the bench's test processes waiting on events
+     - 27 of 30
+     - 16 of 20
+
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test or reason
+   * - 14, ``esm_clk_mux.v:67``, the A side's copy of B's power-on report
+       stuck at 0
+     - Caught by ``low_rate_resets``, which enters power-on on source B
+       (so-mut-3, ``mutants/runs/14.log``): ``BENCH FAIL res_ready not high
+       within 3 core cycles after power-on at 11288.700 ns``. The run passes
+       on the RTL with 3 cycles.
+   * - 1, 2 and 16
+     - Unchanged, with the reasons given above.
+   * - 92, ``esm_ssm.v:164``, M3's last flag cleared in every cycle in which
+       M3 writes no word
+     - No input reaches the branch that the mutant changes (below).
+   * - 94, ``esm_pack.v:493``, the pack's busy flag stuck at 1
+     - No port changes. The own check of the front's clock gate fails on it.
+   * - 99, ``esm_ofifo.v:169``, the write gate's record of a discard never
+       cleared
+     - No input that the specification allows changes a port. The own check
+       of the write gate fails on it.
+   * - 109, ``esm_word_queue.v:61``, the fill flag of the header queue's
+       first entry written when the entry is not
+     - Only words of zeros are read with a changed flag. The own check of the
+       fill flags fails on it.
+
+The branch of mutant 92 sets M3's last flag when an empty last step becomes
+active while M2 is empty and M3 holds the word issued before it. The
+multiplexer loads a queued step in the cycle in which the step before it
+issues its last word, so the last step finds that word in M2 unless the step
+before it requested no word either, or the last step was pushed after that
+word was issued. The first needs two steps in a row without a word of
+substream 0, but its 48 header bits a block move ``R_k(0)`` by at least one
+word over any two blocks. The second cannot happen either. With an empty last
+step, ``R_{N-2}(s) = R_{N-3}(s)`` in every substream, and the last word issued
+before it ends at bit ``R_{N-2}(s)``, at least 245 bits past
+``P_{N-2}(s)``. That word is complete only once the bits of block ``N - 1`` or
+the end fill arrive, and the pack pushes step ``N - 2`` before it codes them
+(specification, Decoder model). The coverage check finds ``esm_ssm.v:168`` and
+169 unreached over all runs, and they are the only lines it finds. A test could
+see this mutant only in a lane whose substream 0 grows by less than 64 bits
+over two blocks, or whose pack pushes a step after the words of a later block.
+No own check was added, because no register differs under any input.
+
+Mutant 94 keeps the front's clock gate open. The pack's busy flag feeds only
+that enable and the lane's busy output, which the top leaves open, and every
+run passes on it. The specification describes the gates of the clock muxes
+but says nothing of the lanes' own clock gates, so no port, rule or sign-off
+check that counts in the draw sees a front clock that never stops. The
+sign-off's power figure of the workload run would rise, but it has no bar.
+
+Mutant 99 keeps the output FIFO's record that its read side was seen
+discarding. The record is set while the read side is seen in its discard. Each
+flush of the write side is a reset of the lane, by ``core_rst_n`` or by
+``link_rst_n`` as seen in the core, and lasts at least four cycles of the
+slowest clock. The read side discards within three link cycles of the reset's
+start and the core sees it two core cycles later, before the core leaves
+reset. The record is therefore set in every flush that the specification
+allows, and a record that is never cleared changes nothing. The two differ
+only after a reset that the link side never sees, and there the RTL stops,
+since its write gate waits for a discard that never comes. A scratch copy of
+the RTL with the mutation in both lanes, under a scratch test that resets the
+core for a given time in mid-slice with both link sources at 100 MHz, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n`` low
+     - RTL
+     - Mutant
+   * - 3, 5 and 8 ns
+     - watchdog, the run does not finish
+     - pass
+   * - 12 to 45 ns
+     - pass
+     - pass
+
+Under the reset rule (four cycles of the slowest clock, 40 ns here) a test
+that passes on the RTL cannot fail on this mutant, and below it only the RTL
+fails.
+
+Mutant 109 writes the fill flag of entry 0 in the header queue in the cycles
+in which the entry is not written, from its offset to the current write
+pointer, and keeps it when the entry is written. A header push completes at
+most one word, and a pad or end push puts the word under assembly first and
+words of zeros after it, so every word that holds data comes first in its
+push. At 8 samples a cycle the header queue's pushes of a block come two and
+four cycles apart, and the next slice's first header completes no word, so a
+push always finds the queue drained and its first word is read in the next
+cycle, before the mutant rewrites the flag. A flag that the mutant changes
+then belongs to a word of zeros, which reads as zeros either way. A scratch
+copy of the RTL that holds the flag as the mutant would found such reads in
+most runs, each of them of a word of zeros, and none of a word with data. A
+test could see this mutant only if a data word waited in entry 0 behind
+another word, which needs pushes closer together than the 8-sample pipeline
+makes them.
+
+Own checks of lane state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-clocks`` now also runs the runs of the bench list that keep
+their clocks at the listed periods, and its wrapper checks three things that
+no port shows. Each was shown failing on a scratch copy of the RTL with the
+mutation in both lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mutant
+     - Result on the mutant
+   * - Both lanes' front clock gates are closed at the end of every test.
+     - 94
+     - ``BENCH FAIL front clock gate open at the end of test workload: lane 0
+       1, lane 1 1``
+   * - An output FIFO's record of a discard is cleared once its write gate is
+       open with the read side running.
+     - 99
+     - ``BENCH FAIL lane0 output FIFO still records a discard after its write
+       gate opened at 111.444 ns``, in every run
+   * - A header queue entry's fill flag changes only with a write of the
+       entry.
+     - 109
+     - ``BENCH FAIL lane0 header queue entry 0 fill flag changed without a
+       write at 422.244 ns``, in every run
+
+The sign-off's ``design`` check accepted an ``[[extra_bench]]`` of this
+wrapper, which reads names inside ``dut`` (a trial configuration outside the
+repository, so-trial). The mutant check, however, simulates the design
+flattened into one module with escaped names (``\u_lane0.u_front_cg.u_icg``),
+where such names do not exist, so the draw cannot count these checks. They were
+not tried in a draw, and they check the RTL's own state and not the
+specification, so they stay outside it.
+
+Coverage and bench time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The coverage check (so-cov-3) reaches 727 of 729 lines (99.7%) and 407 of
+408 branches (99.8%) over both lists, and 99.6% and 98.8% with design.json's
+list alone, which is what binds at a release. These are the figures of
+b8bd6de (so-cov-0). The two lines left are those of mutant 92's branch, and
+what the main list leaves besides is reached only by the two start-state
+runs.
+
+The sign-off's ``bench`` check (so-bench-5) passes all eleven runs, and the
+clock check finds every clock's listed period in some run. The gate-level
+check was run on the synthesized netlist only, since the clone holds no
+layout (so-gate-3): all eleven runs pass from all four starts, and its
+``final`` part fails for want of ``final.def``. The times below are the sums
+of the runs' own wall-clock times, with the machine lightly loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Runs
+     - RTL (s)
+     - Synthesized netlist, four starts (s)
+     - Sign-off runs
+   * - b8bd6de
+     - 12
+     - 1.8
+     - 58.0
+     - so-bench-base2, so-gate-base
+   * - this round
+     - 11
+     - 5.1
+     - 85.8
+     - so-bench-5, so-gate-3
+
+The increase comes from the two ``presetn`` runs (0.5 and 1.6 s of RTL
+time), which no release ran before. ``power_on`` is still the longest at
+1.5 s. The final netlist repeats the gate-level runs, so a release spends
+about twice the gate-level time above.

@@ -141,6 +141,29 @@ Broken inputs
      - DEF with the RVT ``AO32x1``, ``INVx1`` and ``BUFx2`` cells renamed to SLVT
      - fails, SLVT share 47.60 %
 
+Start-state runs
+----------------
+
+The runs ``start_ones`` and ``start_zeros`` start every variable of the RTL
+and the bench at all ones or all zeros, through the simulator's start-state
+plusarg, and fail when the bench does not find its own start value. They stay
+in the sign-off's second bench list (``[[extra_bench]]``), which counts for
+coverage and mutants, and ``make bench`` runs them, but a release does not.
+The sign-off's gate-level check gives every run of design.json its own start
+state after the run's plusargs, where the later one wins, so these two runs
+cannot start from theirs there. With both runs in design.json, the check on
+the synthesized netlist (so-gate) failed them from all three random starts and
+``start_zeros`` also from all ones:
+
+.. code-block:: text
+
+   fail synth/test=start_ones,slow_link,equal_clocks,verilator+rand+reset+1: fails from seed1, seed2, seed3: BENCH FAIL variables start at 62, not ff at 0.000 ns
+   fail synth/test=start_zeros,slow_core,verilator+rand+reset+0: fails from seed1, seed2, seed3, ones: BENCH FAIL variables start at 62, not 00 at 0.000 ns
+
+The mutant check places its start state before a run's plusargs, as its
+command lines show, and both runs pass in the coverage check, so there they
+start from their own.
+
 Not run
 -------
 

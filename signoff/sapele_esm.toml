@@ -32,19 +32,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
-# runs beyond the bench's twelve: presetn around a commit, start states, clocks below their listed
-# rates and power-on with source B stopped
+# the start-state runs, which the gate-level check cannot run: it gives every run its own start state
+# after the run's plusargs, and these runs fail when they do not start from theirs
 [[extra_bench]]
 top = "sapele_esm_tb"
 files = ["tb/sapele_esm_tb.sv"]
 plusargs = [
-    "+test=presetn_commit",
-    "+test=presetn_commit_slow",
     "+test=start_ones +verilator+rand+reset+1",
     "+test=start_zeros +verilator+rand+reset+0",
-    "+test=slow_link",
-    "+test=slow_core",
-    "+test=equal_clocks",
 ]
 
 # scan

@@ -72,10 +72,11 @@ Open items:
   and, outside `shift`, of the chain ends. The integration notes give the SoC
   these bounds per port, mode and corner (Port budgets, Bounds without clock
   latency), and `make handoff-check` compares that table with the netlist.
-- The four survivors of the sign-off's draw over all modules and the four in
-  control logic have no test that catches them (`runs/mutants.rst`). One of
-  them, the stuck power-on report in the core mux, is caught by `make
-  bench-clocks`, which the draw does not count.
+- Three survivors of the sign-off's draw over all modules and four in
+  control logic have no test that catches them (`runs/mutants.rst`, One
+  bench list). Each has a reason why no port shows it, and three of the four
+  in control logic fail own checks of lane state in `make bench-clocks`,
+  which the draw does not count.
 
 Known weaknesses, not closed by any check:
 
@@ -90,10 +91,10 @@ Known weaknesses, not closed by any check:
   check would miss an overlap in which B rises during A's high phase, since
   the merged pulse only grows longer; the mux assertion and the clock bench
   cover that case in the RTL.
-- The runs of the second bench list (`[[extra_bench]]`: `presetn` around a
-  `COMMIT`, the start states and the slow clocks) count for coverage and
-  mutants, but the sign-off's `bench` check runs only the twelve of the
-  main list; `make bench` runs all nineteen.
+- The two start-state runs stand in the sign-off's second bench list
+  (`[[extra_bench]]`), which counts for coverage and mutants but not at a
+  release, because the gate-level check gives every run its own start state
+  (`runs/own_checks.rst`). `make bench` runs them with the rest.
 - The four-state run only sees unknowns that reach an output through data
   logic (`runs/own_checks.rst`).
 - Lockup latches between clock trees are timed only in `shift`; in the
@@ -123,7 +124,7 @@ are described in `tools/README.rst`.
 | `bash .ci/run` | the test command: everything that continuous integration runs (about 15 minutes) |
 | `make ci` | model tests, bench, coverage and mutants, the clock-mux bench, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
 | `make bench` | the top-level bench in Verilator, every run of both lists |
-| `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked |
+| `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked, and lane state that no port shows in most runs of the bench list |
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | every layout stage to the final database and GDS, the ECO stage included (about 3 minutes on 8 threads) |
