@@ -5,6 +5,9 @@ DESIGN := sapele_esm
 
 export BUILD THREADS SAMPLES_PER_CYCLE DESIGN
 
+# a recipe that fails leaves no target behind, so that the next make redoes it
+.DELETE_ON_ERROR:
+
 .PHONY: all help
 all: place
 
