@@ -396,3 +396,23 @@ sign-off's).
      - 0 routing, 0 DRC
      - 9,057
      - Whole sign-off runs
+   * - route-13
+     - 62,196 cells, hold repair with a setup margin, leaf pads on their own trees
+     - final database, extracted, GDS
+     - +65.9
+     - 0
+     - +21.7
+     - none over capacity
+     - 0
+     - 11,799
+     - Repair placement
+   * - signoff-whole-9
+     - clean clone of e402ff2, release 1.0.1
+     - whole sign-off, all modes, SIGNOFF PASS, record written
+     - +71.5
+     - 0
+     - +19.5
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,983
+     - Whole sign-off runs

@@ -468,3 +468,63 @@ Not run or not checked
   The shares assume an ideal edge at each input and 5 fF on each output.
 - ``res0_ready`` in ``shift`` was not timed again on the layout of commit
   3ab444b, where it differed by 6.6 ps.
+
+Release run 1.0.1
+-----------------
+
+``make handoff`` and ``make handoff-check`` ran in the clean clone of release
+1.0.1 (commit e402ff2) after its whole sign-off (run 9), so the views were
+built from committed files on the release layout, with each arc timed on its
+own. Every view was written and read back: the abstract (macro
+``sapele_esm``, class ``BLOCK``, 183.492 x 122.310 um, 688 ports on M4 to
+M7), the GDS, the netlist (688 port bits, no tap, fill or decap instances),
+the parasitics of the three corners, the constraints of the three modes and
+all nine timing views. The check passed:
+
+.. code-block:: text
+
+   compare high slow: 1297 port slacks (5 clock ports and 16 unloaded inputs left out),
+           largest difference setup +3.2 ps (res0_ready), hold -0.3 ps (apb_prdata[20])
+   bounds  high slow: 35 ports against the integration notes' table, largest difference +0.05 ps (scan_in[6])
+   compare shift slow: 1327 port slacks (6 clock ports and 16 unloaded inputs left out),
+           largest difference setup +0.9 ps (dsi1_ready), hold +1.6 ps (apb_pwdata[8])
+   known   high slow: a view reads beyond the bounds without clock latency, by the block's own latency:
+           core_rst_n +67.0 ps, link_rst_n +39.4 ps, presetn +38.7 ps, scan_in +225.6 ps, scan_out -264.8 ps
+   PASS handoff check, 0 failures
+
+The largest difference over all nine comparisons is ``res0_ready`` setup in
+``high`` and ``low`` at SS, where the view reads 3.2 ps more slack than the
+netlist (2.3 ps at TT, 1.2 ps at FF). It is within the check's 5 ps, in the
+optimistic direction. The path from ``u_core_rst_sync.u_sync.stage2_q`` to
+the port, listed in the layout tool's view session and in OpenSTA on the
+netlist, agrees to 0.2 ps along the clock and up to the output of the
+``AOI21x1`` ``_048485_``, where the slews part:
+
+.. code-block:: text
+
+   high, SS          layout tool, view session          OpenSTA, netlist and SPEF
+   _048485_/Y v      slew 34.16  delay 23.36  357.63    slew 48.64  delay 23.36  357.78
+   _048495_/Y ^      slew 64.75  delay 36.68  395.58    slew 67.91  delay 40.55  399.60
+   res0_ready        538.22                             542.93
+
+``report_dcalc`` in OpenSTA gives 34.16 ps of slew for the path's own arc
+(``A1`` to ``Y``) and 48.64 ps for the arc from ``B``. OpenSTA carries the
+worst slew at a pin over all its arcs, and the layout tool carries the
+path's own, so the following gates are timed faster in the view. No setting
+of the layout tool's timer for this was found in its help, and the 3.2 ps
+stays as a difference within the check's tolerance. The table of the integration notes
+was generated from ``make handoff-check`` on the same layout in the working
+tree before the release commit (its final DEF has the same SHA-256 as the
+release run's), and it agrees with the release clone's netlist within
+0.05 ps.
+
+``make handoff-check-selftest`` in the same clone failed the check on each of
+its three faults, as it must:
+
+.. code-block:: text
+
+   selftest: the check fails a timing view without dsi1_last: FAIL  liberty high typical: 1 ports missing: dsi1_last
+   selftest: the check fails res0_ready arcs 50 ps late in the high slow view (4 tables):
+     FAIL  compare high slow: ... largest difference setup -49.3 ps (res0_ready), hold +47.4 ps (res0_ready)
+   selftest: the check fails the share of core_rst_n 10 ps off in the bound table:
+     FAIL  bounds  high slow: ... 1 wrong: core_rst_n share 673.0 ps in the table, 663.0 ps in the netlist

@@ -214,6 +214,10 @@ judges the leaves on the tree stage's estimates, where they ended within 30 ps
 repair into the register files still carries its 50 ps of extra uncertainty
 there.
 
+The release run of 1.0.1 (whole sign-off run 9, clean clone of commit
+e402ff2, eight threads) built the same final DEF as this run on four, and its
+figures are those of the table.
+
 The sign-off's ``slack``, ``electrical`` and ``clocks`` passed on the after
 layout (``build/so-1``, 54, 19 and 27 items). ``make place-check``,
 ``make place-gate`` and ``make design-figures`` passed, and ``make
@@ -228,5 +232,9 @@ The other sign-off checks (routing, DRC, equivalence, power and the rest),
 the scan shift, the rate-switch run, the four-state run and the hand-off
 views were not run on this layout. The ECO stage's shift pass still holds
 ``shift`` alone, so a hold repair there would not see functional setup. It
-repaired nothing in this run. The SLVT share rose by 359 cells, which the
+repaired nothing in this run. The ECO stage's functional pass found one end
+point below its 10 ps hold margin, the scan input of
+``u_lane1.u_pack.account_last_q`` at +9.6 ps at the fast corner, and inserted
+83 hold buffers for it (fast-corner hold +21.7 ps after). Why the repair took
+83 buffers for 0.4 ps, and where they stand, was not traced. The SLVT share rose by 359 cells, which the
 repair chose, and stays far under its limit of 28%.

@@ -275,3 +275,136 @@ In the same clone, ``signoff run signoff/sapele_esm.toml --only drc --seed N``
 for N from 2 to 5, each into an output folder of its own, passed (3 of 3
 items each), so five draws of the deck's windows are clean on the release
 layout.
+
+Ninth run, release 1.0.1 (commit e402ff2)
+-----------------------------------------
+
+The ninth run is the release run of 1.0.1: ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in a clean clone of commit e402ff2, which carries the
+changes of the review of release 1.0 (design review, Review of release 1.0):
+hold repair with a setup margin and leaf pads on their own trees in the
+layout, the hand-off views timed arc by arc, the bench with every test in the
+sign-off's list and the new power-on bound. The RTL and the constraints are
+those of run 8. The layout took 3 minutes and the sign-off command 27. The
+run wrote ``runs/signoff.csv``, since setup, hold, cell area and power moved
+by more than the record's 2% from run 8's.
+
+.. code-block:: text
+
+   PASS  lock, size, design, placement, structure, bench, coverage, equiv
+   PASS  grid, lvs, crossings, electrical, parasitics, corners, slack
+   PASS  gatesim, macros, power, drc, routing, mutants, rtl, ir
+   PASS  exceptions, clocks, constrained, sdc, goals
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=47409 die_area_um2=22443 cell_area_um2=8983.4 power_mw=95.979
+            setup_slack_ns=0.071513 hold_slack_ns=0.019506 excepted_endpoints=1238
+   SIGNOFF PASS sapele_esm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS rate switch: phases, switch times and words on both lanes
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 2.47 % (1535 of 62196 standard cells, at most 28 %)
+   PASS utilization: 47.90 % of a 21787.0 um2 core (target 48.0 +- 1.0)
+
+The layout changed. The final DEF has SHA-256 ``8c0d120be46eba71...``
+against run 8's ``af60596b86a8b50f...``, and it equals the DEF that the same
+commit built in the working tree, on which the DRC draws of the record on DRC
+windows ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8, release 1.0
+     - Run 9, release 1.0.1
+   * - Worst setup at SS, ``high``, ``low``, ``shift`` (ps)
+     - +39.8, +445.9, +451.0
+     - +71.5, +454.5, +454.5
+   * - Worst hold at FF, ``high``, ``low``, ``shift`` (ps)
+     - +21.5, +21.5, +15.5
+     - +21.1, +21.1, +19.5
+   * - Mean ``clk_a`` arrival, ``high``, SS (ps)
+     - 272.6
+     - 259.1
+   * - Standard cells, cell area (um2)
+     - 63,114, 9,057.1
+     - 62,196, 8,983.4
+   * - Power, workload (mW)
+     - 96.07
+     - 95.98
+   * - Static drop, VDD, VSS
+     - 1.35%, 1.92%
+     - 1.34%, 1.84%
+   * - Mutants, all modules, control logic
+     - 26 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+Worst paths
+~~~~~~~~~~~
+
+Excerpts from the sign-off's reports of this run (``timing/MODE/CORNER``),
+made by ``scripts/path_excerpts.py``. The arrivals are the clock arrivals at
+the launching and capturing registers, and places are those of the cells in
+the final DEF, in um from the die's south-west corner.
+
+.. code-block:: text
+
+   high, SS, worst setup
+      start u_lane1.u_pack.component_stream[1].position_q[0]  clk_a at 259.5 ps  (64.9, 56.2) um
+      end   u_lane1.u_pack.component_stream[1].bits_q[8]/D    clk_a at 243.3 ps  (67.7, 61.8) um
+      slack +71.5 ps, 25 cells in the data path
+   high, FF, worst hold
+      start u_lane0.u_pack.component_stream[2].position_q[3]  clk_a at 167.7 ps  (102.6, 73.2) um
+      end   u_lane0.u_pack.component_stream[2].position_q[0]/SI  clk_a at 167.7 ps  (102.4, 74.5) um
+      slack +21.1 ps, no cell in the data path
+   low, SS, worst setup
+      start u_regs.commit_words_q[2]  pclk at 135.0 ps  (113.1, 14.8) um
+      end   u_core_ctrl.words_q[2]/D  clk_b at 265.0 ps  (113.5, 39.4) um
+      slack +454.5 ps, 2 cells in the data path, group path delay
+   low, FF, worst hold: as high, +21.1 ps
+   shift, SS, worst setup: as low, scan_clk at both ends, +454.5 ps
+   shift, FF, worst hold
+      start scan_in[10]  port  (3.9, 122.3) um
+      end   u_lane0.u_pack.window0_q[55]/SI  scan_clk at 192.6 ps  (46.9, 71.0) um
+      slack +19.5 ps, 5 cells in the data path (input buffer, four scan input delay buffers)
+
+The worst setup path of ``high`` runs inside lane 1's pack stage, just below
+the die's center line in the western half, over 7 um. It is the bit-position
+update of a substream: from the position register through an adder and
+compare chain (``MAJx2``, ``FAx1``, ``OA33x2`` and ``XOR`` cells) to the bit
+count, 25 cells deep. Logic depth limits it, and the capturing register sees
+the clock 16.2 ps before the launching one, which the path pays for. The ten
+worst setup end points in ``high`` at SS are all within 25.4 ps of it:
+
+.. code-block:: text
+
+     +71.5 ps  u_lane1.u_pack    component_stream[1].bits_q[8]/D  from component_stream[1].position_q[0]
+     +81.7 ps  u_lane0.u_pack    component_stream[2].bits_q[8]/D  from component_stream[2].position_q[0]
+     +81.9 ps  u_lane0.u_pack    component_stream[2].bits_q[5]/D  from component_stream[2].position_q[0]
+     +87.8 ps  u_lane1.u_pack    component_stream[2].bits_q[8]/D  from component_stream[2].position_q[1]
+     +91.0 ps  u_lane0.u_pack    component_stream[2].bits_q[4]/D  from component_stream[2].position_q[0]
+     +91.2 ps  u_lane0.u_res_in  block_count_q[2]/D               from res0_valid
+     +92.3 ps  u_lane1.u_pack    component_stream[2].bits_q[5]/D  from component_stream[2].position_q[1]
+     +95.1 ps  u_lane1.u_pack    component_stream[2].bits_q[7]/D  from component_stream[2].position_q[1]
+     +96.4 ps  u_lane0.u_res_in  block_count_q[1]/D               from res0_valid
+     +96.9 ps  u_lane1.u_pack    component_stream[1].bits_q[7]/D  from component_stream[1].position_q[0]
+
+For a faster core clock the pack's bit-position update would be the first
+thing to change: compute the next position's carry a cycle early or split
+the update over two stages in the RTL, and give that cone SLVT cells, of
+which the block uses 2.47% against its limit of 28%. The capturing leaf of
+the worst path could also take the 16 ps of skew back with a leaf pad. The
+next limit after the pack is the input budget of the residual ports
+(``res0_valid`` into the block counter), which would need its share of the
+cycle renegotiated with the SoC.
+
+The worst hold paths of ``high`` and ``low`` are scan connections from one
+flop's output to the next flop's scan input, with no cell between them, on
+one leaf of the lane-0 pack. Clock-to-output against the hold time and the
+10 ps of hold uncertainty limit them. In ``low`` and ``shift`` the worst setup
+is the committed word count's crossing into the core control, bounded at
+800 ps without clock latency. It runs 25 um north from the APB registers at
+the south edge, and the bound, not a clock, limits it. The worst hold in
+``shift`` runs from ``scan_in[10]`` at the north edge through the four delay
+buffers that the tree stage puts on each scan input, against the scan clock's
+192.6 ps of insertion at the capturing flop.

@@ -16,15 +16,26 @@ decided something.
 
 ## Status
 
-**Release 1.0 is commit 71650dd, and it is signed off.** Whole sign-off run
-8, a `make signoff` in a clean clone of that commit, ended `SIGNOFF PASS` in
-all three modes with every figure compared against `runs/signoff.csv`, and
-the project's own checks passed (scan shift through every chain, the
-rate-switch run on the routed netlist, the four-state run, clock insertion
-and skew, SLVT share, outline, utilization and chains). Run 7, on commit
-5bede65 with the same RTL, constraints and layout scripts, wrote that record
-with the same figures. The figures below are those of run 8, and the commits
-after 71650dd change records and documents only.
+**Release 1.0.1 is commit e402ff2, and it is signed off.** Whole sign-off
+run 9, a `make signoff` in a clean clone of that commit, ended `SIGNOFF PASS`
+in all three modes, and the project's own checks passed (scan shift through
+every chain, the rate-switch run on the routed netlist, the four-state run,
+clock insertion and skew, SLVT share, outline, utilization and chains). The
+run wrote `runs/signoff.csv` with `--record`, since the layout changed. In
+the same clone `make handoff` built every hand-off view and `make
+handoff-check` read each back (below). The figures below are those of run 9,
+and the commits after e402ff2 change records and documents only.
+
+Release 1.0 is commit 71650dd (whole sign-off run 8). Release 1.0.1 carries
+the changes of the review of release 1.0 (design review, Review of release
+1.0), with the RTL and the constraints of release 1.0. Hold repair keeps its
+buffers off paths that are short of setup, and the tree's leaf pads drive
+only their own leaf. This changed the layout and raised the worst setup from
++39.8 to +71.5 ps. The timing views are written arc by arc, as the sign-off
+times the block, and agree with the netlist. The integration notes give the
+SoC the bounds without clock latency. Every test but the two start-state runs
+stands in the sign-off's bench list, and a power-on bound catches one more
+mutant.
 
 RTL freeze was declared at commit ca50330. The review of the routed design
 (design review, Review of the routed design) changed the RTL after it: the
@@ -33,50 +44,43 @@ clock mux at power-on, array reads past their end, the commit against
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 8, `bench` |
-| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 (61,947 at 12) | whole sign-off 8, `size`; synthesis at 12 on the same RTL |
-| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | whole sign-off 8, `placement` |
-| Starting utilization | 48% | 47.90% | whole sign-off 8, `make design-figures` |
-| Setup slack, every mode and corner | 0 | +39.8 ps (`high`, SS); `low` +445.9, `shift` +451.0 at SS | whole sign-off 8, `slack` |
-| Hold slack, every mode and corner | 0 | +15.5 ps (`shift`, FF); `high` and `low` +21.5 at FF | whole sign-off 8, `slack` |
-| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 272.6 ps | whole sign-off 8, `clocks` |
-| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 280.9 to 312.4 ps, 31.6 ps (link 141.2 to 151.9 ps, 10.7 ps; pclk 140.2 to 147.8 ps, 7.6 ps) | whole sign-off 8, `make signoff-clocks` |
-| SLVT share | 28% | 1.86% (1,176 of 63,114 cells) | whole sign-off 8, `make design-figures` |
-| Static IR drop per rail, workload | 3% | 1.35% VDD, 1.92% VSS | whole sign-off 8, `ir` |
-| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 8, `make scan-shift` |
-| DRC | no marker beyond a stock block's | none | whole sign-off 8, `drc` |
-| Routing check | no marker | none | whole sign-off 8, `routing` |
-| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | 444.5 ps and 1,000.1 ps, 4.17 to 4.99 cycles, 1,536 words a lane | whole sign-off 8, `make rate-switch` |
-| Line and branch coverage | 90% | 99.7%, 99.8% | whole sign-off 8, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | whole sign-off 8, `mutants` |
-| Power, workload | | 96.1 mW (register files 72.6 mW from their Liberty views) | whole sign-off 8, `power` |
+| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 9, `bench` |
+| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 (61,947 at 12) | whole sign-off 9, `size`; synthesis at 12 on the same RTL |
+| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | whole sign-off 9, `placement` |
+| Starting utilization | 48% | 47.90% | whole sign-off 9, `make design-figures` |
+| Setup slack, every mode and corner | 0 | +71.5 ps (`high`, SS); `low` and `shift` +454.5 at SS | whole sign-off 9, `slack` |
+| Hold slack, every mode and corner | 0 | +19.5 ps (`shift`, FF); `high` and `low` +21.1 at FF | whole sign-off 9, `slack` |
+| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 259.1 ps | whole sign-off 9, `clocks` |
+| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 258.7 to 292.3 ps, 33.6 ps (link 140.3 to 150.4 ps, 10.1 ps; pclk 139.1 to 146.4 ps, 7.3 ps) | whole sign-off 9, `make signoff-clocks` |
+| SLVT share | 28% | 2.47% (1,535 of 62,196 cells) | whole sign-off 9, `make design-figures` |
+| Static IR drop per rail, workload | 3% | 1.34% VDD, 1.84% VSS | whole sign-off 9, `ir` |
+| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 9, `make scan-shift` |
+| DRC | no marker beyond a stock block's | none in the default draw and in 33 further draws, which reached 226 of the 247 windows | whole sign-off 9, `drc`; `runs/drc_windows.rst` |
+| Routing check | no marker | none | whole sign-off 9, `routing` |
+| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | 444.5 ps and 1,000.1 ps, 4.17 to 4.99 cycles, 1,536 words a lane | whole sign-off 9, `make rate-switch` |
+| Line and branch coverage | 90% | 99.7%, 99.8% | whole sign-off 9, `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | whole sign-off 9, `mutants` |
+| Power, workload | | 96.0 mW (register files 72.6 mW from their Liberty views) | whole sign-off 9, `power` |
+| Timing views against the netlist | within 5 ps at every port | within 3.2 ps in all nine modes and corners (`res0_ready` setup at SS, the view optimistic); the bounds table within 0.05 ps | `make handoff-check` in the clone of run 9 |
 
 The register files have a typical view only, so every figure that rests on
 them (their timing at SS and FF, their power, the drop near them) is an
-estimate.
+estimate. What limits the block, with the worst paths of each mode, is in
+`runs/signoff_whole.rst` (Ninth run).
 
 Open items:
 
-- The timing views of the release run read up to 15.6 ps less hold slack
-  (`apb_pwrite`) and 12.1 ps less setup slack (`apb_pwdata[6]`,
-  `dsi0_ready`) than the netlist, because the layout tool timed the inputs of
-  a gate that one signal reaches by several ways as switching at once, which
-  the sign-off does not. The hand-off session now times each input on its
-  own (`tools/`, Hand-off timing views). Written again from the release
-  layout, the views agree with the netlist within 1.6 ps in all nine modes
-  and corners, and `make handoff-check` passes (record Hand-off views read
-  back, Review of release 1.0). The views for the SoC must be written again
-  from the release layout in a clean clone, since those of the release run
-  lack the setting.
-- A timing view can't carry the bounds without clock latency of the resets
-  and, outside `shift`, of the chain ends. The integration notes give the SoC
-  these bounds per port, mode and corner (Port budgets, Bounds without clock
-  latency), and `make handoff-check` compares that table with the netlist.
 - Three survivors of the sign-off's draw over all modules and four in
   control logic have no test that catches them (`runs/mutants.rst`, One
   bench list). Each has a reason why no port shows it, and three of the four
   in control logic fail own checks of lane state in `make bench-clocks`,
   which the draw does not count.
+- The sign-off's DRC draws did not reach every window of the die. The
+  default draw of run 9 and 33 further seeds on the same layout passed and
+  reached 226 of the 247 windows. The other 21 hold only fill and tap cells,
+  lie over register files or hold a few cells, and no seed of 63 tried on
+  release 1.0 drew most of them, so the deck has not been run on them
+  (`runs/drc_windows.rst`).
 
 Known weaknesses, not closed by any check:
 
@@ -103,13 +107,19 @@ Known weaknesses, not closed by any check:
 - The flow's extraction reads about 12% more wire capacitance than the
   sign-off's, so the flow's setup slack stays 10 to 15 ps below it
   (`runs/extraction.rst`).
-- The sign-off's DRC runs its deck on 50 of the die's 247 windows. On the
-  release layout the default draw and the draws of `--seed 2` to `--seed 5`
-  passed; windows that no draw reached have not been checked.
+- The layout stages keep the layout tool's timing of gate inputs that switch
+  together, which the hand-off sessions turn off. Its effect on their repairs
+  was not measured (`tools/README.rst`, Hand-off timing views).
+- The ECO stage inserted 83 hold buffers for one scan input 0.4 ps short of
+  its margin, for a reason not traced (`runs/repair_placement.rst`).
 - Samples per cycle of 12 have not been simulated at gate level.
+- A timing view can't carry the bounds without clock latency of the resets
+  and, outside `shift`, of the chain ends. The SoC takes them from the
+  integration notes (Port budgets, Bounds without clock latency), and `make
+  handoff-check` compares that table with the netlist.
 
 The whole sign-off runs are recorded in `runs/signoff_whole.rst`, and
-`runs/signoff.csv` was written by run 7's `--record` and compared by run 8.
+`runs/signoff.csv` was written by run 9's `--record`.
 
 ## Building and testing
 
