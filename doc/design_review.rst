@@ -304,3 +304,163 @@ The RTL changes cite the finding in their commit messages.
        so ``pclk`` faster than a link clock is outside the specification, and
        equal rates are its limit.
      - bench ``slow_link``, ``slow_core`` and ``equal_clocks``
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0 (commit 71650dd, whole sign-off run 8) read the
+README, the records, the constraints, the hand-off read-back, the mutant
+record and the layout picture, and ran no flow. It found the cases below,
+which an integrator or a block owner would raise before taking the hand-off.
+Each change names its case in its commit message, and release 1.0.1 was
+signed off after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 7 22 24 22
+
+   * - ID
+     - Case
+     - Severity
+     - Cause found
+     - Fix, or the reason for none
+     - Covered by
+   * - H-1
+     - The timing views read up to 15.6 ps less slack than the netlist at 3 to
+       9 ports in every mode and corner (``apb_pwrite`` hold,
+       ``apb_pwdata[6]`` and ``dsi0_ready`` setup), so the SoC would give
+       away margin that the block has.
+     - medium
+     - Aligned listings of both sessions agree on the clock paths, input
+       slews, loads and check values, and part first at a gate that the port
+       reaches on several inputs (``_084467_``, ``_084471_``, ``_084472_``,
+       ``_084546_``). Both timers read the same table value there, and the
+       layout tool's timer adds delay for inputs that it takes as switching
+       together, late and early, which the sign-off's timer does not. The
+       held clock gate, the input slew, the output load and the clock slew at
+       the registers were ruled out by the same listings.
+     - The view sessions time each input of a gate on its own, as the
+       sign-off does. The views agree with the netlist within 1.6 ps in all
+       nine modes and corners on the layout of release 1.0, and within
+       3.2 ps on that of release 1.0.1. The 3.2 ps at ``res0_ready`` come
+       from the slew that each timer carries past a gate, the worst over all
+       arcs in OpenSTA and the path's own in the layout tool, which no
+       setting found changes.
+     - ``make handoff-check``, which failed in all nine comparisons before;
+       record Hand-off views read back, Review of release 1.0
+   * - H-2
+     - The views read up to 67.0 ps more slack than the block at the resets
+       and up to 233.4 ps more at ``scan_in``, whose bounds carry no clock
+       latency.
+     - high
+     - A timing view counts the block's clock latency into every arc and
+       check and keeps no separate latency that a bound could leave out.
+     - The integration notes give the SoC's share of each such bound per
+       port, mode and corner, with the register at its inner end, and say
+       that the view's figure at these ports is not to be used. No bound was
+       moved into a form that a view carries, since a bound relative to a
+       clock would not be equally true of an asynchronous reset or a static
+       chain end.
+     - ``make handoff-check`` compares the table with the netlist and fails
+       on a wrong share (``make handoff-check-selftest``)
+   * - H-3
+     - It was not shown that the sign-off times the registers behind clock
+       gates whose enable a mode holds at 1.
+     - medium
+     - None needed. In the sign-off's own reports every register that a
+       mode's clocks reach has a clock arrival and a setup check, the 142
+       APB registers in ``high`` and ``low`` and the 8,651 lane registers
+       behind their gates in ``shift`` among them. Those without a hold check
+       are synchronizer first stages behind crossing bounds and one register
+       with a constant data input.
+     - No change.
+     - ``runs/timed_registers.rst``, counts and worst paths from run 8's
+       timing reports
+   * - P-1
+     - The records did not show what limits the block.
+     - low
+     - None needed.
+     - The record of the release run gives the worst setup path of each mode
+       at SS and the worst hold path of each mode at FF from the sign-off's
+       reports, where each runs, what limits it and what would be tried
+       next, and the ten worst setup end points in ``high``.
+     - ``scripts/path_excerpts.py`` on the release run's timing reports;
+       record Whole sign-off runs, Release 1.0.1
+   * - P-2
+     - The two worst setup paths in ``high`` at SS each carried four hold
+       buffers, about 140 ps of the 889 ps cycle.
+     - medium
+     - Each chain served a short path that shares its net (the port
+       ``res0_data[82]`` into the same ``AO32``, and the read enable of a
+       register file behind the FIFO level), and each could have stood on
+       the short branch. Hold repair put them near the end point with no
+       setup margin, and the shift stage's repair saw no functional setup at
+       all.
+     - Hold repair keeps its buffers off paths that would keep less than
+       88.9 ps of setup, and the shift stage reads the flow constraints as a
+       second mode. Both paths gained over 90 ps, and the worst path in
+       ``high`` carries no hold buffer.
+     - ``runs/repair_placement.rst``; sign-off ``slack`` of the release run
+   * - C-1
+     - ``BUFx2`` cells with the layout tool's default names stood between a
+       core trunk tap and the tree's first buffer, one with seven loads and a
+       70 ps slew.
+     - medium
+     - They were the tree stage's own leaf pads, not repair buffers. Each
+       pad took its whole leaf net, the register-file clock buffers on it
+       too, and the latest leaf grew from 305.1 to 328.3 ps while padding.
+     - A pad drives only its leaf's own tree and is named ``clock_pad_*``.
+       Insertion fell by about 20 ps at SS, and skew stays under a third of
+       its limit.
+     - ``runs/repair_placement.rst``; sign-off ``clocks``; ``make
+       signoff-clocks``
+   * - M-1
+     - The draw left four survivors over all modules and four in control
+       logic. The stuck power-on report of the core mux was caught only by
+       the clock bench, which the draw does not count.
+     - medium
+     - The top bench released power-on on source B without a bound on the
+       start of the domain. Of the control-logic survivors, M3's last flag
+       (``esm_ssm.v:164``) sits on a branch that no input reaches, since an
+       empty last step always finds the word before it in M2. The busy flag
+       of the pack (``esm_pack.v:493``) only keeps the front's clock gate
+       open, and the specification sets no rule for the lanes' own clock
+       gates. The output FIFO's discard record (``esm_ofifo.v:169``) is set
+       in every reset that the specification allows, and the header queue's
+       fill flag (``esm_word_queue.v:61``) changes only words of zeros.
+     - ``low_rate_resets`` checks that both lanes are ready within three core
+       cycles of a power-on on source B, which catches the power-on report:
+       27 of 30 over all modules, 16 of 20 in control logic. The clock bench
+       checks that the fronts' gates are closed at the end of every test, the
+       discard record and the fill flags, and fails on the last three
+       survivors. The remaining survivors have their argument in full in
+       the mutant record.
+     - sign-off ``mutants``; ``make bench-clocks``; ``runs/mutants.rst``,
+       One bench list
+   * - B-1
+     - The sign-off's ``bench`` check ran only the first twelve runs. The
+       ``presetn`` runs around a ``COMMIT``, the start states and the slow
+       clocks ran only for coverage and mutants.
+     - medium
+     - The sign-off allows twelve runs a bench.
+     - A run may name several tests, each after a power-on of its own, so
+       every test stands in the bench list in eleven runs. The two
+       start-state runs stay in the second list, because the gate-level check
+       gives each run its own start state after the run's own, and they fail
+       when they do not start from theirs.
+     - sign-off ``bench`` (19 items); ``runs/own_checks.rst``, Start-state
+       runs
+   * - D-1
+     - The sign-off's DRC runs its deck on 50 of the die's 247 windows a
+       draw, and five draws had passed on the release layout, so windows that
+       no draw reached were unchecked.
+     - medium
+     - The check's record keeps each draw's clipped windows but does not name
+       them, so they were mapped to the grid from their extents. The draw is
+       not uniform: over 63 draws on the release 1.0 layout, 228 windows came
+       up and 19 never did. The windows that never came up hold only fill and
+       tap cells, lie over register files or hold a few cells.
+     - The default draw of the release run and 33 further seeds ran in full
+       on the release 1.0.1 layout. All 34 passed and reached 226 of the 247
+       windows. The 21 others are left unchecked by the sign-off's deck.
+     - ``runs/drc_windows.rst``; ``scripts/drc_windows.py``

@@ -3,8 +3,9 @@
 
 The sign-off clips the GDS into windows of a 19 x 13 grid and runs its deck
 on 50 of them in each draw. Its record keeps the clipped GDS of each window
-but does not name the window, so the window is taken from the extent of the
-clip's densest layers. Run with $PYTHON_EXE, which has the klayout module.
+but does not name the window. The window of a clip is taken as the one whose
+centre the most of its layers' extents cover. Run with $PYTHON_EXE, which has
+the klayout module.
 
     drc_windows.py windows DRAW_FOLDER... > draws.json   windows of each draw
     drc_windows.py coverage draws.json [NAME...]         grid of the windows reached
@@ -22,21 +23,22 @@ def window_of(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    layers = sorted(((top.shapes(index).size(), top.dbbox_per_layer(index)) for index in layout.layer_indexes()),
-                    key=lambda item: -item[0])
-    if not layers or layers[0][0] == 0:
-        raise ValueError(f"{path} holds no shapes")
-    box = layers[0][1]
-    for _, other in layers[1:4]:
-        box = box & other
-    if box.empty():
-        raise ValueError(f"{path}: its densest layers do not overlap")
-    centre = box.center()
-    column = int(centre.x // (DIE[0] / COLUMNS))
-    row = int(centre.y // (DIE[1] / ROWS))
-    if not (0 <= column < COLUMNS and 0 <= row < ROWS):
-        raise ValueError(f"{path}: centre {centre} lies outside the die")
-    return [column, row]
+    boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes() if top.shapes(index).size()]
+    boxes = [box for box in boxes if box.width() < DIE[0] * 0.9 or box.height() < DIE[1] * 0.9]
+    if not boxes:
+        raise ValueError(f"{path} holds no clipped shapes")
+    width, height = DIE[0] / COLUMNS, DIE[1] / ROWS
+    best = None
+    for column in range(COLUMNS):
+        for row in range(ROWS):
+            centre = db.DPoint((column + 0.5) * width, (row + 0.5) * height)
+            covering = [box for box in boxes if box.contains(centre)]
+            score = (len(covering), -sum(box.area() for box in covering))
+            if best is None or score > best[0]:
+                best = (score, [column, row])
+    if best[0][0] == 0:
+        raise ValueError(f"{path}: no window centre lies in its shapes")
+    return best[1]
 
 
 def windows(folders):
