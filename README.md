@@ -113,6 +113,11 @@ Known weaknesses, not closed by any check:
 - The ECO stage inserted 83 hold buffers for one scan input 0.4 ps short of
   its margin, for a reason not traced (`runs/repair_placement.rst`).
 - Samples per cycle of 12 have not been simulated at gate level.
+- A core reset shorter than the specification's minimum, which the link side
+  does not see, leaves the output FIFO's write gate waiting for a discard
+  that never comes, so the lane stops until the next reset. A scratch run
+  showed it with `core_rst_n` low for 3 to 8 ns and the link at 100 MHz
+  (`runs/mutants.rst`, mutant 99).
 - A timing view can't carry the bounds without clock latency of the resets
   and, outside `shift`, of the chain ends. The SoC takes them from the
   integration notes (Port budgets, Bounds without clock latency), and `make
