@@ -1,0 +1,6 @@
+# The sign-off times each arc from its own table. laypnr by default times the
+# inputs of a gate that one signal reaches by several ways as switching
+# together, which left the hand-off views up to 15.6 ps pessimistic at the
+# ports and moved hold at register-file inputs by up to 10.9 ps in the layout
+# stages. Every layout stage and view sources this file.
+set_joint_inputs 0
