@@ -32,7 +32,7 @@ signoff-run: $(FLOW_DIR)/final.gds
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 signoff-clocks: $(FLOW_DIR)/final.odb
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=extract \
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=extract CLOCK_SPEF=$(FLOW_DIR)/final.spef \
 		CLOCK_REPORT=$(FLOW_DIR)/clock_report_final.txt
 
 # The layout is built first and alone, so that no step starts a stage of the

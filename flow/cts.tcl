@@ -11,6 +11,9 @@ foreach liberty $fast_liberty_files {
     read_liberty -corner fast $liberty
 }
 read_sdc $::env(FLOW_SDC)
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 source flow/lockup_paths.tcl
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
@@ -206,17 +209,22 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
 }
 detailed_placement
 
+# chains along the leaves
+source flow/scan_order.tcl
+global_connect
+detailed_placement
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/lockup_paths.tcl
-source flow/memory_hold.tcl
 
 # setup and hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
-    -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

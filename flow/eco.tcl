@@ -29,7 +29,9 @@ if {$mode eq "shift"} {
     read_sdc $::env(FLOW_SDC)
     source flow/lockup_paths.tcl
 }
-source flow/memory_hold.tcl
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
@@ -38,12 +40,11 @@ set_dont_use $dont_use_cells
 
 # extracted wires, as at sign-off, for each corner
 proc read_extraction {name} {
-    global cut_resistances platform out_dir
-    foreach {layer resistance} $cut_resistances {
-        [[ord::get_db_tech] findLayer $layer] setResistance $resistance
-    }
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/$name.spef
+    global out_dir
+    write_def $out_dir/$name.def
+    set ::env(EXTRACT_DEF) $out_dir/$name.def
+    set ::env(EXTRACT_SPEF) $out_dir/$name.spef
+    exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl >& $out_dir/${name}_extract.log
     foreach corner {slow fast} {
         read_spef -corner $corner $out_dir/$name.spef
     }
@@ -127,7 +128,9 @@ if {$repair_setup} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {$repair_hold} {
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    set_dont_use $hold_cells
 }
 
 # Only new and resized cells are legalized, so the unchanged ones are locked

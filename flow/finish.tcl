@@ -11,6 +11,9 @@ foreach liberty $fast_liberty_files {
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 source flow/lockup_paths.tcl
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
@@ -28,11 +31,12 @@ write_verilog $out_dir/final.v
 # Extraction drops the router's patches, so timing on extracted wires follows
 # the writes. The timer sees the extraction only once it is read back from
 # SPEF, and until then it times the routed design with no wire load at all.
-foreach {layer resistance} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
-}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
+# On the same layout the layout tool's extractor reads 12% more wire
+# capacitance than the sign-off's, and none of its options closes the gap, so
+# OpenROAD extracts the final DEF as the sign-off does.
+set ::env(EXTRACT_DEF) $out_dir/final.def
+set ::env(EXTRACT_SPEF) $out_dir/final.spef
+exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl >& $out_dir/final_extract.log
 read_spef $out_dir/final.spef
 foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 5 -format end > $out_dir/final_setup_$corner.rpt

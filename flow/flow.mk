@@ -10,7 +10,7 @@ FAST_LIBS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(FLOW_DIR) FLOW_LIBS="$(SLOW_LIBS)" FLOW_FAST_LIBS="$(FAST_LIBS)" \
 	FLOW_TYPICAL_LIBS="$(TYPICAL_LIBS)" \
-	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(THREADS)
+	LAYOUT_TIMER=$(LAYOUT_TIMER) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) THREADS=$(THREADS)
 
 # run one stage, keep its log, show its tail on failure
 define layout_stage
@@ -61,7 +61,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
 pdn: $(FLOW_DIR)/pdn.odb
 
 # global placement, scan stitching, detailed placement
-PLACE_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/scan_stitch.tcl flow/lockup_paths.tcl flow/place.tcl \
+PLACE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/clock_root.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/lockup_paths.tcl flow/place.tcl \
 	$(FLOW_DIR)/pdn.sha
 
 $(FLOW_DIR)/place.sha: FORCE | $(FLOW_DIR)/pdn.odb
@@ -85,8 +85,8 @@ $(FLOW_DIR)/cts_trial.odb: $(FLOW_DIR)/cts_trial.sha
 cts-trial: $(FLOW_DIR)/cts_trial.odb
 
 # clock trees, then setup and hold repair at both corners
-CTS_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_memories.tcl \
-	flow/lockup_paths.tcl flow/memory_hold.tcl flow/cts.tcl $(FLOW_DIR)/place.sha
+CTS_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_memories.tcl \
+	flow/lockup_paths.tcl flow/scan_common.tcl flow/scan_order.tcl flow/cts.tcl $(FLOW_DIR)/place.sha
 
 $(FLOW_DIR)/cts.sha: FORCE | $(FLOW_DIR)/place.odb
 	$(call content_stamp,$(CTS_INPUTS),$(FAST_LIBS))
@@ -99,6 +99,7 @@ cts: $(FLOW_DIR)/cts.odb
 # insertion and skew of every domain, mode and corner; a miss fails the target
 CLOCK_REPORT_DB ?= $(FLOW_DIR)/cts.odb
 CLOCK_PARASITICS ?= estimate
+CLOCK_SPEF ?= $(FLOW_DIR)/final.spef
 CLOCK_REPORT ?= $(FLOW_DIR)/clock_report.txt
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
@@ -110,7 +111,7 @@ clock-report: $(CLOCK_REPORT_DB)
 	@status=0; \
 	for mode in high low shift; do \
 		for corner in $(CLOCK_CORNERS); do \
-			$(FLOW_ENV) CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_TABLE=$(CLOCK_REPORT) \
+			$(FLOW_ENV) CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_TABLE=$(CLOCK_REPORT) \
 				CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 				CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_LIMITED="$(CLOCK_LIMITED)" $(LAYOUT_RUN) scripts/clock_report.tcl \
 				> $(CLOCK_REPORT:.txt=)_$${mode}_$$corner.log 2>&1 \
@@ -121,7 +122,7 @@ clock-report: $(CLOCK_REPORT_DB)
 
 # hold at the ports in shift, under the shift constraints, with the flow
 # constraints as a second mode for functional setup
-SHIFT_HOLD_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/shift_hold.tcl $(FLOW_DIR)/cts.sha \
+SHIFT_HOLD_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/shift_hold.tcl $(FLOW_DIR)/cts.sha \
 	constraints/clocks.sdc constraints/modes.sdc constraints/ports.sdc constraints/crossings.sdc $(FLOW_SHIFT_SDC) $(FLOW_SDC)
 
 $(FLOW_DIR)/shift_hold.sha: FORCE | $(FLOW_DIR)/cts.odb
@@ -133,7 +134,7 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.sha
 shift-hold: $(FLOW_DIR)/shift_hold.odb
 
 # global route, repair on its wires, detailed route
-ROUTE_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/route.tcl $(FLOW_DIR)/shift_hold.sha
+ROUTE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/route.tcl $(FLOW_DIR)/shift_hold.sha
 
 $(FLOW_DIR)/route.sha: FORCE | $(FLOW_DIR)/shift_hold.odb
 	$(call content_stamp,$(ROUTE_INPUTS),$(FAST_LIBS))
@@ -147,7 +148,7 @@ route: $(FLOW_DIR)/route.odb
 # then in shift, and routes of what changed; a pass with nothing to repair
 # hands its database on as it is
 .PHONY: eco
-ECO_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/memory_hold.tcl flow/eco.tcl $(FLOW_DIR)/route.sha
+ECO_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/eco.tcl flow/extract.tcl $(FLOW_DIR)/route.sha
 
 $(FLOW_DIR)/eco.sha: FORCE | $(FLOW_DIR)/route.odb
 	$(call content_stamp,$(ECO_INPUTS),$(FAST_LIBS))
@@ -164,7 +165,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
 eco: $(FLOW_DIR)/eco.odb
 
 # fill, supplies and the final database, timed on extracted wires
-FINISH_INPUTS := flow/settings.tcl flow/lockup_paths.tcl flow/finish.tcl $(FLOW_DIR)/eco.sha
+FINISH_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/finish.tcl flow/extract.tcl $(FLOW_DIR)/eco.sha
 
 $(FLOW_DIR)/finish.sha: FORCE | $(FLOW_DIR)/eco.odb
 	$(call content_stamp,$(FINISH_INPUTS),$(FAST_LIBS))
@@ -193,7 +194,7 @@ gds: $(FLOW_DIR)/final.gds
 TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
 
-$(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/final.odb flow/power.tcl
+$(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/final.odb flow/power.tcl flow/extract.tcl
 	$(call layout_stage,power)
 
 power: $(FLOW_DIR)/power_sources.toml
@@ -208,18 +209,18 @@ handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
 handoff_libs_fast = $(FAST_LIBS)
 
-$(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(FLOW_DIR)/final.gds flow/handoff_layout.tcl
+$(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(FLOW_DIR)/final.gds flow/handoff_layout.tcl flow/extract.tcl
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@echo "hand-off layout views, log in $(HANDOFF_DIR)/layout.log"
 	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/handoff_layout.tcl > $(HANDOFF_DIR)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_timing.tcl $(LAYOUT_VIEW_TIMER) \
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_timing.tcl $(LAYOUT_TIMER) \
 		$(wildcard constraints/*.sdc)
 	@echo "hand-off timing view $*, log in $(HANDOFF_DIR)/timing_$*.log"
 	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
-		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" HANDOFF_TIMER=$(LAYOUT_VIEW_TIMER) \
+		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" HANDOFF_TIMER=$(LAYOUT_TIMER) \
 		$(LAYOUT_RUN) flow/handoff_timing.tcl \
 		> $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
 
@@ -299,3 +300,26 @@ place-check: $(FLOW_DIR)/place.odb
 place-check-selftest: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan_selftest.py $(FLOW_DIR)/selftest $(FLOW_DIR)/place.def \
 		$(FLOW_DIR)/floorplan.def flow/settings.tcl -- $(PLACE_CHECK_OPTIONS)
+
+# every hold buffer of a flow folder's final database, by the stage that put
+# it in, the hold check that it serves and the margin that asked for it;
+# HOLD_ACCOUNT_SETTINGS names the settings of an earlier build
+HOLD_ACCOUNT_FLOW ?= $(FLOW_DIR)
+HOLD_ACCOUNT_DIR ?= $(BUILD)/hold-account
+HOLD_ACCOUNT_SETTINGS ?= flow/settings.tcl
+HOLD_ACCOUNT_CSV ?= $(HOLD_ACCOUNT_DIR)/hold_account.csv
+HOLD_ACCOUNT_TABLE ?= $(HOLD_ACCOUNT_DIR)/hold_account.rst
+HOLD_ACCOUNT_STAGES := cts shift_hold route eco_functional eco final
+
+.PHONY: hold-account
+hold-account:
+	@rm -rf $(HOLD_ACCOUNT_DIR)/tables && mkdir -p $(HOLD_ACCOUNT_DIR)/tables
+	@for step in $(addprefix HOLD_STAGE=,$(HOLD_ACCOUNT_STAGES)) HOLD_MODE=flow HOLD_MODE=shift; do \
+		log=$(HOLD_ACCOUNT_DIR)/tables/$${step#*=}.log; \
+		$(FLOW_ENV) FLOW_OUT=$(HOLD_ACCOUNT_FLOW) HOLD_FLOW=$(HOLD_ACCOUNT_FLOW) HOLD_DIR=$(HOLD_ACCOUNT_DIR)/tables \
+			HOLD_SETTINGS=$(HOLD_ACCOUNT_SETTINGS) env $$step $(LAYOUT_RUN) scripts/hold_account.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		grep '^hold account' $$log; \
+	done
+	python3 scripts/hold_account.py $(HOLD_ACCOUNT_DIR)/tables --csv $(HOLD_ACCOUNT_CSV) \
+		--table $(HOLD_ACCOUNT_TABLE) --run $(HOLD_ACCOUNT_FLOW)

@@ -22,14 +22,12 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_masters $handoff_dir/$design.v
 
-# Parasitics for each corner of the sign-off, slow with maximum RC, fast with
-# minimum RC. The kit's extraction rules hold a single model, so all three
-# corners take model 0 and their files differ only in name.
-foreach {layer resistance} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $resistance
-}
-foreach {corner model} {slow 0 typical 0 fast 0} {
-    define_process_corner -ext_model_index $model $corner
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $handoff_dir/${design}_$corner.spef
+# Parasitics for each corner of the sign-off, from the sign-off's extractor.
+# The kit's extraction rules hold a single model, so the three files differ
+# only in name.
+set ::env(EXTRACT_DEF) $out_dir/final.def
+set ::env(EXTRACT_SPEF) $handoff_dir/${design}_slow.spef
+exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl >& $handoff_dir/extract.log
+foreach corner {typical fast} {
+    file copy -force $handoff_dir/${design}_slow.spef $handoff_dir/${design}_$corner.spef
 }

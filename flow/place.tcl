@@ -7,6 +7,9 @@ foreach liberty $liberty_files {
     read_liberty $liberty
 }
 read_sdc $::env(FLOW_SDC)
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 
 # wire models
 source $platform/setRC.tcl

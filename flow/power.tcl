@@ -6,14 +6,19 @@ foreach liberty $::env(FLOW_TYPICAL_LIBS) {
     read_liberty $liberty
 }
 read_sdc constraints/${design}_high.sdc
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+# the grid analysis needs the cut resistances too
 foreach {layer resistance} $cut_resistances {
     [[ord::get_db_tech] findLayer $layer] setResistance $resistance
 }
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/power.spef
+set ::env(EXTRACT_DEF) $out_dir/final.def
+set ::env(EXTRACT_SPEF) $out_dir/power.spef
+exec openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl >& $out_dir/power_extract.log
 read_spef $out_dir/power.spef
 
 # cells at the timer's default activity, register files at their stated power

@@ -11,8 +11,10 @@ foreach liberty $fast_liberty_files {
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 source flow/lockup_paths.tcl
-source flow/memory_hold.tcl
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
@@ -31,8 +33,9 @@ puts [format "timing: global route, worst hold slack %.1f ps" [expr {[sta::worst
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
-    -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -110,22 +110,25 @@ set scan_clock_buffer_cell BUFx12f_ASAP7_75t_SL
 set scan_input_delay_cell BUFx2_ASAP7_75t_R
 set scan_input_delay_cells 4
 
-# repair after the clock tree, in ps
-set setup_margin 0
-set hold_margin 25
+# repair after the clock tree, in ps. Setup aims past the specification's
+# +50 ps for high at SS by the 5 ps that the estimates read pessimistic.
+set setup_margin 55
+# At the endpoints that hold repair serves on release 1.0.1, placement and
+# global-route estimates read hold at FF up to 4.6 ps better than the
+# sign-off (95th percentile; 16 ps at the few worst), and the ECO stage
+# repairs the rest on the sign-off's extraction.
+set hold_margin 5
 # Hold repair puts no buffer where a path would keep less setup slack than
 # this, a tenth of the clk_a period, and delays the short branch instead.
 # Paths near the worst lost up to 78 ps of setup between the tree's estimates
 # and the extracted wires of the release layout.
 set hold_setup_margin 88.9
-# Delay on the short branches takes more buffers than one chain on a shared
-# stretch. Under the default cap of 20 % of the cells, hold repair on the
-# release tree stopped with ends still short of hold.
-set hold_buffer_percent 30
+# the library's delay cells, which the don't-use list bars from every other
+# step, are freed for hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# hold in shift, repaired on estimates before routing
-set shift_hold_margin 25
-set memory_hold_uncertainty 50
+# hold in shift, repaired on estimates before routing, with the same gap
+set shift_hold_margin 5
 
 # routing
 set route_adjustment 0.25
@@ -134,7 +137,9 @@ set route_iterations 100
 set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 
 # repair on extracted wires after routing, in ps; a corner whose worst slack
-# is below a margin is repaired up to it. The hold margin covers the 9.8 ps by
-# which the flow's extraction read hold above the sign-off's at some endpoints.
-set eco_setup_margin 20
-set eco_hold_margin 10
+# is below a margin is repaired up to it. The flow's extraction is the
+# sign-off's, and its hold slack at FF stays within 0.9 ps of the sign-off's
+# at every register and register-file input of release 1.0.1; setup differs
+# by 1.4 ps at the 95th percentile.
+set eco_setup_margin 52
+set eco_hold_margin 1

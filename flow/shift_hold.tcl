@@ -18,14 +18,15 @@ foreach liberty $fast_liberty_files {
 set ::clock_tree_built 1
 set_mode shift
 read_sdc $::env(FLOW_SHIFT_SDC)
-source flow/memory_hold.tcl
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 
 set_mode functional
 define_scene functional_slow -mode functional -liberty $liberty_files
 define_scene functional_fast -mode functional -liberty $fast_liberty_files
 read_sdc $::env(FLOW_SDC)
 source flow/lockup_paths.tcl
-source flow/memory_hold.tcl
 set_mode shift
 
 source $platform/setRC.tcl
@@ -58,8 +59,9 @@ report_slack before
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end > $out_dir/shift_hold_before.rpt
 
 # hold only; setup in shift has the whole scan period
-repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $hold_setup_margin \
-    -max_buffer_percent $hold_buffer_percent
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $hold_setup_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

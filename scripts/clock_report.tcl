@@ -17,21 +17,17 @@ foreach liberty [dict get $corner_libraries $corner] {
     read_liberty $liberty
 }
 read_sdc constraints/${design}_$mode.sdc
+# gate inputs that one signal reaches by several ways are timed one by one,
+# as the sign-off's timer does
+source $::env(LAYOUT_TIMER)
 
 # wires extracted once routed, else estimated as the tree stage did
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 if {$::env(CLOCK_PARASITICS) eq "extract"} {
-    foreach {layer resistance} $cut_resistances {
-        [[ord::get_db_tech] findLayer $layer] setResistance $resistance
-    }
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    # the timer sees extracted wires only through a parasitics file
-    set parasitics [file rootname $table]_${mode}_$corner.spef
-    write_spef $parasitics
-    read_spef $parasitics
-    file delete $parasitics
+    # the finish stage's extraction of the same database
+    read_spef $::env(CLOCK_SPEF)
 } elseif {$::env(CLOCK_PARASITICS) eq "estimate"} {
     set_wire_rc -clock -layer $trunk_layer
     estimate_parasitics -placement
