@@ -4,3 +4,10 @@
 # ports and moved hold at register-file inputs by up to 10.9 ps in the layout
 # stages. Every layout stage and view sources this file.
 set_joint_inputs 0
+
+# Once it runs, hold repair also pads ends that already meet the margin by a
+# little (83 cells for one end 0.4 ps short in the ECO stage of release
+# 1.0.1). The ECO stage calls this to repair only the ends below its margin.
+proc repair_missed_hold {args} {
+    repair_timing -hold -hold_missed_only {*}$args
+}

@@ -48,7 +48,7 @@ SIM_RUN = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 # routed netlist on the kit's cell models without their timing, under the rate-switch bench
 RATE_SWITCH_SIM = $(SIM_RUN) -nospecify --top rate_switch_tb
 
-# timer settings of every layout stage and hand-off view
+# timer settings and hooks of every layout stage and hand-off view
 LAYOUT_TIMER := tools/timer.tcl
 
 # equivalence of a netlist with the RTL, macros compared at their pins
