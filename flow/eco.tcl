@@ -129,7 +129,7 @@ if {$repair_setup} {
 }
 if {$repair_hold} {
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    repair_missed_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
     set_dont_use $hold_cells
 }
 
