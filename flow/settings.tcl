@@ -113,10 +113,10 @@ set scan_input_delay_cells 4
 # repair after the clock tree, in ps. Setup aims past the specification's
 # +50 ps for high at SS by the 5 ps that the estimates read pessimistic.
 set setup_margin 55
-# At the endpoints that hold repair serves on release 1.0.1, placement and
-# global-route estimates read hold at FF up to 4.6 ps better than the
-# sign-off (95th percentile; 16 ps at the few worst), and the ECO stage
-# repairs the rest on the sign-off's extraction.
+# At the register-file inputs of release 1.0.1, placement and global-route
+# estimates read hold at FF up to 4.6 ps better than the sign-off at the 95th
+# percentile (2.1 ps at other endpoints, 22.5 ps at the very worst), and the
+# ECO stage repairs the few beyond on the sign-off's extraction.
 set hold_margin 5
 # Hold repair puts no buffer where a path would keep less setup slack than
 # this, a tenth of the clk_a period, and delays the short branch instead.
