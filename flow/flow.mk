@@ -323,3 +323,22 @@ hold-account:
 	done
 	python3 scripts/hold_account.py $(HOLD_ACCOUNT_DIR)/tables --csv $(HOLD_ACCOUNT_CSV) \
 		--table $(HOLD_ACCOUNT_TABLE) --run $(HOLD_ACCOUNT_FLOW)
+
+# power of the final layout under the sign-off's workload, split by group,
+# with the registers behind each clock gate and the ungated enables
+.PHONY: power-groups
+POWER_DB ?= $(FLOW_DIR)/final.odb
+POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
+POWER_SDC ?= constraints/$(DESIGN)_high.sdc
+POWER_GROUPS_DIR ?= $(FLOW_DIR)/power_groups
+
+power-groups: $(POWER_DB)
+	@mkdir -p $(POWER_GROUPS_DIR)
+	@echo "power groups, log in $(POWER_GROUPS_DIR)/layout.log"
+	@$(FLOW_ENV) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_SDC) \
+		POWER_OUT=$(POWER_GROUPS_DIR) $(LAYOUT_RUN) scripts/power_groups.tcl > $(POWER_GROUPS_DIR)/layout.log 2>&1 \
+		|| { tail -20 $(POWER_GROUPS_DIR)/layout.log; exit 1; }
+	python3 scripts/power_groups.py $(POWER_GROUPS_DIR) --report $(POWER_REPORT) --config signoff/$(DESIGN).limits.toml \
+		$(if $(POWER_RUN),--run '$(POWER_RUN)')
