@@ -464,3 +464,127 @@ signed off after them.
        on the release 1.0.1 layout. All 34 passed and reached 226 of the 247
        windows. The 21 others are left unchecked by the sign-off's deck.
      - ``runs/drc_windows.rst``; ``scripts/drc_windows.py``
+
+Review of release 1.0.1
+-----------------------
+
+A review of release 1.0.1 (commit e402ff2, whole sign-off run 9) read the
+README, the repair, routing, ECO and sign-off records, the flow settings and
+the layout picture, and ran no flow. Its finding was hold repair: 10,296 of
+the 62,196 standard cells were hold buffers, with no record of the checks
+that they served, and several margins sat on top of what the sign-off asks
+for. Release 1.1 was signed off after the changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 7 22 24 22
+
+   * - ID
+     - Case
+     - Severity
+     - Cause found
+     - Fix, or the reason for none
+     - Covered by
+   * - HB-1
+     - The records did not say which hold checks the 10,296 hold buffers
+       served, nor which margin asked for each.
+     - high
+     - Of the 10,296, 1,102 were needed by the constraints' own 10 ps of
+       hold uncertainty. The flow's 25 ps margin asked for 6,752, the
+       register files' extra 40 ps for 1,514 and the shift stage's 25 ps
+       for 572. By class, 4,892 served scan inputs (2,119 of them fed from
+       a flop on the same leaf, each with +7.7 ps or more without a
+       buffer), 3,175 register-file inputs, 1,679 input ports and 415
+       output ports in ``shift``.
+     - ``make hold-account`` gives every hold cell of a final database its
+       stage, endpoint and class, mode, corner and margin, its delay at FF
+       and the slack of its class without it on the flow's extraction.
+       Release 1.1 holds 1,087 hold cells, 2.1% of its standard cells:
+       428 at register-file inputs, 432 at input ports, 170 at output ports
+       in ``shift``, 48 at scan inputs and 9 on register paths.
+     - ``runs/hold_account.rst`` (releases 1.0.1 and 1.1)
+   * - HB-2
+     - The don't-use pattern ``*xp*`` took the library's delay cells away
+       from hold repair, so that every repair was built of ``BUFx2`` and
+       ``BUFx4`` chains.
+     - medium
+     - The pattern bars the logic cells of the smallest drive, and the delay
+       cells ``HB1xp67`` to ``HB4xp67`` fall under it.
+     - Each hold repair frees the RVT delay cells just before it runs and
+       bars them again after it, so synthesis, setup repair and the tree
+       keep their list. In release 1.1 a delay cell gives 30.5 to 39.2 ps
+       at FF (``HB1xp67`` to ``HB3xp67``, median), for 0.0019 to 0.0028 um2
+       a picosecond, against 15.7 ps and 0.0049 um2 a picosecond for the
+       ``BUFx2`` cells of release 1.0.1. With nothing else changed the hold
+       cells fell from 10,296 to 7,598 and their area from 821.9 to
+       498.4 um2. No path through a hold cell keeps less than +153.3 ps of
+       setup at SS, against +105.0 ps for the ``BUFx2`` chains, both above
+       the 88.9 ps guard.
+     - ``runs/hold_recovery.rst``, Delay cells for hold repair;
+       ``runs/hold_account.rst``, Release 1.1
+   * - HB-3
+     - The repair margins were round numbers: 25 ps before routing and in
+       ``shift``, 40 ps more at the register files, 10 ps in the ECO stage,
+       on an extraction with 12% more capacitance and with the layout tool's
+       joint-input timing.
+     - high
+     - The layout tool's extractor reads partly filled neighbourhoods 0.84
+       to 1.42 times OpenROAD's, and none of its options closes the gap.
+       Joint-input timing put register-file hold 5.8 ps low on the median.
+       The 34 ps at the register files was read without wires. At the
+       endpoints that hold repair served, estimates read hold 4.6 ps better
+       than the sign-off at the 95th percentile.
+     - The flow extracts as the sign-off does, every stage times gate inputs
+       one by one, and the margins follow the measured gaps: 5 ps before
+       routing and in ``shift``, nothing extra at the register files, and
+       1 ps and 52 ps in the ECO stage. Joint-input timing alone cost 177
+       hold cells in a full run. The sign-off read setup and hold within
+       0.1 ps of the flow's own figures, and hold at FF stays met in every
+       mode with the constraints' 10 ps.
+     - ``runs/correlation.rst``; sign-off ``slack`` of whole sign-off run 10
+   * - HB-4
+     - Scan inputs were the largest class of hold buffers.
+     - medium
+     - The chains were stitched in bands before the tree was built, so
+       consecutive flops often sat on different leaves, and even a flop on
+       the same leaf needed a buffer at the 25 ps margin.
+     - The tree stage stitches the chains again along the leaves before
+       hold repair: 10,028 of 10,369 links stay within a leaf, the chains
+       keep 649 to 650 flops and two lockup latches, and the flop to flop
+       distance fell from 29,748 to 16,911 um. At the new margins the scan
+       inputs took 52 hold cells against 308 with the old order.
+     - ``runs/hold_recovery.rst``, Scan order along the clock tree; ``make
+       scan-shift``
+   * - HB-5
+     - The ECO stage put 83 hold buffers into the layout for one scan input
+       0.4 ps short of its margin.
+     - medium
+     - Once it runs, the layout tool's hold repair also pads ends that meet
+       the margin by a little, and the ECO session loaded the register
+       files' extra 40 ps, so 44 register-file inputs with +50.9 ps or more
+       looked short. The 83 stood one at each of 83 endpoints, 80 of them
+       already within the margin.
+     - The ECO stage loads no extra uncertainty and calls a hold repair that
+       pads only the ends below its margin. On the routed database of
+       release 1.0.1 the same pass then put one buffer.
+     - ``runs/hold_account.rst``, The ECO's hold buffers; ``tools/README.rst``
+   * - PW-1
+     - The workload power was not split by group, and the share of
+       registers behind a clock gate was not given.
+     - medium
+     - In release 1.0.1 the registers' clock pins and the clock tree took
+       most of the standard cells' 23.41 mW. The word queues of the pack
+       (2,560 entry registers) and the multiplexer's request queue (1,600)
+       change only on a push, but their clocks ran every cycle that the
+       lane's gate was open. The specification gives no rule for the lanes'
+       gates (see M-1), and the RTL opens them while the front or the
+       multiplexer is busy.
+     - The queues take a clock of their own through an ``esm_cg`` gate on
+       the root clock, with the lane gate's enable folded into its own, so
+       that the tree keeps one level of gates at the taps. Equivalence of
+       the synthesized netlist with the RTL and the bench pass. The standard
+       cells' workload power fell from 23.41 mW to 17.95 mW. The two unit
+       benches that instantiate the pack and the multiplexer alone do not
+       connect the new clock inputs and fail.
+     - ``runs/power_groups.rst``; sign-off ``power`` and ``equiv`` of whole
+       sign-off run 10

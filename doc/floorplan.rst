@@ -284,8 +284,14 @@ cut into 16 chains of 649 or 650 flops. Where a chain passes from one tree to
 another, a lockup latch (``DLLx1``) clocked by the launching tree holds the
 data for half a cycle. The run needed two, from the core tree to the link tree
 and from the link tree to the APB tree. No chain ends on a synchronizer's
-first stage. The scan flop has only an inverting output, so every chain
-inverts at each flop. ``scan_en`` drives a buffer at its pin, and repair grows
+first stage. Once the clock trees are built, the tree stage stitches the
+chains again before hold repair: the flops of each tree leaf by leaf, the
+leaves in east-west passes over the same bands and the flops of a leaf by
+nearest neighbour, cut again into 16 chains at the same ports. Consecutive
+flops then share a leaf at 10,028 of the 10,369 links, and a flop's
+clock-to-output covers the next scan input's hold without a delay cell
+(record "Hold recovery"). The scan flop has only an inverting output, so
+every chain inverts at each flop. ``scan_en`` drives a buffer at its pin, and repair grows
 a tree of 459 buffers and inverters behind it.
 
 Placement
@@ -324,20 +330,26 @@ the slow and fast corners. Ahead of the trees it puts a buffer on every data
 port, and four ``BUFx2_ASAP7_75t_R`` behind each scan input. Shift times the
 scan inputs from the core tree's mean arrival, which the flow constraints do
 not, and the first flop of a chain whose clock comes late needs that delay
-for hold. Repair may not touch these chains. Hold repair after the tree, in
-``shift`` and on the global routes puts no buffer where it would leave a path
-less than 88.9 ps of setup slack (a tenth of the ``clk_a`` period), and delays
-the short branch of such a path instead. The ECO stage keeps 20 ps, its own
-setup margin. The session that repairs hold in ``shift`` holds the flow
+for hold. Repair may not touch these chains. Setup repair aims at 55 ps, the
+specification's 50 ps in ``high`` at SS and the 5 ps by which the estimates
+read pessimistic. Hold repair aims 5 ps above the constraints, the 95th
+percentile of the gap between the estimates and the sign-off at the endpoints
+that it serves, and may use the library's delay cells (``HB1xp67`` to
+``HB4xp67``), which every other step leaves alone. Hold repair after the
+tree, in ``shift`` and on the global routes puts no cell where it would leave
+a path less than 88.9 ps of setup slack (a tenth of the ``clk_a`` period),
+and delays the short branch of such a path instead. The ECO stage keeps
+52 ps of setup and 1 ps of hold on the sign-off's extraction. The session that repairs hold in ``shift`` holds the flow
 constraints as a second mode, so that it sees the functional setup too.
 
 The core tree starts at the mux in the middle of the die. A
 ``BUFx16f_ASAP7_75t_SL`` behind the merge cell drives a scripted H-tree of four
 levels, 31 buffers in all, down to 16 taps. The trunk nets carry a rule of
-double width and spacing on M5 and M6. Each lane clock gate is copied to every
-tap that has registers behind it, so that a gate takes the place of a buffer
-level, and the 25 gates at the taps are ``ICGx4_ASAP7_75t_SL``, since each
-drives a whole leaf tree. The ungated registers of a tap hang on a
+double width and spacing on M5 and M6. Each lane clock gate, and each queue
+gate of the pack and the multiplexer, is copied to every tap that has
+registers behind it, so that a gate takes the place of a buffer level, and
+the 46 gates at the taps are ``ICGx4_ASAP7_75t_SL``, since each drives a
+whole leaf tree. The ungated registers of a tap hang on a
 ``BUFx16f_ASAP7_75t_SL`` at the tap. The tree step builds only the leaves
 below the gates and tap buffers, with a skew bound of 40 ps. The register
 files' clock pins are held back from it and then joined to the tap that
@@ -409,9 +421,10 @@ the limits. The figures below are those of ``high``; ``low`` differs by under
 
 The routed figures are those of ``make signoff-clocks`` on ``route-12``. The
 estimates after the tree lie 6 to 18 ps above them at the slow corner. The
-flow reads its extraction back from SPEF with the sign-off's cut resistances,
-and its mean ``clk_a`` arrival in ``high`` at the slow corner, 253.9 ps, is
-within 1 ps of the sign-off's (run record "Extraction against the sign-off's").
+flow extracts the routed layout as the sign-off does, with OpenROAD from its
+DEF, and reads the SPEF back, so that its slack is the sign-off's to 0.1 ps
+(run records "Extraction against the sign-off's" and "Correlation of the
+flow's timing with the sign-off's").
 
 Routing
 -------
@@ -424,7 +437,8 @@ detailed routing ends with no violation. The kit states no antenna rules, and
 the antenna check finds nothing on the global or the detailed routes.
 ``make eco`` repairs setup, hold and the electrical limits on extracted wires
 at both corners, under the flow constraints and then in ``shift``, and routes
-again only the nets that the repair touched (run record "ECO stage").
+again only the nets that the repair touched (run record "ECO stage"). Its
+hold repair pads only the ends below its margin.
 ``make finish`` fills every row with the fillers of its threshold, joins all
 supply pins with ``global_connect`` and writes ``build/flow/final.odb`` and
 ``final.def``. ``make gds`` merges the cells' own layouts into

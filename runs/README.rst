@@ -416,3 +416,93 @@ sign-off's).
      - 0 routing, 0 DRC
      - 8,983
      - Whole sign-off runs
+   * - hold-xa
+     - 59,498 cells, delay cells for hold repair
+     - final database, extracted
+     - +31.2
+     - 0
+     - +23.0
+     - none over capacity
+     - 0
+     - 11,465
+     - Hold recovery
+   * - hold-xb
+     - 60,046 cells, and chains stitched again along the leaves
+     - final database, extracted
+     - +22.6
+     - 0
+     - +22.7
+     - none over capacity
+     - 0
+     - 11,500
+     - Hold recovery
+   * - hold-xc
+     - 55,546 cells, and hold margins of 5 ps
+     - final database, extracted; sign-off slack +28.2 / +12.3
+     - +22.4
+     - 0
+     - +12.7
+     - none over capacity
+     - 0
+     - 11,225
+     - Hold recovery
+   * - hold-xd
+     - 54,697 cells, and setup margins of 55 ps
+     - final database, extracted; sign-off slack +91.1 / +8.9
+     - +83.1
+     - 0
+     - +12.8
+     - none over capacity
+     - 0
+     - 11,189
+     - Hold recovery
+   * - route-14
+     - 52,673 cells, the sign-off's extraction, gate inputs timed one by one, margins from the measured gaps (ee88d80)
+     - final database, extracted; sign-off slack +84.0 / +5.8
+     - +84.0
+     - 0
+     - +5.8
+     - none over capacity
+     - 0
+     - 11,044
+     - Hold recovery; Correlation of the flow's timing with the sign-off's
+   * - hold-xe
+     - 52,915 cells, route-14 with joint-input timing
+     - final database, extracted
+     - +78.9
+     - 0
+     - +6.9
+     - none over capacity
+     - 0
+     - 11,071
+     - Correlation of the flow's timing with the sign-off's
+   * - hold-xf
+     - 52,915 cells, route-14 without the second stitching
+     - final database, extracted
+     - +76.7
+     - 0
+     - +4.7
+     - none over capacity
+     - 0
+     - 11,069
+     - Hold recovery
+   * - route-15
+     - 52,870 cells, gated queues (000c40d)
+     - final database, extracted; sign-off slack +78.6 / +8.4, power 90.52 mW
+     - +78.5
+     - 0
+     - +8.4
+     - none over capacity
+     - 0
+     - 11,082
+     - Power by group and clock gating
+   * - signoff-whole-10
+     - clean clone of 000c40d
+     - whole sign-off, all modes, SIGNOFF PASS, record written
+     - +78.6
+     - 0
+     - +8.4
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,267
+     - Whole sign-off runs

@@ -426,3 +426,38 @@ The increase comes from the two ``presetn`` runs (0.5 and 1.6 s of RTL
 time), which no release ran before. ``power_on`` is still the longest at
 1.5 s. The final netlist repeats the gate-level runs, so a release spends
 about twice the gate-level time above.
+
+Draw on the gated queues
+------------------------
+
+The gated queues of commit 000c40d (design review, PW-1) changed the RTL, and
+with it the draw. Whole sign-off run 10 caught 26 of 30 over all modules and
+17 of 20 in control logic (``mutants/mutants.csv`` of that run). The bench is
+that of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Test or reason
+   * - 1, ``esm_word_queue.v:86``, and 2, ``esm_ssm.v:69``
+     - The mutants 1 and 2 of the earlier draws at their new lines, with the
+       reasons given above.
+   * - 16, ``esm_cg.v:9``, the test enable of the header queue's store gate
+       in lane 1 stuck at 1
+     - The gate then passes every edge, and the registers behind it keep
+       their values through their own enables, so no register and no port
+       changes. Only power differs. No test of the bench looks at the queue
+       gates, and the bench is locked at release 1.0.1.
+   * - 17, ``esm_lane.v:127``, the core reset left out of the multiplexer
+       gate's enable
+     - Mutant 16 of the earlier draws at its new number, with the reason
+       given above.
+   * - 92, 94 and 99
+     - Unchanged, with the reasons given above.
+
+Mutant 109 of the earlier draws is not in this draw. Two branches are no
+longer covered (99.3% of branches): the ``else`` of the request queue's write
+(``esm_ssm.v:100``) and that of the word under assembly
+(``esm_word_queue.v:59``). Their registers now take a clock only on a push or
+a reset, so the branch that holds them never runs.

@@ -408,3 +408,134 @@ the south edge, and the bound, not a clock, limits it. The worst hold in
 ``shift`` runs from ``scan_in[10]`` at the north edge through the four delay
 buffers that the tree stage puts on each scan input, against the scan clock's
 192.6 ps of insertion at the capturing flop.
+
+
+Tenth run, commit 000c40d
+-------------------------
+
+The tenth run is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean
+clone of commit 000c40d, which carries the changes of the review of release
+1.0.1 (design review, Review of release 1.0.1): delay cells for hold repair,
+chains stitched again along the clock leaves, the sign-off's extraction in
+the flow, gate inputs timed one by one, repair margins from the measured gaps
+and the gated queues of the pack and the multiplexer. The constraints are
+those of run 9. The layout took 4 minutes and the sign-off command 23. The
+run wrote ``runs/signoff.csv``, since setup, hold, cell area and power moved
+by more than the record's 2% from run 9's.
+
+.. code-block:: text
+
+   PASS  lock, size, design, placement, structure, bench, coverage, equiv
+   PASS  grid, lvs, crossings, gatesim, electrical, parasitics, corners, slack
+   PASS  macros, drc, mutants, power, rtl, routing, ir
+   PASS  exceptions, clocks, constrained, sdc, goals
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sapele_esm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS rate switch: phases, switch times and words on both lanes
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 3.06 % (1619 of 52870 standard cells, at most 28 %)
+   PASS utilization: 47.91 % of a 21787.0 um2 core (target 48.0 +- 1.0)
+
+The final DEF has SHA-256 ``37f565c870ee6ad9...``, the DEF that the same
+commit built in the working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9, release 1.0.1
+     - Run 10
+   * - Worst setup at SS, ``high``, ``low``, ``shift`` (ps)
+     - +71.5, +454.5, +454.5
+     - +78.6, +509.5, +516.3
+   * - Worst hold at FF, ``high``, ``low``, ``shift`` (ps)
+     - +21.1, +21.1, +19.5
+     - +8.4, +8.4, +8.4
+   * - Mean ``clk_a`` arrival, ``high``, SS (ps)
+     - 259.1
+     - 254.3
+   * - Standard cells, hold cells
+     - 62,196, 10,296
+     - 52,870, 1,087
+   * - Cell area (um2)
+     - 8,983.4
+     - 8,267.2
+   * - Power, workload, all and standard cells (mW)
+     - 95.98, 23.41
+     - 90.52, 17.95
+   * - Static drop, VDD, VSS
+     - 1.34%, 1.84%
+     - 1.22%, 1.88%
+   * - Synthesized cells
+     - 47,409
+     - 47,302
+   * - Mutants, all modules, control logic
+     - 27 of 30, 16 of 20
+     - 26 of 30, 17 of 20
+   * - Line and branch coverage
+     - 99.7%, 99.8%
+     - 99.7%, 99.3%
+
+Worst paths
+~~~~~~~~~~~
+
+Excerpts from the sign-off's reports of this run, made by
+``scripts/path_excerpts.py`` as for run 9.
+
+.. code-block:: text
+
+   high, SS, worst setup
+      start u_lane1.u_res_in.in_slice_q$_DFFE_PP_  clk_a at 250.3 ps  (98.8, 41.9) um
+      end   u_lane1.u_res_in.blocks_left_q[15]$_DFFE_PP_/D  clk_a at 250.4 ps  (107.9, 41.6) um
+      slack +78.6 ps, 20 cells in the data path, group clk_a
+      cells: _076411_ (AND2x2), _076424_ (INVx2), _076477_ (AO32x1), _076478_ (AO32x1), _076479_ (NOR2x1), _076493_ (NAND2x1), _076494_ (NOR2x1), _076502_ (AND2x2), _076511_ (AND2x2), _076519_ (AND2x2), _076528_ (AND2x2), remap4884 (NAND2x1), _076553_ (OR3x1), _076561_ (OR2x2), _076570_ (OR2x2), _076571_ (INVx1), _076580_ (AND2x2), _076585_ (NAND2x1), _076591_ (XNOR2x1), _076592_ (OAI22x1)
+
+   high, FF, worst hold
+      start u_lane0.u_pack.component_stream[1].shift_q[0]$_DFFE_PP_  clk_a at 162.9 ps  (99.0, 78.0) um
+      end   u_lane0.u_pack.component_stream[1].position_q[3]$_DFFE_PP_/SI  clk_a at 162.9 ps  (100.1, 77.8) um
+      slack +8.4 ps, 0 cells in the data path, group clk_a
+
+   low, SS, worst setup
+      start u_core_a_rst_sync.u_sync.stage2_q$_DFF_P_  clk_a at 98.8 ps  (90.6, 57.0) um
+      end   u_core_mux.u_gate_a/ENA  port  (90.0, 61.0) um
+      slack +509.5 ps, 4 cells in the data path, group clk_a
+      cells: _050606_ (AND3x1), _050607_ (NAND2x1), _050608_ (AO21x1), _050609_ (AND3x1)
+
+   low, FF, worst hold
+      start u_lane0.u_pack.component_stream[1].shift_q[0]$_DFFE_PP_  clk_b at 163.9 ps  (99.0, 78.0) um
+      end   u_lane0.u_pack.component_stream[1].position_q[3]$_DFFE_PP_/SI  clk_b at 163.8 ps  (100.1, 77.8) um
+      slack +8.4 ps, 0 cells in the data path, group clk_b
+
+   shift, SS, worst setup
+      start u_regs.commit_blocks_q[14]$_DFFE_PP_  scan_clk at 171.2 ps  (91.3, 5.4) um
+      end   u_core_ctrl.blocks_q[14]$_DFFE_PP_/D  scan_clk at 270.3 ps  (103.5, 39.4) um
+      slack +516.3 ps, 2 cells in the data path, group path delay
+      cells: _076625_ (INVx1), _076627_ (AO221x1)
+
+   shift, FF, worst hold
+      start u_lane0.u_pack.component_stream[1].shift_q[0]$_DFFE_PP_  scan_clk at 184.9 ps  (99.0, 78.0) um
+      end   u_lane0.u_pack.component_stream[1].position_q[3]$_DFFE_PP_/SI  scan_clk at 184.9 ps  (100.1, 77.8) um
+      slack +8.4 ps, 0 cells in the data path, group scan_clk
+
+   high, SS, the 10 worst setup endpoints
+        +78.6 ps  u_lane1.u_res_in         u_lane1.u_res_in.blocks_left_q[15]$_DFFE_PP_/D  from u_lane1.u_res_in.in_slice_q$_DFFE_PP_/QN
+        +81.7 ps  u_lane1.u_pack           u_lane1.u_pack.component_stream[3].bits_q[8]$_DFFE_PP_/D  from u_lane1.u_pack.component_stream[3].position_q[0]$_DFFE_PP_/QN
+        +82.9 ps  u_lane1.u_pack           u_lane1.u_pack.component_stream[3].bits_q[7]$_DFFE_PP_/D  from u_lane1.u_pack.component_stream[3].position_q[0]$_DFFE_PP_/QN
+        +83.0 ps  u_lane1.u_res_in         u_lane1.u_res_in.blocks_left_q[14]$_DFFE_PP_/D  from u_lane1.u_res_in.in_slice_q$_DFFE_PP_/QN
+        +86.6 ps  u_lane0.u_pack           u_lane0.u_pack.component_stream[3].bits_q[7]$_DFFE_PP_/D  from u_lane0.u_pack.p1_a_valid$_DFF_P_/QN
+        +86.6 ps  u_lane1.u_pack           u_lane1.u_pack.component_stream[2].bits_q[7]$_DFFE_PP_/D  from u_lane1.u_pack.component_stream[2].position_q[5]$_DFFE_PP_/QN
+        +87.4 ps  u_lane0.u_pack           u_lane0.u_pack.component_stream[1].bits_q[8]$_DFFE_PP_/D  from u_lane0.u_pack.component_stream[1].position_q[1]$_DFFE_PP_/QN
+        +88.2 ps  u_lane0.u_pack           u_lane0.u_pack.component_stream[3].bits_q[8]$_DFFE_PP_/D  from u_lane0.u_pack.p1_a_valid$_DFF_P_/QN
+        +91.0 ps  u_lane0.u_pack           u_lane0.u_pack.component_stream[1].push_words_q[2]$_DFFE_PP_/D  from u_lane0.u_pack.component_stream[1].position_q[1]$_DFFE_PP_/QN
+        +93.1 ps  u_lane1.u_pack           u_lane1.u_pack.component_stream[1].bits_q[8]$_DFFE_PP_/D  from u_lane1.u_pack.component_stream[1].position_q[0]$_DFFE_PP_/QN
+
+The worst setup path of ``high`` now runs in lane 1's residual input, from
+the slice flag to the count of blocks left, 20 cells deep over 9 um, with no
+skew between its ends. The pack's bit-position updates follow within 3 ps.
+The worst hold of every mode is a scan connection on one leaf of the lane-0
+pack with no cell between the flops, at +8.4 ps: the flow's hold margin is
+now 5 ps above the constraints' 10 ps of uncertainty, where it was 25 ps in
+run 9. The scan inputs, which set the worst hold of ``shift`` in run 9, are
+not among the worst paths now.
