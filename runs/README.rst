@@ -506,3 +506,13 @@ sign-off's).
      - 0 routing, 0 DRC
      - 8,267
      - Whole sign-off runs
+   * - signoff-whole-11
+     - clean clone of 247bfc8, release 1.1
+     - whole sign-off, all modes, SIGNOFF PASS, record compared
+     - +78.6
+     - 0
+     - +8.4
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,267
+     - Whole sign-off runs

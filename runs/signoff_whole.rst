@@ -539,3 +539,40 @@ pack with no cell between the flops, at +8.4 ps: the flow's hold margin is
 now 5 ps above the constraints' 10 ps of uncertainty, where it was 25 ps in
 run 9. The scan inputs, which set the worst hold of ``shift`` in run 9, are
 not among the worst paths now.
+
+Eleventh run, release 1.1 (commit 247bfc8)
+------------------------------------------
+
+The eleventh run is the release run of 1.1: ``make signoff THREADS=8`` in a
+clean clone of commit 247bfc8, which adds the records and documents of the
+review of release 1.0.1, and the integration notes' tables from run 10, to
+the design of run 10. It built the same final DEF (SHA-256
+``37f565c870ee6ad9...``), and every figure of its report equals run 10's but
+the RTL simulation time. The record check compared the figures with
+``runs/signoff.csv``, which run 10 wrote.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sapele_esm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS rate switch: phases, switch times and words on both lanes
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 3.06 % (1619 of 52870 standard cells, at most 28 %)
+   PASS utilization: 47.91 % of a 21787.0 um2 core (target 48.0 +- 1.0)
+
+In the same clone ``make handoff`` built every hand-off view and ``make
+handoff-check`` read them back with no failure. The views agree with the
+netlist within 2.9 ps in every mode and corner (``res1_ready`` setup at SS),
+and the integration notes' bounds without clock latency, written from the
+check of run 10, within 0.05 ps:
+
+.. code-block:: text
+
+   compare high slow:  setup +2.9 ps (res1_ready), hold -0.3 ps (res0_ready)
+   bounds  high slow: 35 ports against the integration notes' table, largest difference +0.05 ps (scan_in[11])
+   compare shift slow:  setup +1.9 ps (dsi0_ready), hold +1.4 ps (apb_pwdata[9])
+   PASS handoff check, 0 failures
+
+``make handoff-check-selftest`` was not run again on this layout.

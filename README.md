@@ -5,7 +5,7 @@ XR display SoC, in ASAP7 at 1.125 GHz. Each lane takes one panel's quantized
 residuals, codes each 8x2 block into four substreams with a group code, orders
 the substreams' 64-bit words as the decoder will request them, and hands them
 to a DSI-2 controller on the link clock. The block is one flat level,
-`sapele_esm`, of 47,409 synthesized cells and ten register-file macros, with
+`sapele_esm`, of 47,302 synthesized cells and ten register-file macros, with
 six clocks and three modes (`high`, `low`, `shift`).
 
 ![Routed layout](doc/images/layout.png)
@@ -16,71 +16,79 @@ decided something.
 
 ## Status
 
-**Release 1.0.1 is commit e402ff2, and it is signed off.** Whole sign-off
-run 9, a `make signoff` in a clean clone of that commit, ended `SIGNOFF PASS`
-in all three modes, and the project's own checks passed (scan shift through
-every chain, the rate-switch run on the routed netlist, the four-state run,
-clock insertion and skew, SLVT share, outline, utilization and chains). The
-run wrote `runs/signoff.csv` with `--record`, since the layout changed. In
-the same clone `make handoff` built every hand-off view and `make
-handoff-check` read each back (below). The figures below are those of run 9,
-and the commits after e402ff2 change records and documents only.
+**Release 1.1 is commit 247bfc8, and it is signed off.** Whole sign-off
+run 11, a `make signoff` in a clean clone of that commit, ended `SIGNOFF
+PASS` in all three modes, and the project's own checks passed (scan shift
+through every chain, the rate-switch run on the routed netlist, the
+four-state run, clock insertion and skew, SLVT share, outline, utilization
+and chains). In the same clone `make handoff` built every hand-off view and
+`make handoff-check` read each back. Run 11 built the same layout as run 10
+on commit 000c40d (final DEF SHA-256 `37f565c870ee6ad9...`), and the figures
+below are those of run 10 unless a row names run 11. Commits after
+247bfc8 change records and documents only.
 
-Release 1.0 is commit 71650dd (whole sign-off run 8). Release 1.0.1 carries
-the changes of the review of release 1.0 (design review, Review of release
-1.0), with the RTL and the constraints of release 1.0. Hold repair keeps its
-buffers off paths that are short of setup, and the tree's leaf pads drive
-only their own leaf. This changed the layout and raised the worst setup from
-+39.8 to +71.5 ps. The timing views are written arc by arc, as the sign-off
-times the block, and agree with the netlist. The integration notes give the
-SoC the bounds without clock latency. Every test but the two start-state runs
-stands in the sign-off's bench list, and a power-on bound catches one more
-mutant.
+Release 1.1 carries the changes of the review of release 1.0.1 (design
+review, Review of release 1.0.1). Hold repair may use the library's delay
+cells, the chains are stitched again along the clock leaves, the flow
+extracts and times the layout as the sign-off does, and its repair margins
+follow the measured gaps to the sign-off. The word queues of the pack and the
+multiplexer's request queue take their clock through gates of their own. The
+hold cells fell from 10,296 to 1,087 and the standard cells' workload power
+by 23%. Every hold cell is accounted for (`make hold-account`) and the
+workload power is split by group (`make power-groups`).
 
-RTL freeze was declared at commit ca50330. The review of the routed design
-(design review, Review of the routed design) changed the RTL after it: the
-clock mux at power-on, array reads past their end, the commit against
-`presetn` and the assertions before reset. Each change names its finding.
-
-| Target | Limit | Measured | Run |
+| Target of the hold and power recovery | Limit | Release 1.0.1 (run 9) | Release 1.1 (run 10) |
 |---|---|---|---|
-| Core cycles per block and lane (workload) | 6 | 6.00 | whole sign-off 9, `bench` |
-| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 (61,947 at 12) | whole sign-off 9, `size`; synthesis at 12 on the same RTL |
-| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | whole sign-off 9, `placement` |
-| Starting utilization | 48% | 47.90% | whole sign-off 9, `make design-figures` |
-| Setup slack, every mode and corner | 0 | +71.5 ps (`high`, SS); `low` and `shift` +454.5 at SS | whole sign-off 9, `slack` |
-| Hold slack, every mode and corner | 0 | +19.5 ps (`shift`, FF); `high` and `low` +21.1 at FF | whole sign-off 9, `slack` |
-| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 259.1 ps | whole sign-off 9, `clocks` |
-| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 258.7 to 292.3 ps, 33.6 ps (link 140.3 to 150.4 ps, 10.1 ps; pclk 139.1 to 146.4 ps, 7.3 ps) | whole sign-off 9, `make signoff-clocks` |
-| SLVT share | 28% | 2.47% (1,535 of 62,196 cells) | whole sign-off 9, `make design-figures` |
-| Static IR drop per rail, workload | 3% | 1.34% VDD, 1.84% VSS | whole sign-off 9, `ir` |
-| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | whole sign-off 9, `make scan-shift` |
-| DRC | no marker beyond a stock block's | none in the default draw and in 33 further draws, which reached 226 of the 247 windows | whole sign-off 9, `drc`; `runs/drc_windows.rst` |
-| Routing check | no marker | none | whole sign-off 9, `routing` |
-| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | 444.5 ps and 1,000.1 ps, 4.17 to 4.99 cycles, 1,536 words a lane | whole sign-off 9, `make rate-switch` |
-| Line and branch coverage | 90% | 99.7%, 99.8% | whole sign-off 9, `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | whole sign-off 9, `mutants` |
-| Power, workload | | 96.0 mW (register files 72.6 mW from their Liberty views) | whole sign-off 9, `power` |
-| Timing views against the netlist | within 5 ps at every port | within 3.2 ps in all nine modes and corners (`res0_ready` setup at SS, the view optimistic); the bounds table within 0.05 ps | `make handoff-check` in the clone of run 9 |
+| Hold cells of every stage | at most 4% of the standard cells | 10,296 of 62,196 (16.6%) | 1,087 of 52,870 (2.1%) |
+| Sign-off's `cell_area_um2` | at least 5% below 8,983.4 um2 | 8,983.4 um2 | 8,267.2 um2 (-8.0%) |
+| Workload power of the standard cells (sign-off's total less the register files) | at least 5% below run 9's | 23.41 mW | 17.95 mW (-23.3%) |
+
+| Target | Limit | Release 1.0.1 (run 9) | Release 1.1 (run 10) |
+|---|---|---|---|
+| Core cycles per block and lane (workload) | 6 | 6.00 | 6.00 (`bench`) |
+| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 | 47,302 (`size`) |
+| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | the same (`placement`) |
+| Starting utilization | 48% | 47.90% | 47.91% (`make design-figures`) |
+| Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +71.5 ps (`high`, SS) | +78.6 ps (`high`, SS); `low` +509.5, `shift` +516.3 at SS (`slack`) |
+| Hold slack, every mode and corner | 0 | +19.5 ps (`shift`, FF) | +8.4 ps (every mode, FF) (`slack`) |
+| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 259.1 ps | 254.3 ps (`clocks`) |
+| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 258.7 to 292.3 ps, 33.6 ps (link 140.3 to 150.4 ps, 10.1 ps; pclk 139.1 to 146.4 ps, 7.3 ps) | 259.3 to 293.9 ps, 34.6 ps (link 139.6 to 146.4 ps, 6.8 ps; pclk 131.2 to 138.5 ps, 7.3 ps) (`make signoff-clocks`) |
+| SLVT share | 28% | 2.47% | 3.06% (1,619 of 52,870 cells) (`make design-figures`) |
+| Static IR drop per rail, workload | 3% | 1.34% VDD, 1.84% VSS | 1.22% VDD, 1.88% VSS (`ir`) |
+| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | 649 to 650 flops, all 16 shift (`make scan-shift`) |
+| DRC | no marker beyond a stock block's | none in the default draw and 33 further draws | none in the default draw (`drc`) |
+| Routing check | no marker | none | none (`routing`) |
+| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | passed | passed (`make rate-switch`) |
+| Line and branch coverage | 90% | 99.7%, 99.8% | 99.7%, 99.3% (`coverage`) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 (`mutants`) |
+| Power, workload | | 96.0 mW (register files 72.6 mW) | 90.5 mW (register files 72.6 mW from their Liberty views and stated power) (`power`) |
+| Timing views against the netlist | within 5 ps at every port | within 3.2 ps | within 2.9 ps in all nine modes and corners (`res1_ready` setup at SS, the view optimistic); the bounds table within 0.05 ps (`make handoff-check` in the clone of run 11, PASS) |
 
 The register files have a typical view only, so every figure that rests on
 them (their timing at SS and FF, their power, the drop near them) is an
 estimate. What limits the block, with the worst paths of each mode, is in
-`runs/signoff_whole.rst` (Ninth run).
+`runs/signoff_whole.rst` (Tenth run). Release 1.0.1 is commit e402ff2 (run 9)
+and release 1.0 commit 71650dd (run 8).
 
 Open items:
 
-- Three survivors of the sign-off's draw over all modules and four in
-  control logic have no test that catches them (`runs/mutants.rst`, One
-  bench list). Each has a reason why no port shows it, and three of the four
-  in control logic fail own checks of lane state in `make bench-clocks`,
-  which the draw does not count.
-- The sign-off's DRC draws did not reach every window of the die. The
-  default draw of run 9 and 33 further seeds on the same layout passed and
-  reached 226 of the 247 windows. The other 21 hold only fill and tap cells,
-  lie over register files or hold a few cells, and no seed of 63 tried on
-  release 1.0 drew most of them, so the deck has not been run on them
-  (`runs/drc_windows.rst`).
+- Three survivors of the sign-off's draw over all modules and three in
+  control logic have no test that catches them, and one more over all
+  modules, a queue gate's test enable stuck at 1, changes power only
+  (`runs/mutants.rst`, Draw on the gated queues). The bench is locked at its
+  release 1.0.1 content, so no test was added for it.
+- The two unit benches that instantiate the pack and the multiplexer on
+  their own (`tb/unit/front_run.sh`, `tb/unit/back_run.sh`) fail since the
+  gated queues: `esm_pack` and `esm_ssm` have new clock inputs that the
+  benches do not connect, and `back.f` lists no `esm_cg.v`. On commit
+  000c40d the front bench failed all 18 cases and the back bench 1 of 113
+  (its `back` build); on the commit before, 18 of 18 and 142 of 142 passed.
+  The benches are locked, and neither runs in CI or in the sign-off.
+- The sign-off's DRC draws reach only part of the die's windows. The default
+  draw of run 10 passed. On release 1.0.1, 34 draws reached 226 of the 247
+  windows, and the 21 others hold only fill and tap cells, lie over register
+  files or hold a few cells (`runs/drc_windows.rst`). No further draws were
+  run on the release 1.1 layout.
 
 Known weaknesses, not closed by any check:
 
@@ -104,14 +112,12 @@ Known weaknesses, not closed by any check:
 - Lockup latches between clock trees are timed only in `shift`; in the
   functional modes their path into the next scan input has an 800 ps bound
   and no hold check.
-- The flow's extraction reads about 12% more wire capacitance than the
-  sign-off's, so the flow's setup slack stays 10 to 15 ps below it
-  (`runs/extraction.rst`).
-- The layout stages keep the layout tool's timing of gate inputs that switch
-  together, which the hand-off sessions turn off. Its effect on their repairs
-  was not measured (`tools/README.rst`, Hand-off timing views).
-- The ECO stage inserted 83 hold buffers for one scan input 0.4 ps short of
-  its margin, for a reason not traced (`runs/repair_placement.rst`).
+- Hold is now kept 5 ps above the constraints before routing, and the worst
+  hold of every mode is +8.4 ps at a scan input. The ECO stage on the
+  sign-off's extraction catches what the estimates miss, and in run 10 it
+  found nothing to repair.
+- The ECO stage's shift pass holds `shift` alone, so a hold repair there
+  would not see functional setup. It repaired nothing in run 10.
 - Samples per cycle of 12 have not been simulated at gate level.
 - A core reset shorter than the specification's minimum, which the link side
   does not see, leaves the output FIFO's write gate waiting for a discard
@@ -124,7 +130,7 @@ Known weaknesses, not closed by any check:
   handoff-check` compares that table with the netlist.
 
 The whole sign-off runs are recorded in `runs/signoff_whole.rst`, and
-`runs/signoff.csv` was written by run 9's `--record`.
+`runs/signoff.csv` was written by run 10's `--record`.
 
 ## Building and testing
 
@@ -149,6 +155,8 @@ are described in `tools/README.rst`.
 | `make handoff-check` | each hand-off view read back in a fresh session, the timing views compared with the netlist, and the integration notes' table of bounds without clock latency compared with the netlist; `make handoff-check-selftest` shows it failing |
 | `make handoff-bounds` | that table of the integration notes, written from the last `make handoff-check` |
 | `make handoff-clocks` | the clock report on extracted wires and the insertion tables of the integration notes |
+| `make hold-account` | every hold cell of a final database by stage, endpoint class, mode, corner and margin (`runs/hold_account.rst`) |
+| `make power-groups` | the sign-off's workload power of the final layout split by group, with the registers behind each clock gate (`runs/power_groups.rst`) |
 | `make signoff` | the layout to GDS, the sign-off in all three modes, and the project's own checks (scan shift through every chain, the rate-switch run, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains) |
 
 Build results go to `build/`, which is never committed.
