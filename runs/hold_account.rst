@@ -480,7 +480,10 @@ The same accounting on the final database of whole sign-off run 10 (commit
 
 The flow's extraction is now the sign-off's. The tables below are the
 script's own output. The hold cells are 1,087 of the 52,870 standard cells
-(2.1%), against 10,296 of 62,196 in release 1.0.1. Those at the register files
+(2.1%), against 10,296 of 62,196 in release 1.0.1. Neither count holds the
+four ``BUFx2`` delay cells that the tree stage puts behind each scan input
+for the chains' first flops in ``shift``, 64 in both releases, which bring
+them to 1,151 (2.2%) and 10,360 (16.7%). Those at the register files
 and the ports remain, where the constraints' minimum delay of 0 at the ports
 and the register files' hold time ask for delay, and about 800 endpoints
 would miss hold at the sign-off's own margin without them. The ECO stage put

@@ -39,7 +39,7 @@ workload power is split by group (`make power-groups`).
 
 | Target of the hold and power recovery | Limit | Release 1.0.1 (run 9) | Release 1.1 (run 10) |
 |---|---|---|---|
-| Hold cells of every stage | at most 4% of the standard cells | 10,296 of 62,196 (16.6%) | 1,087 of 52,870 (2.1%) |
+| Hold cells of every stage | at most 4% of the standard cells | 10,296 of 62,196 (16.6%), 10,360 (16.7%) with the 64 delay cells behind the scan inputs | 1,087 of 52,870 (2.1%), 1,151 (2.2%) with the same 64 delay cells (`make hold-account`) |
 | Sign-off's `cell_area_um2` | at least 5% below 8,983.4 um2 | 8,983.4 um2 | 8,267.2 um2 (-8.0%) |
 | Workload power of the standard cells (sign-off's total less the register files) | at least 5% below run 9's | 23.41 mW | 17.95 mW (-23.3%) |
 
