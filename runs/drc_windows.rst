@@ -82,3 +82,36 @@ The seeds of the survey that were not run in full (21, 22, 24, 25, 27 to 30,
 32, 36 to 39, 42 to 44, 46 to 52, 57 to 61 and 64) were not run on the
 release 1.0.1 layout. No own DRC run of the 21 windows stands in, because the
 deck is the sign-off's.
+
+Release 1.1
+-----------
+
+The layout of release 1.1 (final DEF ``37f565c870ee6ad9...``, whole sign-off
+runs 10 and 11) is new, so its windows were drawn afresh. The default draw of
+run 11 and the draws of seeds 1 to 8, each ``signoff run
+signoff/sapele_esm.toml --only drc --seed N -j 6`` in the clone of run 11 into
+an output folder of its own, two at a time, all passed with 3 of 3 items.
+Each draw took 8.5 to 10.5 minutes. The clips were mapped to windows before
+they were deleted.
+
+.. code-block:: text
+
+    12 ...112313......2...
+    11 ...1623221.21..21..
+    10 2213231152.23.1211.
+     9 3342425132.231.2223
+     8 1....12463451512312
+     7 ...111433133411542.
+     6 ...3334513.41.12211
+     5 3115444323132123421
+     4 514435452334125423.
+     3 1122331222..3213223
+     2 2.4.246431..2..21.1
+     1 .123.24322..1.15..2
+     0 ..11334.211....2211
+   185 of 247 windows reached by 9 draws
+
+The other 62 windows were not reached by these nine draws. No further seeds
+were run, so they are unchecked by the sign-off's deck on release 1.1. Over
+the 34 draws of release 1.0.1, most of those windows came up on the layout of
+that release.

@@ -56,7 +56,7 @@ workload power is split by group (`make power-groups`).
 | SLVT share | 28% | 2.47% | 3.06% (1,619 of 52,870 cells) (`make design-figures`) |
 | Static IR drop per rail, workload | 3% | 1.34% VDD, 1.84% VSS | 1.22% VDD, 1.88% VSS (`ir`) |
 | Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | 649 to 650 flops, all 16 shift (`make scan-shift`) |
-| DRC | no marker beyond a stock block's | none in the default draw and 33 further draws | none in the default draw (`drc`) |
+| DRC | no marker beyond a stock block's | none in the default draw and 33 further draws | none in the default draw of run 11 and 8 further draws, 185 of 247 windows (`drc`; `runs/drc_windows.rst`) |
 | Routing check | no marker | none | none (`routing`) |
 | Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | passed | passed (`make rate-switch`) |
 | Line and branch coverage | 90% | 99.7%, 99.8% | 99.7%, 99.3% (`coverage`) |
@@ -84,11 +84,11 @@ Open items:
   000c40d the front bench failed all 18 cases and the back bench 1 of 113
   (its `back` build); on the commit before, 18 of 18 and 142 of 142 passed.
   The benches are locked, and neither runs in CI or in the sign-off.
-- The sign-off's DRC draws reach only part of the die's windows. The default
-  draw of run 10 passed. On release 1.0.1, 34 draws reached 226 of the 247
-  windows, and the 21 others hold only fill and tap cells, lie over register
-  files or hold a few cells (`runs/drc_windows.rst`). No further draws were
-  run on the release 1.1 layout.
+- The sign-off's DRC draws reach only part of the die's windows. On the
+  release 1.1 layout the default draw of run 11 and eight further seeds
+  passed and reached 185 of the 247 windows, and the other 62 are unchecked
+  by the sign-off's deck. On release 1.0.1, 34 draws had reached 226
+  (`runs/drc_windows.rst`).
 
 Known weaknesses, not closed by any check:
 
