@@ -4,8 +4,9 @@ Rate switch on the routed netlist
 ``make rate-switch`` runs both clock muxes through high-to-low and
 low-to-high switches on the routed netlist, while both lanes stream slices,
 and judges the mux outputs, the switch times and every word on the two links.
-``make signoff`` runs it after the scan shift, and
-``make rate-switch-selftest`` shows each of its checks failing on a bad input.
+The bench runs once in each of two phase sets of the sources. ``make signoff``
+runs it after the scan shift, and ``make rate-switch-selftest`` shows each of
+its checks failing on a bad input.
 
 Netlist and bench
 -----------------
@@ -28,8 +29,9 @@ lane: six slices and 1,536 expected words a lane. Slices 2 and 5, which no
 switch touches, took 6.00 ``clk_a`` cycles a block on both lanes. The run took
 7,870 ``clk_a`` cycles against a bound of 50,000.
 
-Every source runs at its nominal period with an offset of its own and a start
-of its own, so that the handshakes of the four switches meet different phases:
+In phase set 1, every source runs at its nominal period with an offset of its
+own and a start of its own, so that the handshakes of the four switches meet
+different phases:
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +244,9 @@ a switch among them. No word was missing or extra.
 Bad inputs
 ----------
 
-``make rate-switch-selftest`` runs the bench three more times, each with one
-bad input, and passes only if each run fails the check that the input is for:
+``make rate-switch-selftest`` runs the bench with one bad input at a time, and
+passes only if each run fails the check that the input is for. The three below
+run in phase set 1, and the two of phase set 2 are listed in its section:
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +299,8 @@ simulation alone took 3 s and 271 MB.
 Not covered
 -----------
 
-- One set of phases and offsets. Each mux met four handshakes, and no sweep
-  of the start phases or of larger offsets was run.
+- Two sets of phases and offsets. Each mux met four handshakes in each set,
+  and no sweep of the start phases or of larger offsets was run.
 - Cell and wire delays. The clock tree has no insertion delay or skew, the
   synchronizers never go metastable, and a narrow pulse is judged at the width
   that zero-delay logic gives it, not at what the OR3 cell would pass.
@@ -325,3 +328,228 @@ In the clean clone of release 1.0 (commit 71650dd), after its whole sign-off
 rate-switch-selftest`` failed each check on its bad input: the forced overlap
 left a low phase of 299.1 ps at the core mux, the held synchronizer made core
 switch 0 take 11.98 cycles, and the flipped bit gave one mismatch on lane 1.
+
+Phase set 2 and merged pulses
+-----------------------------
+
+If the new source rises while the old source's gate still passes a high
+phase, the two pulses merge into one high phase that is longer than either
+source's, and no phase of it is short, so the phase check cannot see it. The
+bench therefore checks every high phase against an upper limit as well, and
+runs a second phase set that puts the new source's first edge inside a high
+phase of the old source at every switch.
+
+A high phase at a mux output fails the merged check when it lasts longer than
+the high phase of the mux's slower source in the run (half the period of
+``clk_b`` or ``lnk_b``) plus 1 ps for the rounding of edge times. The check
+runs in both phase sets, over the same span as the phase check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Offset in phase set 2 (ppm)
+     - Period in the run (ns)
+     - First rising edge (ns)
+   * - ``clk_a``
+     - +60
+     - 0.888953
+     - 0.250
+   * - ``clk_b``
+     - +100
+     - 1.777978
+     - 0.339
+   * - ``lnk_a``
+     - +150
+     - 2.000300
+     - 0.700
+   * - ``lnk_b``
+     - +250
+     - 4.001000
+     - 0.873
+   * - ``pclk``
+     - +300
+     - 10.003000
+     - 4.100
+
+Each B source has exactly twice the nominal period of its A source. A rising
+edge of B therefore keeps its place in A's cycle, and drifts only by the
+difference of the offsets (40 ppm of the elapsed time at the core mux, 100 ppm
+at the link mux). Between the first and the last switch this moves B's rising
+edge from 0.12 to 0.32 ns into a 0.444 ns high phase of ``clk_a``, and from
+0.25 to 0.75 ns into a 1.0 ns high phase of ``lnk_a``. ``clk_a`` and ``lnk_a``
+still run slow, so their phases stay above the phase limits.
+
+In a switch from B to A, the gate of A opens for the third edge of A after B
+reports its gate closed, which for a B period of two A periods is an edge
+inside a high phase of B. If B rises a time d into a high phase of A, that
+edge of A lies a period of A less d into B's high phase, and a merge there
+would outlast B's high phase by about half a period of A less d. In a switch
+from A to B a merge would outlast it by d. Both directions are therefore
+covered while d stays inside A's high phase, with margins d and the high phase
+of A less d.
+
+For every switch the bench logs where the new source's first gated edge fell
+in the old source's cycle, and by how much a merge there would have outlasted
+the slower source's high phase. In phase set 2 it fails the placement check
+when that excess is below 50 ps at any switch, or when fewer than four
+placements were seen at a mux, so that a later change of the switch times
+cannot move the edges out of place unnoticed.
+
+Both sets ran on the netlist of the release 1.1 layout (``final.odb`` with
+sha256 ``2c71a19636b76697...``), which the layout session wrote with 52,880
+instances (sha256 ``3716384054a75504...``). The placements of phase set 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Mux
+     - Direction
+     - New source's edge in the old source's high phase (ns)
+     - Excess of a merge (ps)
+   * - 0
+     - core
+     - A to B
+     - 0.120 of 0.444
+     - 119.9
+   * - 0
+     - link
+     - A to B
+     - 0.252 of 1.000
+     - 251.8
+   * - 1
+     - core
+     - B to A
+     - 0.705 of 0.889
+     - 260.7
+   * - 1
+     - link
+     - B to A
+     - 1.589 of 2.001
+     - 588.2
+   * - 2
+     - core
+     - A to B
+     - 0.240 of 0.444
+     - 240.4
+   * - 2
+     - link
+     - A to B
+     - 0.553 of 1.000
+     - 552.6
+   * - 3
+     - core
+     - B to A
+     - 0.570 of 0.889
+     - 125.5
+   * - 3
+     - link
+     - B to A
+     - 1.251 of 2.001
+     - 250.1
+
+In phase set 1 on the same netlist, the first edge of B fell in a low phase of
+A at core switches 0 and 2 and link switch 0, where a merge would show as a
+short low phase. Core switches 1 and 3 and link switch 2 would have shown a
+merge as a high phase 48.1, 173.1 and 693.0 ps too long. At link switches 1
+and 3, A rose 0.719 and 0.139 ns into B's 1.999 ns high phase, so a merged
+pulse of A would have ended inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Phase set 1
+     - Phase set 2
+   * - Longest high phase, core (ps)
+     - 888.7, limit 889.7
+     - 889.0, limit 890.0
+   * - Longest high phase, link (ps)
+     - 1,999.4, limit 2,000.4
+     - 2,000.5, limit 2,001.5
+   * - Shortest phase, core and link (ps)
+     - 444.5 and 1,000.1
+     - 444.5 and 1,000.1
+   * - Switch time, core (cycles of ``clk_b``)
+     - 4.52 to 4.99
+     - 4.06 to 4.64
+   * - Switch time, link (cycles of ``lnk_b``)
+     - 4.17 to 4.99
+     - 4.14 to 4.65
+   * - Words of each lane, mismatches
+     - 1,536, 0
+     - 1,536, 0
+   * - ``clk_a`` cycles (bound 50,000)
+     - 7,870
+     - 7,879
+
+No high phase passed the limit in either set, and every check passed. The
+figures of phase set 1 are those of the earlier layouts above.
+
+.. code-block:: text
+
+   merged core mux: longest high 889.0 ps, limit 890.0 ps, high phases over it 0 before the first switch and 0 0 0 0 from switches 0 to 3
+   merged link mux: longest high 2000.5 ps, limit 2001.5 ps, high phases over it 0 before the first switch and 0 0 0 0 from switches 0 to 3
+   cycles clk_a 7879, limit 50000
+   PASS rate switch: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+
+Two bad inputs run in phase set 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - Result
+   * - at each select change of either mux, the enable of the new source's gate
+       forced high for 20 ns (core) or 40 ns (link), so that the new gate opens
+       while the old one still runs
+     - merged
+     - fails, longest high phase 1,333.4 ps at the core mux and 3,000.5 ps at
+       the link mux, with merged phases after every switch (1, 3, 2, 3 at the
+       core mux and 2, 3, 1, 3 at the link mux)
+   * - ``clk_b`` and ``lnk_b`` started half a period of ``clk_a`` and
+       ``lnk_a`` later
+     - placement
+     - fails at all eight switches, the first edge of B falling 0.120 ns into
+       a low phase of ``clk_a`` at core switch 0
+
+On the forced enables the phase check and the word check both passed
+(shortest phases 444.5 and 1,000.1 ps, no mismatch), so neither would have
+caught these merges. The selftest requires a merged phase after every switch
+of both muxes. A scratch copy of the bench that forced the core mux alone
+showed that requirement failing, with no merged pulse after any link switch.
+The forced overlap of phase set 1 passed the merged check, since a B edge in a
+low phase of A gives merged phases exactly as long as B's high phase and a
+short low phase after each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, 4 threads
+     - Wall time
+     - Peak memory
+   * - ``make rate-switch``, netlist written again, both sets
+     - 4.2 to 12.5 s
+     - 463 to 752 MB
+   * - ``make rate-switch-selftest``, five bad inputs
+     - 9.8 to 54.5 s
+     - 532 to 979 MB
+
+The figures are the range over three runs of each on a shared machine. Each
+simulation took 1 to 3 s on a quiet machine and up to 15 s on a busy one.
+
+The following are not covered:
+
+- A merged phase less than 1 ps longer than the slower source's high phase.
+- Placements near either end of A's high phase. Phase set 2 keeps them at
+  least 119.9 ps inside at the core mux and 250.1 ps at the link mux.
+- A first edge of A early in a high phase of B, where a merged pulse of A
+  ends inside B's pulse. Phase set 1 reaches it at two link switches, and only
+  the later phases of a lasting overlap would show there.
+- The forced enables also reach the flops that report each gate's state, so
+  the handshake sees the forced value. The bad input is a force in the bench,
+  not a netlist with a broken handshake.
+- The forced overlap of phase set 1 waits for a B edge in a low phase of A,
+  which phase set 2 never gives, so it runs in phase set 1 only.

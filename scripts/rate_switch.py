@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Run both rate switches on a routed netlist in the simulator and judge the
-clock-mux phases, the switch times and the words on both links."""
+"""Run both rate switches on a routed netlist in the simulator, once in each
+phase set of the sources, and judge the clock-mux phases, merged pulses, the
+switch times and the words on both links."""
 
 import argparse
 import glob
@@ -43,10 +44,16 @@ SEQUENTIAL = [
 CLOCK_GATE = re.compile(r"ICGx\w+$")
 EMPTY = re.compile(r"(TAPCELL|FILLER|DECAP)\w*$")
 
-# checks as the bench names them, and the bad input that each must fail on
-CHECKS = ("phases", "switch", "words", "run")
-BAD_INPUTS = (("overlap", "phases"), ("late", "switch"), ("flip", "words"))
-FIGURES = {"phases": r"^phases .*$", "switch": r"^switch 0 core .* complete .*$", "words": r"^words .*$"}
+# checks as the bench names them in each phase set, and the bad input that each must fail on, with its phase set
+CHECKS = {1: ("phases", "merged", "switch", "words", "run"),
+          2: ("phases", "merged", "placement", "switch", "words", "run")}
+PHASE_SETS = (1, 2)
+BAD_INPUTS = (("overlap", 1, "phases"), ("late", 1, "switch"), ("flip", 1, "words"),
+              ("merge", 2, "merged"), ("shift", 2, "placement"))
+FIGURES = {"phases": r"^phases .*$", "merged": r"^merged .*$", "placement": r"^placement switch 0 .*$",
+           "switch": r"^switch 0 core .* complete .*$", "words": r"^words .*$"}
+MERGED_COUNTS = re.compile(r"^merged (\w+) mux: .* before the first switch and (\d+) (\d+) (\d+) (\d+) from switches",
+                           re.M)
 
 
 def find_probes(instances):
@@ -176,8 +183,9 @@ def prepare(args):
     return probes, sources, len(instances)
 
 
-def run_bench(args, sources, bad, log):
-    command = shlex.split(args.simulator) + sources + ["+case=%s/" % os.path.abspath(args.case), "+bad=%s" % bad]
+def run_bench(args, sources, phase_set, bad, log):
+    command = shlex.split(args.simulator) + sources + ["+case=%s/" % os.path.abspath(args.case),
+                                                       "+phases=%d" % phase_set, "+bad=%s" % bad]
     with open(log + ".cmd", "w") as handle:
         handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
     start = time.time()
@@ -195,14 +203,15 @@ def verdicts(text):
     return found
 
 
-def report(text, status, seconds, log):
+def report(text, status, seconds, log, phase_set):
     problems = []
-    for line in re.findall(r"^(source .*|rate lane .*|phases .*|switch \d+ .*|words .*|cycles .*)$", text, re.M):
+    for line in re.findall(r"^(source .*|rate lane .*|phases .*|merged .*|placement .*|switch \d+ .*|words .*|cycles .*)$",
+                           text, re.M):
         print(line)
     for line in re.findall(r"^(FAIL .*)$", text, re.M)[:12]:
         print(line)
     found = verdicts(text)
-    for check in CHECKS:
+    for check in CHECKS[phase_set]:
         if found.get(check) != "PASS":
             problems.append("check %s %s" % (check, found.get(check, "not reported")))
     planned = re.search(r"^switches (\d+) planned$", text, re.M)
@@ -213,6 +222,8 @@ def report(text, status, seconds, log):
     if not re.search(r"^words lane 0 compared [1-9]", text, re.M) or \
             not re.search(r"^words lane 1 compared [1-9]", text, re.M):
         problems.append("no words compared")
+    if not re.search(r"^rate switch run, .* phase set %d," % phase_set, text, re.M):
+        problems.append("the bench did not run phase set %d" % phase_set)
     if status != 0 or not re.search(r"^RATE SWITCH PASS$", text, re.M):
         problems.append("the simulation did not pass (exit %d)" % status)
     print("simulator exit %d after %.0f s, log %s" % (status, seconds, log))
@@ -239,39 +250,56 @@ def main():
         probes, sources, cells = prepare(args)
         print("netlist %s, %d instances, mux outputs %s (core) and %s (link)"
               % (args.netlist, cells, probes["CORE_OUT"], probes["LINK_OUT"]))
+        runs = []
         if not args.selftest:
-            log = os.path.join(args.out, "rate_switch.log")
-            status, text, seconds = run_bench(args, sources, "none", log)
+            for phase_set in PHASE_SETS:
+                log = os.path.join(args.out, "rate_switch_phases%d.log" % phase_set)
+                runs.append((phase_set, log) + run_bench(args, sources, phase_set, "none", log))
         else:
-            runs = []
-            for bad, check in BAD_INPUTS:
+            for bad, phase_set, check in BAD_INPUTS:
                 log = os.path.join(args.out, "bad_%s.log" % bad)
-                runs.append((bad, check, log) + run_bench(args, sources, bad, log))
+                runs.append((bad, phase_set, check, log) + run_bench(args, sources, phase_set, bad, log))
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         print("FAIL rate switch could not run: %s" % error)
         return 1
 
     if not args.selftest:
-        problems = report(text, status, seconds, log)
+        problems = 0
+        for phase_set, log, status, text, seconds in runs:
+            print("phase set %d" % phase_set)
+            problems += len(report(text, status, seconds, log, phase_set))
         if problems:
-            print("FAIL rate switch: %d problems" % len(problems))
+            print("FAIL rate switch: %d problems" % problems)
             return 1
-        print("PASS rate switch: phases, switch times and words on both lanes")
+        print("PASS rate switch: phases, merged pulses, first-edge placement, switch times and words on both lanes, "
+              "phase sets 1 and 2")
         return 0
 
     missed = 0
-    for bad, check, log, status, text, seconds in runs:
+    for bad, phase_set, check, log, status, text, seconds in runs:
         found = verdicts(text)
         ended = re.search(r"^RATE SWITCH (PASS|FAIL)$", text, re.M)
         first = re.search(r"^FAIL %s: (.*)$" % check, text, re.M)
-        if ended and found.get(check) == "FAIL" and status != 0:
-            print("selftest: %s fails check %s: %s (%.0f s)" % (bad, check, first.group(1) if first else "", seconds))
+        # a merge must be seen after every switch of both muxes
+        unmerged = []
+        if bad == "merge":
+            counts = {match[0]: [int(count) for count in match[1:]] for match in MERGED_COUNTS.findall(text)}
+            for mux in ("core", "link"):
+                for index, count in enumerate(counts.get(mux, [0] * 4)):
+                    if count == 0:
+                        unmerged.append("%s switch %d" % (mux, index))
+        if ended and found.get(check) == "FAIL" and status != 0 and not unmerged:
+            print("selftest: %s (phase set %d) fails check %s: %s (%.0f s)"
+                  % (bad, phase_set, check, first.group(1) if first else "", seconds))
             for line in re.findall(FIGURES[check], text, re.M):
                 print("  " + line)
+            print("  verdicts: %s" % ", ".join("%s %s" % item for item in sorted(found.items())))
         else:
             missed += 1
-            print("selftest: %s does not fail check %s (exit %d, verdicts %s, log %s)"
-                  % (bad, check, status, found or "none", log))
+            print("selftest: %s (phase set %d) does not fail check %s as required (exit %d, verdicts %s, log %s)"
+                  % (bad, phase_set, check, status, found or "none", log))
+            if unmerged:
+                print("  no merged pulse after %s" % ", ".join(unmerged))
     if missed:
         print("FAIL rate switch selftest: %d of %d bad inputs pass their check" % (missed, len(runs)))
         return 1
