@@ -61,7 +61,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
 pdn: $(FLOW_DIR)/pdn.odb
 
 # global placement, scan stitching, detailed placement
-PLACE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/clock_root.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/lockup_paths.tcl flow/place.tcl \
+PLACE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/clock_root.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/lockup_paths.tcl flow/place.tcl \
 	$(FLOW_DIR)/pdn.sha
 
 $(FLOW_DIR)/place.sha: FORCE | $(FLOW_DIR)/pdn.odb

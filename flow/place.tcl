@@ -21,6 +21,8 @@ set_dont_use $dont_use_cells
 # global placement
 global_placement -timing_driven -density $place_density
 
+source flow/spares.tcl
+
 # scan chains
 source flow/scan_stitch.tcl
 

@@ -8,8 +8,9 @@ set die [$block getDieArea]
 set band_height [expr {double([$die dy]) / $scan_chain_count}]
 source flow/scan_common.tcl
 
+# spare flops keep their tied scan pins and stay off the chains
 proc is_scan_flop {inst} {
-    regexp {^SDF} [[$inst getMaster] getName]
+    expr {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 proc is_lockup {inst} {

@@ -11,7 +11,7 @@ source flow/scan_common.tcl
 # scan flops by clock tree
 set trees {}
 foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set root [clock_root [$inst findITerm CLK]]

@@ -85,6 +85,30 @@ set dont_use_cells {
     ICG*_ASAP7_75t_*
 }
 
+# spare groups, placed after global placement on a grid over the free rows;
+# flops first, then gates, each with the tie level that its inputs take
+set spare_grid 20.0
+set spare_dense_grid 10.0
+set spare_dense_prefixes {u_regs. u_core_ctrl. u_link_ctrl. u_core_mux. u_link_mux. u_pclk_mux.}
+set spare_dense_registers 12
+set spare_reach 15.0
+set spare_group {
+    flop  SDFHx1_ASAP7_75t_R   2 low
+    inv   INVx1_ASAP7_75t_R    2 low
+    buf   BUFx2_ASAP7_75t_R    1 low
+    delay HB1xp67_ASAP7_75t_R  1 low
+    nand  NAND2x1_ASAP7_75t_R  2 high
+    nor   NOR2x1_ASAP7_75t_R   2 low
+    and   AND2x2_ASAP7_75t_R   1 high
+    or    OR2x2_ASAP7_75t_R    1 low
+    ao    AO22x1_ASAP7_75t_R   1 high
+    aoi   AOI22x1_ASAP7_75t_R  1 high
+    oai   OAI22x1_ASAP7_75t_R  1 high
+    xor   XOR2x1_ASAP7_75t_R   1 low
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+
 # scan
 set scan_chain_count 16
 set lockup_master DLLx1_ASAP7_75t_R
