@@ -164,20 +164,30 @@ def core_area(design):
     return left, bottom, right, top + row_height
 
 
-def check_utilization(report, floorplan, sizes, target, tolerance):
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+# the synthesized cells of the floorplan and the spare groups of the placed design
+def check_utilization(report, floorplan, placed, sizes, target, tolerance):
     left, bottom, right, top = core_area(floorplan)
     area = 0.0
-    for name, component in floorplan["components"].items():
+    spare_area = 0.0
+    components = list(floorplan["components"].items())
+    components += [(name, component) for name, component in placed["components"].items() if is_spare(name)]
+    for name, component in components:
         if is_tap(component):
             continue
         if component["master"] not in sizes:
             raise DefError("no size for %s (%s)" % (component["master"], name))
         width, height = sizes[component["master"]]
         area += width * height
+        if is_spare(name):
+            spare_area += width * height
     utilization = 100.0 * area / ((right - left) * (top - bottom))
     report.result("utilization", abs(utilization - target) <= tolerance,
-                  "%.2f %% of a %.1f um2 core (target %.1f +- %.1f)"
-                  % (utilization, (right - left) * (top - bottom), target, tolerance))
+                  "%.2f %% of a %.1f um2 core, %.1f um2 of it spare cells (target %.1f +- %.1f)"
+                  % (utilization, (right - left) * (top - bottom), spare_area, target, tolerance))
 
 
 def box(component, sizes):
@@ -384,14 +394,16 @@ def trace_chains(design, chain_count):
 
 
 def check_chains(report, design, chain_count, spread):
-    scan_flops = [name for name, c in design["components"].items() if c["master"].startswith("SDF")]
+    scan_flops = [name for name, c in design["components"].items() if c["master"].startswith("SDF") and not is_spare(name)]
+    spare_flops = [name for name, c in design["components"].items() if c["master"].startswith("SDF") and is_spare(name)]
     try:
         chains = trace_chains(design, chain_count)
     except DefError as error:
         report.result("scan_chains", False, str(error))
         return
     lengths = [len(chain) for chain in chains]
-    stitched = sum(lengths)
+    stitched_spares = sum(1 for chain in chains for name in chain if is_spare(name))
+    stitched = sum(lengths) - stitched_spares
     problems = []
     if max(lengths) - min(lengths) > spread * max(lengths):
         problems.append("lengths %d to %d differ by more than %d %%" % (min(lengths), max(lengths), round(100 * spread)))
@@ -401,8 +413,10 @@ def check_chains(report, design, chain_count, spread):
         if "stage1" in chain[-1]:
             problems.append("chain %d ends on the synchronizer stage %s" % (index, chain[-1]))
     report.result("scan_chains", not problems,
-                  "; ".join(problems) if problems else "%d chains of %d to %d flops, %d flops in all"
-                  % (len(chains), min(lengths), max(lengths), stitched))
+                  "; ".join(problems) if problems else "%d chains of %d to %d flops, %d flops in all; "
+                  "spare flops: %d on the chains, %d off them"
+                  % (len(chains), min(lengths), max(lengths), stitched, stitched_spares,
+                     len(spare_flops) - stitched_spares))
 
 
 def check_layers(report, design, settings, top_layer):
@@ -449,7 +463,7 @@ def main():
         sizes = read_sizes(args.platform)
         settings = read_settings(args.settings)
         check_aspect(report, placed, args.die_aspect, args.aspect_tolerance)
-        check_utilization(report, floorplan, sizes, args.utilization, args.utilization_tolerance)
+        check_utilization(report, floorplan, placed, sizes, args.utilization, args.utilization_tolerance)
         check_keepouts(report, placed, sizes)
         check_pins(report, placed)
         check_macros(report, placed, sizes)

@@ -73,12 +73,12 @@ def main():
         check_slvt(report, final, args.slvt_limit)
         check_floorplan.check_aspect(report, final, args.die_aspect, args.aspect_tolerance)
 
-        # starting utilization as the floorplan computes it, the placed design's for comparison
-        check_floorplan.check_utilization(report, check_floorplan.read_def(args.floorplan_def), sizes,
+        # starting utilization as the floorplan computes it with the spare groups, the placed design's for comparison
+        check_floorplan.check_utilization(report, check_floorplan.read_def(args.floorplan_def), final, sizes,
                                           args.utilization, args.utilization_tolerance)
         placed = Note()
-        check_floorplan.check_utilization(placed, check_floorplan.read_def(args.placed_def), sizes,
-                                          args.utilization, args.utilization_tolerance)
+        check_floorplan.check_utilization(placed, check_floorplan.read_def(args.placed_def), {"components": {}},
+                                          sizes, args.utilization, args.utilization_tolerance)
 
         check_floorplan.check_chains(report, final, args.chains, args.chain_spread)
         lengths = [len(chain) for chain in check_floorplan.trace_chains(final, args.chains)]

@@ -69,7 +69,7 @@ def trace_chains(instances, chain_count):
         try:
             chains.append(trace_chain(index, reached, instances, seen))
         except CheckError as error:
-            chains.append({"flops": None, "latches": 0, "inverted": None, "problem": str(error)})
+            chains.append({"flops": None, "spares": 0, "latches": 0, "inverted": None, "problem": str(error)})
     return chains
 
 
@@ -77,6 +77,7 @@ def trace_chain(index, reached, instances, seen):
     net = "scan_in[%d]" % index
     end = "scan_out[%d]" % index
     flops = 0
+    spares = 0
     latches = 0
     inversions = 0
     while True:
@@ -93,13 +94,14 @@ def trace_chain(index, reached, instances, seen):
         seen.add(name)
         if output == "QN":
             flops += 1
+            spares += name.startswith("spare_")
             inversions += 1
         else:
             latches += 1
         net = instances[name][1].get(output)
         if not net:
             raise CheckError("chain %d ends at %s without reaching %s" % (index, name, end))
-    return {"flops": flops, "latches": latches, "inverted": inversions % 2, "problem": None}
+    return {"flops": flops, "spares": spares, "latches": latches, "inverted": inversions % 2, "problem": None}
 
 
 def read_ports(path):
@@ -171,7 +173,11 @@ def main():
         write_cells(cells, kit_files, {master for master, _ in instances.values()})
 
         # the pattern's first half covers the longest chain and the marker offsets
-        scan_flops = sum(1 for master, _ in instances.values() if master.startswith("SDF"))
+        # spare flops count apart: those that a change has stitched in lengthen their chain
+        scan_flops = sum(1 for name, (master, _) in instances.items()
+                         if master.startswith("SDF") and not name.startswith("spare_"))
+        spare_flops = sum(1 for name, (master, _) in instances.items()
+                          if master.startswith("SDF") and name.startswith("spare_"))
         traced = [chain["flops"] for chain in chains if chain["flops"] is not None]
         half = max(traced + [scan_flops // args.chains]) + MARGIN
         command = shlex.split(args.simulator) + [
@@ -192,9 +198,11 @@ def main():
     summary = re.search(r"^scan shift: (\d+) chains, (\d+) without a fit", text, re.M)
 
     # stitching cuts the scan flops into chains that differ by one flop at most
+    stitched_spares = sum(chain["spares"] for chain in chains)
     low = scan_flops // args.chains
     high = -(-scan_flops // args.chains)
-    print("%-6s %7s %8s %9s %8s %9s  %s" % ("chain", "traced", "latches", "measured", "inverted", "expected", "verdict"))
+    print("%-6s %7s %7s %8s %9s %8s %9s  %s" % ("chain", "traced", "spares", "latches", "measured", "inverted",
+                                               "expected", "verdict"))
     problems = []
     for index, chain in enumerate(chains):
         length, inverted = measured.get(index, (None, None))
@@ -206,19 +214,21 @@ def main():
         elif chain["flops"] is not None and (length != chain["flops"] or inverted != chain["inverted"]):
             problems.append("chain %d shifts %d flops, inverted %d, where the netlist has %d, inverted %d"
                             % (index, length, inverted, chain["flops"], chain["inverted"]))
-        if length is not None and not low <= length <= high:
-            problems.append("chain %d of %d flops, not %d to %d" % (index, length, low, high))
+        if length is not None and not low <= length - chain["spares"] <= high:
+            problems.append("chain %d of %d flops and %d spare flops, not %d to %d"
+                            % (index, length - chain["spares"], chain["spares"], low, high))
         passed = not chain["problem"] and length is not None and length == chain["flops"] \
-            and inverted == chain["inverted"] and low <= length <= high
-        print("%-6d %7s %8d %9s %8s %9s  %s" % (
-            index, "-" if chain["flops"] is None else chain["flops"], chain["latches"],
+            and inverted == chain["inverted"] and low <= length - chain["spares"] <= high
+        print("%-6d %7s %7d %8d %9s %8s %9s  %s" % (
+            index, "-" if chain["flops"] is None else chain["flops"], chain["spares"], chain["latches"],
             "-" if length is None else length, "-" if inverted is None else inverted,
             "-" if chain["inverted"] is None else chain["inverted"], "pass" if passed else "FAIL"))
     shifted = sum(length for length, _ in measured.values())
-    if shifted != scan_flops:
-        problems.append("%d of %d scan flops shift" % (shifted, scan_flops))
-    print("%d scan flops, %d measured on the chains, %d lockup latches, simulator exit %d, log %s"
-          % (scan_flops, shifted, sum(chain["latches"] for chain in chains), status, log))
+    if shifted != scan_flops + stitched_spares:
+        problems.append("%d of %d scan flops and %d stitched spare flops shift" % (shifted, scan_flops, stitched_spares))
+    print("%d scan flops and %d spare flops (%d on the chains), %d measured on the chains, %d lockup latches, "
+          "simulator exit %d, log %s" % (scan_flops, spare_flops, stitched_spares, shifted,
+                                         sum(chain["latches"] for chain in chains), status, log))
     if status != 0 or not summary or int(summary.group(1)) != args.chains:
         problems.append("the simulation did not run through")
     for problem in problems[:20]:
