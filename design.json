@@ -54,7 +54,7 @@
       "+test=power_on",
       "+test=presetn_commit",
       "+test=presetn_commit_slow",
-      "+test=slow_link,slow_core,equal_clocks"
+      "+test=slow_link,slow_core,equal_clocks,end_fill_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -461,3 +461,171 @@ longer covered (99.3% of branches): the ``else`` of the request queue's write
 (``esm_ssm.v:100``) and that of the word under assembly
 (``esm_word_queue.v:59``). Their registers now take a clock only on a push or
 a reset, so the branch that holds them never runs.
+
+Tests for the survivors of the gated queues' draw
+-------------------------------------------------
+
+The draw on commit 39492fb, before the changes below (so-mut), caught 26 of
+30 over all modules and 17 of 20 in control logic, with the survivors 1, 2,
+16 and 17 and 92, 94 and 99 of the table above. Mutant 16 sits in lane 1's
+header queue gate, 17 in lane 0's multiplexer gate and 94 in lane 1's pack.
+
+End-fill reset
+~~~~~~~~~~~~~~
+
+Mutant 1 lets the count of lane 0's substream 3 word queue run on in a reset.
+The count falls by one in each reset cycle, so only a count of five, held for
+one cycle after a five-word end fill, outlasts a reset, and only a reset of
+exactly four core cycles. The reset rule allows that at the lowest core clock
+of 100 MHz, where four cycles of pclk are four core cycles. The test
+``end_fill_reset`` runs the core at 100 MHz and repeats slice 2 of
+``config_change``, whose end fill leaves five words in that queue. After the
+last beat of each of five slices on lane 0 it holds ``core_rst_n`` low for
+exactly 40 ns, starting one to five core cycles after that beat, one cycle
+later each time, and the slice that follows each reset must come out whole.
+Trial sweeps on the mutant caught it only at a start three cycles after the
+beat, the third of the five resets, so the sweep leaves two cycles either
+side. The test
+runs after ``equal_clocks`` in the last run of design.json's list and adds
+0.1 s to it.
+
+On a scratch copy of the RTL with the mutation in that queue alone, the run
+fails (and fails in the draw, so-mut2, ``mutants/runs/1.log``)::
+
+   BENCH FAIL lane 0: config_change slice 2 word 12 is 00000000000000000, expected 02f063917de18e292 at 31039.370 ns
+
+Checks of the gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 16, 17 and 94 change no port under any input. The bench of
+design.json cannot look behind the ports, since the sign-off's design check
+fails a bench that names anything inside ``dut`` or binds a module into the
+design (the sign-off's description of its function checks, section design),
+and the mutant check simulates the design flattened, where only the cell
+instances keep their names (``\u_lane1.u_pack.u_queue0.u_store_cg.u_icg``).
+The checks below were therefore added to the clock-mux bench, which reads
+lane state by hierarchical name and runs in ``make ci``. They do not count in
+the sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mutant
+     - Result on the mutant
+   * - A word queue, or a multiplexer's request queue, is idle in a cycle with
+       neither a push nor a reset, sampled while the core clock is low, as the
+       gate's latch takes its enable. The edges of the queue's clock are
+       counted over each stretch of idle cycles, and a stretch with an edge
+       fails. All ten queue gates are watched.
+     - 16, in lane 1's header queue
+     - ``BENCH FAIL lane1 header_queue clock gave 351 edges over an idle
+       stretch of 351 core cycles ending at 414.696 ns`` (``workload``), and
+       a like line in every one of the 29 runs
+   * - Each lane's front clock gives no edge over the last 16 core cycles of
+       every test, when both lanes have drained.
+     - 94, in lane 1
+     - ``BENCH FAIL lane1 front clock gave 16 edges over the last 16 core
+       cycles of test workload, ending at 2606.110 ns``, and a like line in
+       every one of the 29 runs
+   * - Each lane's multiplexer clock gives at least one edge in every core
+       reset, so that the multiplexer takes the reset whether it is busy or
+       not.
+     - 17, in lane 0
+     - ``BENCH FAIL lane0 multiplexer clock gave no edge over a core reset of
+       395 cycles ending at 3237.648 ns``
+       (``core_reset,link_reset,apb_reset``), and in 13 more of the 29 runs.
+       The others have no core reset while that multiplexer is idle.
+
+Each mutant was applied by hand to a scratch copy of the RTL, in the lane
+that the draw names only, through a parameter that only the copy has, and
+``make bench-clocks`` was built on the copy. On the RTL all 29 runs pass. A
+run also fails when a watched queue is never idle or no core reset ends in
+it, so that a check that sees nothing does not pass. Those two failures were
+not shown on a bad input.
+
+Draw and survivors
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - All modules
+     - Control logic
+   * - so-mut
+     - eleven runs, before the end-fill reset
+     - 26 of 30
+     - 17 of 20
+   * - so-mut2
+     - eleven runs, ``end_fill_reset`` added to the last
+     - 27 of 30
+     - 17 of 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason no test of design.json's list sees it
+   * - 2, ``esm_ssm.v:69``, the slice-size record ignored for a first word
+     - It differs only while the record holds four slice sizes, and four
+       first words span at least 67 words, more than the 65 that the output
+       FIFO and its output stage hold.
+   * - 16, ``esm_cg.v:9``, the test enable of lane 1's header queue gate
+       stuck at 1
+     - Only the queue clock changes, and the registers behind it hold through
+       their own enables. Caught by the clock-mux bench.
+   * - 17, ``esm_lane.v:127``, the core reset left out of lane 0's
+       multiplexer gate
+     - An idle multiplexer already holds its reset state, but for equal queue
+       pointers, which read the same as reset ones. Caught by the clock-mux
+       bench.
+   * - 92, ``esm_ssm.v:177``, M3's last flag cleared in every cycle in which
+       M3 writes no word
+     - No input reaches the branch that it changes (above), and the coverage
+       check finds its two lines unreached.
+   * - 94, ``esm_pack.v:502``, lane 1's pack busy flag stuck at 1
+     - It only keeps the front clock running, which no port, rule or checked
+       sign-off figure shows. Caught by the clock-mux bench.
+   * - 99, ``esm_ofifo.v:169``, the write gate's record of a discard never
+       cleared
+     - Every flush that the reset rule allows sets the record, so a record
+       that is never cleared changes nothing. The clock-mux bench's
+       write-gate check failed on it in the earlier record and was not run on
+       it again.
+   * - 8 (earlier draw), the first flop of the B-open synchronizer without
+       power-on reset
+     - It differs only when ``core_rst_n`` and ``presetn`` overlap for less
+       than about 5 ns, and power-on must last sixteen cycles of the slowest
+       clock (160 ns).
+
+Unit benches
+~~~~~~~~~~~~
+
+The unit benches of the front and the back end now wire the pack and the
+multiplexer as the lane does. The front bench gives the pack's queue gates
+the core clock and the front gate's enable, and the back bench puts the
+multiplexer behind a gate with the lane's enable (busy, a step or a core
+reset), with its request queue gate on the core clock. Both hold the test
+enable at 0. ``make unit-front`` and ``make unit-back`` run them, and
+``make ci`` runs both after the clock-mux bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Before 000c40d
+     - On 000c40d
+     - Now
+     - Time, 4 threads
+   * - front
+     - 18 of 18
+     - 0 of 18
+     - 18 of 18
+     - 20 s
+   * - back
+     - 142 of 142
+     - 112 of 113
+     - 142 of 142
+     - 24 s

@@ -73,17 +73,12 @@ and release 1.0 commit 71650dd (run 8).
 Open items:
 
 - Three survivors of the sign-off's draw over all modules and three in
-  control logic have no test that catches them, and one more over all
-  modules, a queue gate's test enable stuck at 1, changes power only
-  (`runs/mutants.rst`, Draw on the gated queues). The bench is locked at its
-  release 1.0.1 content, so no test was added for it.
-- The two unit benches that instantiate the pack and the multiplexer on
-  their own (`tb/unit/front_run.sh`, `tb/unit/back_run.sh`) fail since the
-  gated queues: `esm_pack` and `esm_ssm` have new clock inputs that the
-  benches do not connect, and `back.f` lists no `esm_cg.v`. On commit
-  000c40d the front bench failed all 18 cases and the back bench 1 of 113
-  (its `back` build); on the commit before, 18 of 18 and 142 of 142 passed.
-  The benches are locked, and neither runs in CI or in the sign-off.
+  control logic have no test in design.json's list that catches them. The
+  clock-mux bench catches three of them (a queue gate's test enable stuck
+  at 1, the pack's busy flag stuck at 1 and the multiplexer gate without the
+  core reset) by counting gated clock edges, but it does not count in the
+  draw, since the sign-off's bench may not look inside the design
+  (`runs/mutants.rst`, Tests for the survivors of the gated queues' draw).
 - The sign-off's DRC draws reach only part of the die's windows. On the
   release 1.1 layout the default draw of run 11 and eight further seeds
   passed and reached 185 of the 247 windows, and the other 62 are unchecked
@@ -143,9 +138,10 @@ are described in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: everything that continuous integration runs (about 15 minutes) |
-| `make ci` | model tests, bench, coverage and mutants, the clock-mux bench, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
+| `make ci` | model tests, bench, coverage and mutants, the clock-mux bench, the unit benches, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
 | `make bench` | the top-level bench in Verilator, every run of both lists |
 | `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked, and lane state that no port shows in most runs of the bench list |
+| `make unit-front`, `make unit-back` | the unit benches of the front (coder and pack, at 8 and 12 samples a cycle, against the reference model) and of the back end (multiplexer to link, and one lane on the generated cases) |
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | every layout stage to the final database and GDS, the ECO stage included (about 3 minutes on 8 threads) |
