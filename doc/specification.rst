@@ -374,7 +374,9 @@ A reset of one domain alone does the following.
 
 ``presetn``
    The staged configuration, ``IRQ_ENABLE`` and the status flags that software
-   clears return to their reset values. The committed configuration, a commit
+   clears return to their reset values at the end of the first cycle in reset,
+   so ``apb_irq`` is low from the third rising edge of ``pclk`` at which
+   ``presetn`` is sampled low. The committed configuration, a commit
    in progress, the rate and a switch or pause in progress are kept, and the
    rate field reads back the rate in use. A commit is therefore whole against
    ``presetn`` at any cycle. A ``COMMIT`` write is either lost to the reset or
