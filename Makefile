@@ -18,8 +18,10 @@ help:
 -include flow/flow.mk
 -include tb/bench.mk
 -include tb/rate_switch.mk
+-include eco/eco.mk
 -include model/model.mk
 -include signoff.mk
+-include eco/layout.mk
 
 # placed design: constraints of every mode, macros, supplies, and its netlist for the equivalence check
 PLACE_CHECK_MODES := high low shift flow
@@ -77,7 +79,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-early equiv-place signoff
 ci:
-	@scripts/ci_steps.sh model-test ci-function bench-clocks place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
+	@scripts/ci_steps.sh model-test ci-function bench-clocks unit-front unit-back eco-bench place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function

@@ -2,7 +2,7 @@ OWN_DIR := $(BUILD)/own
 OWN_PLATFORM = $(FLOW_HOME)/platforms/asap7
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 
-.PHONY: scan-shift xprop design-figures signoff-run signoff-clocks signoff own-checks-selftest
+.PHONY: scan-shift xprop design-figures spare-reach signoff-run signoff-clocks signoff own-checks-selftest
 
 # scan shift through every chain of the routed netlist
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
@@ -25,6 +25,11 @@ design-figures: $(FLOW_DIR)/final.odb
 	python3 scripts/design_figures.py $(FIGURES_DEF) --floorplan-def $(FLOW_DIR)/floorplan.def \
 		--placed-def $(FLOW_DIR)/place.def --platform $(OWN_PLATFORM)
 
+# count, area and reach of the spare groups, and the free spares by kind and region
+spare-reach: $(FLOW_DIR)/final.odb
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/spare_reach.py $(FIGURES_DEF) --platform $(OWN_PLATFORM) --csv $(OWN_DIR)/spares_free.csv
+
 # the sign-off command on the routed layout and the clock trees on extracted wires
 SIGNOFF_ARGS ?=
 
@@ -37,13 +42,14 @@ signoff-clocks: $(FLOW_DIR)/final.odb
 
 # The layout is built first and alone, so that no step starts a stage of the
 # flow while another runs it. Every step runs even when one before it fails.
-SIGNOFF_STEPS := signoff-run signoff-clocks scan-shift rate-switch xprop design-figures
+# The base is signed off first, then the change made on it in metal.
+SIGNOFF_STEPS := signoff-run signoff-clocks scan-shift rate-switch xprop design-figures spare-reach
 SIGNOFF_MAKE ?= $(MAKE) --no-print-directory
 
 signoff:
 	@mkdir -p $(OWN_DIR)
 	@failed=""; \
-	for step in gds $(SIGNOFF_STEPS); do \
+	for step in gds $(SIGNOFF_STEPS) eco-gds $(ECO_SIGNOFF_STEPS); do \
 		log=$(OWN_DIR)/$$step.log; \
 		start=$$(date +%s); \
 		if $(SIGNOFF_MAKE) $$step > $$log 2>&1; then verdict=pass; else verdict=FAIL; failed="$$failed $$step"; fi; \

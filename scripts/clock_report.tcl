@@ -41,10 +41,18 @@ if {$::env(CLOCK_PARASITICS) eq "extract"} {
 set block [ord::get_db_block]
 set groups {}
 set unclocked 0
+set tied_spares 0
 foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
-        incr unclocked
+        # a spare flop keeps its clock on its group's tie cell until a change uses it
+        set net [get_nets -quiet -of_objects $pin]
+        if {[string match spare_* [get_full_name $pin]] && $net ne ""
+            && [regexp {^spare_g\d+_low$} [get_full_name $net]]} {
+            incr tied_spares
+        } else {
+            incr unclocked
+        }
         continue
     }
     if {[llength $clocks] > 1} {
@@ -114,6 +122,7 @@ foreach key [lsort [dict keys $groups]] {
         puts "clock report: miss, $group $clock in $mode at $corner: $verdict"
     }
 }
+puts $channel "  $tied_spares spare flops with their clock on a tie cell in $mode at $corner"
 if {$unclocked > 0} {
     puts $channel "  miss: $unclocked register clock pins reached by no clock in $mode at $corner"
     puts "clock report: miss, $unclocked register clock pins reached by no clock in $mode at $corner"

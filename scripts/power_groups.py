@@ -372,6 +372,8 @@ def analyse(options):
     network = ClockNetwork(design)
     register_roots = {}
     for register in design.clock_pin:
+        if register.startswith("spare_"):
+            continue
         net = design.pins[register].get(design.register_clock[register])
         if net is None:
             raise ValueError(f"register {register} has no clock net")
@@ -396,6 +398,8 @@ def analyse(options):
             key = "macro"
         elif name in network.cells:
             key = {"buffer": "tree", "inverter": "tree", "gate": "gates", "merge": "merge"}[network.cells[name]]
+        elif name.startswith("spare_"):
+            key = "spare"
         elif name in design.clock_pin:
             groups["clock pins"] += design.clock_pin[name]
             counts["clock pins"] += 1
@@ -428,6 +432,7 @@ def analyse(options):
         ["Registers, other than the clock pin", f"{counts['clock pins']:,}", mw(groups["registers"]), percent(groups["registers"], layout_total)],
         ["Hold cells", f"{counts['hold']:,}", mw(groups["hold"]), percent(groups["hold"], layout_total)],
         ["Other logic", f"{counts['other']:,}", mw(groups["other"]), percent(groups["other"], layout_total)],
+        ["Spare cells", f"{counts['spare']:,}", mw(groups["spare"]), percent(groups["spare"], layout_total)],
         ["**Total, layout tool**", "", f"**{mw(layout_total)}**", "**100.0**"],
         ["Total, sign-off (figure of record)", "", f"{signoff_mw:.2f}", percent(signoff_mw * 1e-3, layout_total)],
     ]
