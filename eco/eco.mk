@@ -6,8 +6,8 @@ ECO_COPIED := rtl tb design.json
 ECO_THREADS ?= 4
 
 # the runs that the patch adds, and the register run that it changes
-ECO_RUNS := commit_done_set,commit_done_clear,commit_done_race,commit_done_refused,commit_done_irq \
-	commit_done_presetn,commit_done_switch commit_done_presetn_irq registers
+ECO_RUNS := commit_done_set,commit_done_clear,commit_done_race,commit_done_refused,commit_done_irq,commit_done_presetn,commit_done_switch,commit_done_presetn_irq \
+	registers
 
 .PHONY: eco-sources eco-bench eco-bench-all eco-bench-selftest eco-edit eco-patches
 
