@@ -112,3 +112,9 @@ ECO_SYN_DIR := $(BUILD)/eco/syn
 .PHONY: eco-synth
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth SYN_DIR=$(ECO_SYN_DIR) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
+# the integration notes' table of free spares, from the changed layout
+.PHONY: spare-table
+spare-table: $(ECO_LAYOUT_DIR)/final.odb
+	python3 scripts/spare_reach.py $(ECO_LAYOUT_DIR)/final.def --platform $(OWN_PLATFORM) --rst doc/integration.rst \
+		$(if $(SPARE_RUN),--run '$(SPARE_RUN)')

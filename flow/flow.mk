@@ -203,23 +203,27 @@ power: $(FLOW_DIR)/power_sources.toml
 # timing view for each mode and corner and constraints for each mode, each
 # timing view in a session of its own
 HANDOFF_DIR := $(BUILD)/handoff
+# release 1.2 hands over the layout after its metal-only change
+HANDOFF_LAYOUT ?= $(BUILD)/eco/layout
 HANDOFF_MODES := high low shift
 HANDOFF_CORNERS := slow typical fast
 handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
 handoff_libs_fast = $(FAST_LIBS)
 
-$(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(FLOW_DIR)/final.gds flow/handoff_layout.tcl flow/extract.tcl
+$(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(HANDOFF_LAYOUT)/final.gds flow/handoff_layout.tcl flow/extract.tcl
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@echo "hand-off layout views, log in $(HANDOFF_DIR)/layout.log"
-	@cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/handoff_layout.tcl > $(HANDOFF_DIR)/layout.log 2>&1 \
+	@echo "hand-off layout views of $(HANDOFF_LAYOUT), log in $(HANDOFF_DIR)/layout.log"
+	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) $(LAYOUT_RUN) flow/handoff_layout.tcl \
+		> $(HANDOFF_DIR)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_timing.tcl $(LAYOUT_TIMER) \
 		$(wildcard constraints/*.sdc)
 	@echo "hand-off timing view $*, log in $(HANDOFF_DIR)/timing_$*.log"
-	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" HANDOFF_TIMER=$(LAYOUT_TIMER) \
 		$(LAYOUT_RUN) flow/handoff_timing.tcl \
 		> $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
@@ -262,8 +266,8 @@ handoff-bounds:
 # insertion and skew of every domain, mode and corner on extracted wires, and
 # the table of the integration notes generated from them
 handoff-clocks:
-	$(MAKE) --no-print-directory signoff-clocks
-	python3 scripts/clock_table.py $(FLOW_DIR)/clock_report_final.txt doc/integration.rst
+	$(MAKE) --no-print-directory eco-clocks
+	python3 scripts/clock_table.py $(BUILD)/eco/layout/clock_report.txt doc/integration.rst
 
 # pictures for the documents; the viewer writes an image only when a plain
 # session opens it, so the picture run leaves out -gui

@@ -1,12 +1,13 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set handoff_dir $::env(HANDOFF_DIR)
+set layout_dir $::env(HANDOFF_LAYOUT)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 
 # One corner a session, since with several corners loaded a view takes the
 # slow corner's clock-to-output.
-read_db $out_dir/final.odb
+read_db $layout_dir/final.odb
 foreach liberty $::env(HANDOFF_LIBS) {
     read_liberty $liberty
 }
