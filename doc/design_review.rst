@@ -588,3 +588,193 @@ for. Release 1.1 was signed off after the changes below.
        connect the new clock inputs and fail.
      - ``runs/power_groups.rst``; sign-off ``power`` and ``equiv`` of whole
        sign-off run 10
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1 (commit 247bfc8, whole sign-off run 11) read its
+records and ran no flow. Release 1.2 answers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 7 22 24 22
+
+   * - ID
+     - Case
+     - Severity
+     - Cause found
+     - Fix, or the reason for none
+     - Covered by
+   * - R11-1
+     - The unit benches of the pack and the multiplexer failed on commit
+       000c40d, unseen, since neither ran in CI.
+     - medium
+     - The gated queues gave ``esm_pack``, ``esm_word_queue`` and
+       ``esm_ssm`` clock inputs that the benches left open, and
+       ``back.f`` listed no ``esm_cg.v``.
+     - The benches connect the inputs as the lane does, the back bench puts
+       the multiplexer behind its gate, and both run in ``make ci``
+       (18 of 18 and 142 of 142, about a minute together).
+     - ``make unit-front``, ``make unit-back``; ``make ci``
+   * - R11-2
+     - Mutants fell from 27 to 26 of 30, and the survivors had no test.
+     - medium
+     - Survivor 1 needs a core reset of four cycles in the one cycle after a
+       five-word end fill. Survivors 16, 17 and 94 change only the gated
+       clocks, which no port shows. 2, 92 and 99 cannot be reached by any
+       input that the specification allows.
+     - Run ``end_fill_reset`` kills 1 in the sign-off's draw (27 of 30).
+       The clock-mux bench counts gated clock edges and catches 16, 17 and
+       94, but the sign-off's bench may not look inside the design, so they
+       stay survivors of the draw. The reasons for 2, 92 and 99 are in the
+       record.
+     - ``runs/mutants.rst``, Tests for the survivors of the gated queues'
+       draw; ``make bench-clocks``
+   * - R11-3
+     - The DRC draws reached 185 of the 247 windows on release 1.1.
+     - medium
+     - Each draw takes 50 windows, and the draw favours windows by their
+       content.
+     - Seeds chosen from a survey of which windows each seed takes, run on
+       both layouts of release 1.2 until every window that holds standard
+       cells is reached; the windows left are listed with what they hold.
+     - ``runs/drc_windows.rst``, Release 1.2
+   * - R11-4
+     - The rate-switch run used one set of source phases, and its phase
+       check would miss a merged pulse in which B rises during A's high
+       phase.
+     - medium
+     - In the one set, the new source's first edge fell in the old source's
+       low phase at three of the eight switches.
+     - A second set puts the new source's edge inside the old source's high
+       phase at every switch, by 0.12 to 0.75 ns, and a check fails on a
+       mux-output high phase longer than the slower source's. A bench copy
+       that opens the new gate early fails it, and only it.
+     - ``make rate-switch``, ``make rate-switch-selftest``;
+       ``runs/rate_switch.rst``, Phase set 2 and merged pulses
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 was reviewed against the requirements, release 1.1
+and the sign-off's notes on frozen layouts before work began, and changed as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - Copying the changed registers' whole fan-in cones pulls in the read
+       data's existing cones, several hundred cells against the spares.
+     - high
+     - The patch is a difference on the base netlist: next-state nets are
+       kept and one term is ORed into each. It takes 3 registers and 18
+       gates.
+     - ``runs/metal_change.rst``, the spares used; sign-off ``equiv`` and
+       ``rtl`` of the change
+   * - ER-2
+     - ``apb_pwdata[12]`` has no load in release 1.1, so a flag at bit 12
+       could not be joined in M2 to M4.
+     - high
+     - ``COMMIT_DONE`` is ``STATUS`` bit 6 and its enable ``IRQ_ENABLE``
+       bit 3, whose write data bits have port buffers in the base. The
+       patch joins their buffered nets.
+     - ``commit_done_clear`` and the patched bench on the final netlist
+       (sign-off ``gatesim`` of the change); ``[frozen]``
+   * - ER-3
+     - The router moves neighbours and clock trunks on a routed database,
+       and ``[frozen]`` without ``layers`` would not see it.
+     - high
+     - The changed nets are routed in a scratch session with every other
+       net held as special wiring and spliced into the patched DEF.
+       ``[frozen]`` holds M5 to M9 and V4 to V8, and the mask comparison
+       M1 as drawn.
+     - sign-off ``frozen`` of the change; ``make eco-masks``; ``make
+       eco-clocks``
+   * - ER-4
+     - Spare flops with a tied clock would stop a chain, and a new register
+       stitched at the nearest point could sit between two trees.
+     - high
+     - Spares are skipped by ordering, stitching and the chain checks and
+       counted apart. The new registers join chain 15 between two ``pclk``
+       flops, on the first one's clock net.
+     - ``make scan-shift`` and ``make eco-scan-shift``; ``make place-check``
+   * - ER-5
+     - A commit that completes while ``presetn`` alone is asserted would
+       never set the flag.
+     - medium
+     - The previous pending state resets at power-on only and updates while
+       ``presetn`` is released, so the flag sets after release.
+     - ``commit_done_presetn``, ``commit_done_presetn_irq``
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 40 31
+
+   * - ID
+     - Part
+     - Result
+     - Covered by
+   * - SP-1
+     - Spare groups in the base
+     - 58 groups of 18 cells, 1,044 cells and 125.2 um2 (1.49% of the cell
+       area), every register within 14.8 um of a group and 14.4 um of a
+       spare flop, starting utilization 48.48%. Every limit and target of
+       release 1.1 holds on the base.
+     - ``runs/spares.rst``; ``make spare-reach``; sign-off of
+       ``sapele_esm``
+   * - EC-1
+     - ``COMMIT_DONE`` and its enable
+     - Written into the interface's register table and requests that meet,
+       marked as the design after the ECO of release 1.2; eight bench runs
+       from that text pass on the patched RTL, and each fails on the RTL
+       without the change.
+     - ``make eco-bench``, ``make eco-bench-selftest``
+   * - EC-2
+     - The patches in ``eco/``
+     - ``make eco-sources`` applies ``eco/rtl.patch`` and ``eco/tb.patch``
+       to copies, and ``make ci`` runs the patched bench on the patched RTL.
+     - ``make eco-bench`` in ``make ci``
+   * - EC-3
+     - The stage on the base's final database
+     - Base SHA-256 checked, 21 spares mapped, 47 nets routed on M2 to M4 in
+       a scratch session, no rule marker after the splice, every mode timed
+       at SS and FF with nothing to repair.
+     - ``make eco-layout``; ``runs/metal_change.rst``
+   * - EC-4
+     - The change's sign-off
+     - ``signoff/sapele_esm_eco.toml`` with ``[frozen]`` and goals of no
+       cell added, removed or moved; scan shift, the rate-switch run and
+       clock insertion against the base in ``make signoff``.
+     - sign-off of ``sapele_esm_eco``; ``make eco-clocks``,
+       ``eco-scan-shift``, ``eco-rate-switch``
+   * - EC-5
+     - How to make the next change
+     - Integration notes, Metal-only changes: inputs, steps, layers, limits
+       and the free spares by kind and region.
+     - ``make spare-table``
+   * - R12-1
+     - The bench's APB monitor wanted ``apb_irq`` low one cycle before the
+       flags clear in ``presetn``
+     - Found by ``commit_done_presetn_irq``, the first run to enter
+       ``presetn`` with a flag set and enabled; release 1.1 behaves the
+       same with ``SWITCH_DONE``. The specification now says when
+       ``apb_irq`` falls, and the monitor waits for the third edge. A copy
+       of the RTL whose interrupt falls one cycle later fails it.
+     - ``commit_done_presetn_irq``; record "Mutants", the monitor
+   * - R12-2
+     - The ``[frozen]`` check counts a V1 via on M1
+     - Every new pin connection lands a via on an M1 pin, so M1 in
+       ``layers`` fails the change (43 vias). ``layers`` holds M5 to M9 and
+       V4 to V8, and the mask comparison shows M1 unchanged as drawn.
+     - ``runs/metal_change.rst``, Frozen layers; ``make eco-masks``,
+       ``make eco-masks-selftest``

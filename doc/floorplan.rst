@@ -475,14 +475,90 @@ routing check, which reads the kit's own abstract, found no marker on route-11
    * - Utilization
      - 54%
 
+Spare cells
+-----------
+
+The base of release 1.2 carries spare groups, so that a later change to the
+control logic can be made in metal alone. A group holds the cells below, about
+2.16 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - For
+   * - ``SDFHx1``
+     - 2
+     - low
+     - a new register, which joins a scan chain in metal
+   * - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - low
+     - polarity, drive
+   * - ``HB1xp67``
+     - 1
+     - low
+     - hold repair in metal
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - high, low
+     - any function
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - high, low
+     - set and clear terms
+   * - ``AO22x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - high
+     - read multiplexing, an input term ORed into a next state
+   * - ``XOR2x1``
+     - 1
+     - low
+     - edge detection
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     -
+     - the group's ties
+
+The group is sized from the commit-done change of release 1.2 and from what a
+change to control logic usually needs. That change needs three registers and
+18 gates on its own (eight two-input NORs, three NANDs, three AO22, three ORs,
+an AND and an inverter), so two groups hold its registers and a little more
+than one group its gates. A two-input NOR also maps onto an ``AOI22`` and an
+OR onto an ``AO22`` whose second pair stays tied high, and an inverter onto a
+NAND or a NOR, which is why those cells take the high tie. The ties split the
+38 inputs of a group into 20 low and 18 high, so neither drives more than 20
+pins. Every input, clock and scan pins included, is on a tie, and outputs are
+open. The gates and ties are ``dont_touch``. The flops are not, since a
+``dont_touch`` flop stops the tree builder, and their tied clock keeps them off
+every tree, off the chains and out of repair.
+
+The groups go in after global placement, named ``spare_gNN_*``, and are
+legalized with the rest. A grid of 20 um over the core gives 9 by 6 points, and
+46 of them lie off the macros and their halos. On a full 20 um grid no point is
+more than 14.1 um from a group. Where a macro took a point, the registers
+beside it can lie further, and a group goes to each register still beyond
+15 um, farthest first: five groups. Where at least 12 registers of the control
+blocks (APB registers, core and link control, the clock muxes) lie within 5 um
+of a point of a 10 um grid, and no group lies within 7 um, one more group goes
+there: seven groups, most of them beside the APB registers at the south edge.
+The base holds 58 groups, 1,044 cells and 125.2 um2, 1.49% of the sign-off's
+cell area of 8,387.9 um2, and the starting utilization rises from 47.91% to
+48.48%. The plan's estimate of 45 groups and 1.1% counted the grid alone.
+``make spare-reach`` measures the reach: every register lies within 14.8 um of
+a group and 14.4 um of a spare flop (base of release 1.2).
+
 Checks
 ------
 
 ``make place-check`` holds the placed design and the flow's settings to the
 floorplan and scan targets: die aspect 1.5 within 0.02 with the long side east
-to west, starting utilization 48% within 1, a keep-out on every macro with no
-cell inside it, every pin on its side, the macro orientations and edges above,
-16 chains whose lengths differ by at most 10% and that hold every scan flop,
-and no signal or clock routing above M7. ``make place-check-selftest`` breaks
+to west, starting utilization 48% within 1 with the spare groups counted, a
+keep-out on every macro with no cell inside it, every pin on its side, the
+macro orientations and edges above, 16 chains whose lengths differ by at most
+10% and that hold every scan flop but the spares, which it counts apart, and no
+signal or clock routing above M7. ``make place-check-selftest`` breaks
 a copy of the placed design or of the settings for each of these targets and
 expects the check to fail on it.

@@ -516,3 +516,23 @@ sign-off's).
      - 0 routing, 0 DRC
      - 8,267
      - Whole sign-off runs
+   * - route-16
+     - 53,844 cells, 1,044 of them spares (14dbac9)
+     - final database, extracted; sign-off slack +76.6 / +8.7, power 90.57 mW, SIGNOFF PASS in the working tree
+     - +76.6
+     - 0
+     - +8.7
+     - none over capacity
+     - 0
+     - 11,203
+     - Spare cells in the base
+   * - eco-change-1
+     - route-16 with 21 spares in use, the commit-done flag
+     - changed nets routed on M2 to M4, spliced, extracted; the change's sign-off passed all but the bench list's run count, which the next commit fixed
+     - +76.6
+     - 0
+     - +8.7
+     - scratch session only
+     - 0
+     - 11,203
+     - Metal-only change: the commit-done flag

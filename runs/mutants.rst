@@ -629,3 +629,18 @@ enable at 0. ``make unit-front`` and ``make unit-back`` run them, and
      - 112 of 113
      - 142 of 142
      - 24 s
+
+The APB monitor in presetn
+--------------------------
+
+The patched bench's run ``commit_done_presetn_irq`` is the first to enter
+``presetn`` with a flag set and its interrupt enabled. It failed on the
+patched RTL with ``apb_irq high while the APB domain is in reset``, and a
+scratch bench showed the same on the RTL of release 1.1 with ``SWITCH_DONE``
+set and enabled. The monitor held ``apb_irq`` low once ``presetn`` had been
+sampled low twice, while the flags clear at the end of the first cycle in
+which the synchronized reset is asserted, one edge later. The specification
+now gives that edge, and the monitor waits for three samples. On a scratch
+copy of the patched RTL whose interrupt is registered once more, so that it
+falls one cycle later, the run fails again with the same line at 460.1 ns;
+on the patched RTL it passes.

@@ -293,7 +293,7 @@ The simulator ran every run, and no other simulator was needed.
      - 14.2 to 17.3 s
      - 684 MB
 
-The times are the range over two runs of each on a shared machine, and the
+The times are the range over two runs of each on a busy machine, and the
 simulation alone took 3 s and 271 MB.
 
 Not covered
@@ -537,7 +537,7 @@ short low phase after each.
      - 9.8 to 54.5 s
      - 532 to 979 MB
 
-The figures are the range over three runs of each on a shared machine. Each
+The figures are the range over three runs of each on a busy machine. Each
 simulation took 1 to 3 s on a quiet machine and up to 15 s on a busy one.
 
 The following are not covered:
