@@ -276,7 +276,7 @@ PICTURE_RUN = $(filter-out -gui,$(VIEW_RUN))
 define picture
 	@mkdir -p doc/images
 	rm -f $(2)
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) $(PICTURE_RUN) scripts/picture.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) $(3) $(PICTURE_RUN) scripts/picture.tcl \
 		> $(FLOW_DIR)/$(notdir $(2)).log 2>&1 || { tail -20 $(FLOW_DIR)/$(notdir $(2)).log; exit 1; }
 	convert $(2) -strip -colors 32 PNG8:$(2)
 endef
@@ -290,7 +290,14 @@ doc/images/placement.png: $(FLOW_DIR)/place.odb scripts/picture.tcl
 doc/images/layout.png: $(FLOW_DIR)/final.odb scripts/picture.tcl
 	$(call picture,$(FLOW_DIR)/final.def,$@)
 
-pictures: doc/images/floorplan.png doc/images/placement.png doc/images/layout.png
+# the spare groups of the base, and the change of release 1.2 on its spares
+doc/images/spares.png: $(FLOW_DIR)/place.odb scripts/picture.tcl
+	$(call picture,$(FLOW_DIR)/place.def,$@,PICTURE_HIGHLIGHT='spare_*')
+
+doc/images/change.png: $(BUILD)/eco/layout/final.def scripts/picture.tcl
+	$(call picture,$(BUILD)/eco/layout/final.def,$@,PICTURE_HIGHLIGHT='$(shell cut -d , -f 1 $(BUILD)/eco/layout/spares_used.csv 2>/dev/null | tail -n +2 | tr '\n' ' ')' PICTURE_AREA='74 0 98 36' PICTURE_NETS='eco_*')
+
+pictures: doc/images/floorplan.png doc/images/placement.png doc/images/layout.png doc/images/spares.png doc/images/change.png
 
 # floorplan and scan targets on the placed design
 PLACE_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --die-aspect 1.5 --aspect-tolerance 0.02 \

@@ -13,7 +13,22 @@ set view {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
 }
-append view "save_image -width 800 $::env(PICTURE_PNG)"
+# a change's picture shows its own nets and cells only
+if {[info exists ::env(PICTURE_NETS)]} {
+    append view "gui::set_display_controls \"Nets/*\" visible false\n"
+    append view "gui::set_display_controls \"Layers/*\" visible true\n"
+    append view "select -type Net -name {$::env(PICTURE_NETS)} -highlight 1\n"
+}
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+        append view "select -type Inst -name {$pattern} -highlight 0\n"
+    }
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+    append view "save_image -area {$::env(PICTURE_AREA)} -width 800 $::env(PICTURE_PNG)"
+} else {
+    append view "save_image -width 800 $::env(PICTURE_PNG)"
+}
 gui::show $view false
 if {![file exists $::env(PICTURE_PNG)]} {
     error "no picture written to $::env(PICTURE_PNG)"
