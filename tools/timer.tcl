@@ -11,3 +11,10 @@ set_joint_inputs 0
 proc repair_missed_hold {args} {
     repair_timing -hold -hold_missed_only {*}$args
 }
+
+# The rule check of a routed layout, without routing: the metal-only change
+# checks its spliced layout with it.
+proc check_routed_layout {report} {
+    detailed_route -check_only -output_drc $report
+    return [detailed_route_num_drvs]
+}
