@@ -10,10 +10,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
+source $::env(LAYOUT_TIMER)
 if {$mode eq "functional"} {
     read_def $eco_dir/spliced.def
-    detailed_route -check_only -output_drc $eco_dir/final_drc.rpt
-    set markers [detailed_route_num_drvs]
+    set markers [check_routed_layout $eco_dir/final_drc.rpt]
     puts "eco finish: $markers markers in the rule check of the routed layout"
     if {$markers > 0} {
         error "the spliced layout breaks the routing rules"
@@ -41,7 +41,6 @@ if {$mode eq "shift"} {
     read_sdc $::env(FLOW_SDC)
     source flow/lockup_paths.tcl
 }
-source $::env(LAYOUT_TIMER)
 
 # the sign-off's extraction, read for both corners
 if {$mode eq "functional"} {
