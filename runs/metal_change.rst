@@ -190,8 +190,8 @@ nets of the used spares, the two old next-state nets of the read data, the
 interrupt's old net and the chain link's net), routed again whole, and 15
 base nets that only gained pins. The first try routed a gaining net from its
 new pins to its nearest old pin, with the net's own wiring held as special
-wiring of the same net. The router found no access to that pin under the
-held via (``DRT-0073``). A second try moved the old pins to a held copy of
+wiring of the same net. The router found no access point for that pin
+under the held via. A second try moved the old pins to a held copy of
 the net and gave the branch an end on the net's own M2 to M4 wire nearest
 to the new pins. It routed in 14 s at 8 threads with 54,301 nets held, and
 the only markers were where a branch meets the held copy of its own net:

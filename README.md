@@ -16,59 +16,52 @@ decided something.
 
 ## Status
 
-**Release 1.1 is commit 247bfc8, and it is signed off.** Whole sign-off
-run 11, a `make signoff` in a clean clone of that commit, ended `SIGNOFF
-PASS` in all three modes, and the project's own checks passed (scan shift
-through every chain, the rate-switch run on the routed netlist, the
-four-state run, clock insertion and skew, SLVT share, outline, utilization
-and chains). In the same clone `make handoff` built every hand-off view and
-`make handoff-check` read each back. Run 11 built the same layout as run 10
-on commit 000c40d (final DEF SHA-256 `37f565c870ee6ad9...`), and the figures
-below are those of run 10 unless a row names run 11. Commits after
-247bfc8 change records and documents only.
+**Release 1.2 is being signed off.** In the working tree the base
+(`signoff/sapele_esm.toml`) ended `SIGNOFF PASS`, with its record written, and
+the change made in metal on it (`signoff/sapele_esm_eco.toml`) passed every
+check but the bench list's count of runs, which the next commit fixed; the
+change's bench, coverage, mutant and gate-level checks then passed again. `make
+handoff-check` passed on the views of the changed layout. The release run, a
+`make signoff` in a clean clone, follows. The figures below are those of the
+working-tree runs (`runs/spares.rst`, `runs/metal_change.rst`).
 
-Release 1.1 carries the changes of the review of release 1.0.1 (design
-review, Review of release 1.0.1). Hold repair may use the library's delay
-cells, the chains are stitched again along the clock leaves, the flow
-extracts and times the layout as the sign-off does, and its repair margins
-follow the measured gaps to the sign-off. The word queues of the pack and the
-multiplexer's request queue take their clock through gates of their own. The
-hold cells fell from 10,296 to 1,087 and the standard cells' workload power
-by 23%. Every hold cell is accounted for (`make hold-account`) and the
-workload power is split by group (`make power-groups`).
+Release 1.2 lays out the RTL of release 1.1 again with 58 spare groups
+(floorplan, Spare cells), and then adds `COMMIT_DONE` (`STATUS` bit 6) and its
+interrupt enable (`IRQ_ENABLE` bit 3) as a change in M2 to M4 and the vias V1
+to V3 on 21 of the spares, with no cell added, removed or moved
+(`runs/metal_change.rst`; integration notes, Metal-only changes). The RTL
+and bench of the change are patches in `eco/`, which make applies to copies;
+`rtl/` is that of release 1.1. The base's final DEF has SHA-256
+`2ea670911e7b2349...`, and the change's stage stops on any other.
 
-| Target of the hold and power recovery | Limit | Release 1.0.1 (run 9) | Release 1.1 (run 10) |
-|---|---|---|---|
-| Hold cells of every stage | at most 4% of the standard cells | 10,296 of 62,196 (16.6%), 10,360 (16.7%) with the 64 delay cells behind the scan inputs | 1,087 of 52,870 (2.1%), 1,151 (2.2%) with the same 64 delay cells (`make hold-account`) |
-| Sign-off's `cell_area_um2` | at least 5% below 8,983.4 um2 | 8,983.4 um2 | 8,267.2 um2 (-8.0%) |
-| Workload power of the standard cells (sign-off's total less the register files) | at least 5% below run 9's | 23.41 mW | 17.95 mW (-23.3%) |
-
-| Target | Limit | Release 1.0.1 (run 9) | Release 1.1 (run 10) |
-|---|---|---|---|
-| Core cycles per block and lane (workload) | 6 | 6.00 | 6.00 (`bench`) |
-| Synthesized cells, 8 samples a cycle | planned 50,000 | 47,409 | 47,302 (`size`) |
-| Die outline | 1.5:1, long side east-west, at most 22,700 um2 | 183.49 x 122.31 um (22,443 um2) | the same (`placement`) |
-| Starting utilization | 48% | 47.90% | 47.91% (`make design-figures`) |
-| Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +71.5 ps (`high`, SS) | +78.6 ps (`high`, SS); `low` +509.5, `shift` +516.3 at SS (`slack`) |
-| Hold slack, every mode and corner | 0 | +19.5 ps (`shift`, FF) | +8.4 ps (every mode, FF) (`slack`) |
-| Mean `clk_a` arrival at the registers, `high`, SS | 350 ps insertion | 259.1 ps | 254.3 ps (`clocks`) |
-| Core insertion and skew, extracted, SS, with derates | 350 ps, 80 ps | 258.7 to 292.3 ps, 33.6 ps (link 140.3 to 150.4 ps, 10.1 ps; pclk 139.1 to 146.4 ps, 7.3 ps) | 259.3 to 293.9 ps, 34.6 ps (link 139.6 to 146.4 ps, 6.8 ps; pclk 131.2 to 138.5 ps, 7.3 ps) (`make signoff-clocks`) |
-| SLVT share | 28% | 2.47% | 3.06% (1,619 of 52,870 cells) (`make design-figures`) |
-| Static IR drop per rail, workload | 3% | 1.34% VDD, 1.84% VSS | 1.22% VDD, 1.88% VSS (`ir`) |
-| Scan chains | 16, lengths within 10% | 649 to 650 flops, all 16 shift | 649 to 650 flops, all 16 shift (`make scan-shift`) |
-| DRC | no marker beyond a stock block's | none in the default draw and 33 further draws | none in the default draw of run 11 and 8 further draws, 185 of 247 windows (`drc`; `runs/drc_windows.rst`) |
-| Routing check | no marker | none | none (`routing`) |
-| Rate switch on the routed netlist | phases of at least 444.4 ps (core) and 1,000 ps (link), switch within 8 slow cycles, words bit-exact | passed | passed (`make rate-switch`) |
-| Line and branch coverage | 90% | 99.7%, 99.8% | 99.7%, 99.3% (`coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 (`mutants`) |
-| Power, workload | | 96.0 mW (register files 72.6 mW) | 90.5 mW (register files 72.6 mW from their Liberty views and stated power) (`power`) |
-| Timing views against the netlist | within 5 ps at every port | within 3.2 ps | within 2.9 ps in all nine modes and corners (`res1_ready` setup at SS, the view optimistic); the bounds table within 0.05 ps (`make handoff-check` in the clone of run 11, PASS) |
+| Target of release 1.2 | Limit | Release 1.1 (run 10) | Base of 1.2 | Change of 1.2 |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
+| Spare cells | about 1% of the cell area, count, area and reach recorded | none | 1,044 cells in 58 groups, 125.2 um2, 1.49% of 8,387.9 um2; every register within 14.8 um of a group and 14.4 um of a spare flop (`make spare-reach`) | 21 used, 1,023 free |
+| `[frozen]` against the base's final DEF | ports, base layers, pins, pin order, outline; M5 to M9 and V4 to V8 unchanged | | | passed: 0 cells added, removed, moved or resized, 47 nets routed again (`frozen`, `goals`) |
+| Masks as drawn | M1 and M5 to M9, V4 to V8 unchanged | | | M1 unchanged; V1, M2, V2, M3, V3 and M4 changed (`make eco-masks`) |
+| Equivalence with the patched RTL's netlist, and the `rtl` check | pass | | | pass (`equiv`, `rtl`) |
+| The change's tests on the RTL and the final netlist | pass | | | pass (`bench`, `gatesim`, `make eco-bench`) |
+| Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +78.6 ps | +76.6 ps; `low` +509.3, `shift` +523.8 | +76.6 ps; `low` +509.3, `shift` +522.4 (`slack`) |
+| Hold slack, every mode and corner | 0 | +8.4 ps | +8.7 ps | +8.7 ps (`slack`) |
+| Hold cells | at most 4% of the standard cells | 1,087 of 52,870 (2.1%) | 1,075 of 53,844 (2.0%) | the same (`make hold-account`) |
+| Die, starting utilization | the same die, 48% with the spares | 183.49 x 122.31 um, 47.91% | the same, 48.48% | the same (`placement`, `make design-figures`) |
+| Scan chains | 16, lengths within 10% | 649 to 650 | 649 to 650, spares apart | 649 to 650, and 653 on chain 15 with the three new registers (`make scan-shift`) |
+| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 259.3 to 293.9 ps, 34.6 ps | 258.9 to 292.9 ps, 34.0 ps | within 2 ps of the base in every domain, mode and corner: largest change 1.8 ps of `pclk` skew (`make eco-clocks`) |
+| SLVT share | 28% | 3.06% | 2.78% | 2.78% (`make design-figures`) |
+| Static drop per rail | 3% | 1.22% VDD, 1.88% VSS | 1.22%, 1.88% | 1.22%, 1.88% (`ir`) |
+| DRC and routing markers | none | none | none | none (`drc`, `routing`; further draws in `runs/drc_windows.rst`) |
+| Rate switch on the routed netlist, two phase sets | pass | one set, passed | passed | passed (`make rate-switch`, `make eco-rate-switch`) |
+| Hand-off views against the netlist | within 5 ps | within 2.9 ps | | within 3.0 ps in all nine modes and corners (`res1_ready` setup at SS); the bounds table within 0.05 ps (`make handoff-check`) |
+| Line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% (`coverage`) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 27 of 30 | 27 of 30 (`mutants`) |
+| Power, workload | | 90.52 mW | 90.57 mW | 90.57 mW (`power`) |
 
 The register files have a typical view only, so every figure that rests on
 them (their timing at SS and FF, their power, the drop near them) is an
-estimate. What limits the block, with the worst paths of each mode, is in
-`runs/signoff_whole.rst` (Tenth run). Release 1.0.1 is commit e402ff2 (run 9)
-and release 1.0 commit 71650dd (run 8).
+estimate. `runs/spares.rst` compares the base with release 1.1. Release 1.1
+is commit 247bfc8 (run 11), 1.0.1 commit e402ff2 (run 9) and 1.0 commit
+71650dd (run 8).
 
 Open items:
 
@@ -94,10 +87,22 @@ Known weaknesses, not closed by any check:
 - The mux assertion holds off until each side's first reset has acted,
   since the gates' state is undefined before it. A power-up from random
   register state can merge both sources until the resets act.
-- The rate-switch run uses one set of source phases and offsets. Its phase
-  check would miss an overlap in which B rises during A's high phase, since
-  the merged pulse only grows longer; the mux assertion and the clock bench
-  cover that case in the RTL.
+- The rate-switch run uses two sets of source phases and offsets, with four
+  switches of each mux in each set, and no sweep of phases was run. In the
+  second set the new source's first edge falls inside a high phase of the
+  old source at every switch, where the merged-pulse check sees an overlap
+  as a long high phase. A merge that adds less than 1 ps is not seen
+  (`runs/rate_switch.rst`, Phase set 2 and merged pulses).
+- The change's `[frozen]` table leaves M1 out, because the check counts each
+  V1 via on M1 and every new pin connection lands one. The project's mask
+  comparison holds M1 as drawn instead (`make eco-masks`,
+  `runs/metal_change.rst`).
+- The change's stage times every mode at SS and FF and stops on a miss. It
+  does not repair with spares by itself: a miss would be mended by adding a
+  spare delay cell or buffer to `eco/layout_patch.tcl`. The change of
+  release 1.2 met timing and needed none.
+- The change's new flop at the edge of its `pclk` leaf moved the `pclk` skew
+  by 1.8 ps at SS, close to the 2 ps allowed for a change.
 - The two start-state runs stand in the sign-off's second bench list
   (`[[extra_bench]]`), which counts for coverage and mutants but not at a
   release, because the gate-level check gives every run its own start state
@@ -124,8 +129,9 @@ Known weaknesses, not closed by any check:
   integration notes (Port budgets, Bounds without clock latency), and `make
   handoff-check` compares that table with the netlist.
 
-The whole sign-off runs are recorded in `runs/signoff_whole.rst`, and
-`runs/signoff.csv` was written by run 10's `--record`.
+The whole sign-off runs are recorded in `runs/signoff_whole.rst`.
+`runs/signoff.csv` holds the base's figures and the change's, each written by
+a `--record` run in the working tree on the layouts of run 12.
 
 ## Building and testing
 
@@ -153,6 +159,11 @@ are described in `tools/README.rst`.
 | `make handoff-clocks` | the clock report on extracted wires and the insertion tables of the integration notes |
 | `make hold-account` | every hold cell of a final database by stage, endpoint class, mode, corner and margin (`runs/hold_account.rst`) |
 | `make power-groups` | the sign-off's workload power of the final layout split by group, with the registers behind each clock gate (`runs/power_groups.rst`) |
-| `make signoff` | the layout to GDS, the sign-off in all three modes, and the project's own checks (scan shift through every chain, the rate-switch run, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains) |
+| `make spare-reach` | count, area and reach of the spare groups, and the free spares by kind and region |
+| `make eco-sources`, `make eco-bench` | copies of the RTL and bench with the change's patches from `eco/`, and the patched bench on the patched RTL (in `make ci`); `make eco-bench-selftest` shows the new runs failing on the RTL without the change |
+| `make eco-layout`, `make eco-gds` | the metal-only change on the base's final database: SHA-256 check, spares mapped and rewired, the changed nets routed on M2 to M4 in a scratch session and spliced, rule check and timing (`build/eco/layout/`) |
+| `make eco-masks` | the base's and the changed GDS compared mask by mask; `make eco-masks-selftest` shows it failing |
+| `make eco-clocks` | insertion and skew of the changed layout against the base's, within 2 ps |
+| `make signoff` | the base to GDS, its sign-off in all three modes and the project's own checks (scan shift through every chain, the rate-switch run, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains, spare reach), then the change on it with its own sign-off and the same checks, its clocks against the base's and its masks |
 
 Build results go to `build/`, which is never committed.
