@@ -24,12 +24,20 @@ with_output_to_variable setup_report {
 }
 set open_lines {}
 set bounded 0
+set tied_spares 0
 foreach line [split $setup_report "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "Warning: There are*" $line]} {
         continue
     }
     set pins [get_pins -quiet $line]
+
+    # a spare flop's clock stays on its group's low tie until a change uses it
+    if {[regexp {^spare_g\d+_flop\d+/CLK$} $line] && [llength $pins] == 1
+        && [regexp {^spare_g\d+_low$} [get_full_name [get_nets -of_objects $pins]]]} {
+        incr tied_spares
+        continue
+    }
     if {[llength $pins] == 1} {
         set starts [lmap start [get_fanin -to $pins -startpoints_only -flat] { get_full_name $start }]
         set foreign [lmap start $starts { expr {$start in $bounded_names ? [continue] : $start} }]
@@ -41,6 +49,7 @@ foreach line [split $setup_report "\n"] {
     lappend open_lines $line
 }
 puts "place check: $bounded endpoints reached only from inputs with a maximum delay"
+puts "place check: $tied_spares spare flop clock pins on a tie cell"
 puts "place check: check_setup reports [llength $open_lines] other lines"
 foreach line [lrange $open_lines 0 40] {
     puts "  $line"
