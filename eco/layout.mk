@@ -74,8 +74,10 @@ eco-scan-shift: $(ECO_LAYOUT_DIR)/final.odb
 	python3 scripts/scan_shift.py $(ECO_LAYOUT_DIR)/final.v --out $(ECO_OWN_DIR)/scan --platform $(OWN_PLATFORM) \
 		--simulator "$(SIM_RUN)"
 
-eco-rate-switch: $(ECO_LAYOUT_DIR)/final.odb
-	$(MAKE) --no-print-directory rate-switch RATE_SWITCH_DB=$(ECO_LAYOUT_DIR)/final.odb RATE_SWITCH_DIR=$(ECO_OWN_DIR)/rate_switch
+# the patched bench, which expects the commit-done flag
+eco-rate-switch: $(ECO_LAYOUT_DIR)/final.odb eco-sources
+	$(MAKE) --no-print-directory rate-switch RATE_SWITCH_DB=$(ECO_LAYOUT_DIR)/final.odb RATE_SWITCH_DIR=$(ECO_OWN_DIR)/rate_switch \
+		RATE_SWITCH_BENCH=$(ECO_SRC)/tb/rate_switch/rate_switch_tb.sv
 
 eco-spare-reach: $(ECO_LAYOUT_DIR)/final.odb
 	@mkdir -p $(ECO_OWN_DIR)
