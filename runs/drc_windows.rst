@@ -115,3 +115,192 @@ The other 62 windows were not reached by these nine draws. No further seeds
 were run, so they are unchecked by the sign-off's deck on release 1.1. Over
 the 34 draws of release 1.0.1, most of those windows came up on the layout of
 that release.
+
+Release 1.2
+-----------
+
+Release 1.2 has two layouts, the base (final DEF ``2ea670911e7b2349...``)
+and the metal-only change made on it (final DEF ``bee2984f80a6d46d...``),
+which moves no cell. Counted in the final DEF with ``drc_windows.py cells``,
+228 of the 247 windows hold logic cells (1 to 476, median 278). Seven hold
+only fill and tap cells, and 12 lie under the register files with no other
+cell centre in them. Both layouts give the same counts.
+
+The seeds were chosen from a prediction of the windows that each seed takes
+on these layouts. Every draw's clips, mapped to their windows as before,
+matched the prediction, so no draw was run only to survey its windows. The
+prediction takes the same windows on both layouts for every seed used here,
+and 49 of the same 50 for the default draw, which the whole sign-off runs.
+Windows with few signal wires come up far less often than busy ones, which
+is why the die's corners and the register files were so rarely drawn before.
+
+The candidates were the seeds 1 to 200,000, and those up to 2,200,000 that
+take at least two of the 19 windows with logic that come up in fewer than 3%
+of draws. Seed 1 was taken first. Then the seed that adds the most windows
+with logic not yet reached was added, one at a time, with each window
+weighted by the inverse of how often it comes up. This gave ten seeds that
+reach all 228 windows with logic. The plain count of new windows needed 12.
+Five more seeds, picked by the plain count among the 16 windows that the
+ten leave, were run on the base layout and one of them on the change as time
+allowed.
+
+Each draw ran as ``signoff run signoff/sapele_esm.toml --only drc --seed N
+-j 3`` (``signoff/sapele_esm_eco.toml`` for the change), two at a time, each
+into an output folder of its own. Seed 1 ran alone on each layout with ``-j
+5``. The clips were mapped to windows before those over 10 MB were deleted.
+
+.. list-table:: Draws on release 1.2
+   :header-rows: 1
+
+   * - Seed
+     - Windows with logic added
+     - Windows added
+     - Base
+     - Change
+   * - 1
+     - 50
+     - 50
+     - PASS, 10.5 min
+     - PASS, 10.7 min
+   * - 1364613
+     - 42
+     - 42
+     - PASS, 12.0 min
+     - PASS, 13.1 min
+   * - 756673
+     - 36
+     - 37
+     - PASS, 13.6 min
+     - PASS, 13.4 min
+   * - 1597018
+     - 22
+     - 22
+     - PASS, 13.3 min
+     - PASS, 13.6 min
+   * - 1438298
+     - 28
+     - 28
+     - PASS, 12.8 min
+     - PASS, 12.1 min
+   * - 1551528
+     - 16
+     - 17
+     - PASS, 13.5 min
+     - PASS, 12.5 min
+   * - 434731
+     - 10
+     - 10
+     - PASS, 14.0 min
+     - PASS, 13.5 min
+   * - 1736522
+     - 13
+     - 13
+     - PASS, 12.9 min
+     - PASS, 13.2 min
+   * - 713387
+     - 5
+     - 5
+     - PASS, 13.7 min
+     - PASS, 13.4 min
+   * - 1310471
+     - 6
+     - 7
+     - PASS, 14.3 min
+     - PASS, 13.4 min
+   * - 8627
+     - 0
+     - 4
+     - PASS, 13.8 min
+     - PASS, 13.4 min
+   * - 27784
+     - 0
+     - 4
+     - PASS, 13.2 min
+     - not run
+   * - 26802
+     - 0
+     - 3
+     - PASS, 12.8 min
+     - not run
+   * - 173068
+     - 0
+     - 3
+     - PASS, 14.4 min
+     - not run
+   * - 17734
+     - 0
+     - 2
+     - PASS, 13.1 min
+     - not run
+
+Every draw passed with 3 of 3 items, and found no marker outside the 15 or
+16 rules that stock blocks break (69,962 to 80,607 such markers a draw). Each
+draw of the change reached the same 50 windows as the base's draw of its
+seed. A draw took 10.5 to 14.4 minutes, the longer ones two at a time beside
+another sign-off run.
+
+The first ten draws reach all 228 windows with logic on each layout, and 231
+of the 247 in all. The 16 that they leave hold no logic cell. Seven hold
+fill and tap cells alone, two of them partly under a register file, and
+nine lie under lane 0's or lane 1's register files. On the base layout the
+five more draws reach these too, so all 15 draws reach every window.
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py coverage draws.json
+    12 1111644262111122111
+    11 1211544552144115311
+    10 3224455451155233311
+     9 5346354451154312341
+     8 2112234372664854614
+     7 2111156525515625223
+     6 1114576244346112321
+     5 1535434736431235421
+     4 6236567453432326531
+     3 3124276354124234261
+     2 3133425462121116221
+     1 1243376745111123111
+     0 1113353243111132311
+   247 of 247 windows reached by 15 draws
+   not reached:
+
+On the change, the ten draws and seed 8627 reach 235 of the 247 windows.
+The 12 left hold no logic cell, and the sign-off's deck has not checked them
+on this layout.
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py coverage draws.json
+    12 1...323142.11.221..
+    11 1111434331143114311
+    10 3112443251.25113211
+     9 4324232341142212221
+     8 1111233352643553414
+     7 2111135422214525222
+     6 1112345242334111111
+     5 1322422535221234221
+     4 4124346333322314331
+     3 3123254152124222241
+     2 1132412451.11.15111
+     1 1131244633111122111
+     0 1.13242232.11112111
+   235 of 247 windows reached by 11 draws
+   not reached: (1,0) (10,0) (10,2) (13,2) (10,10) (1,12) (2,12) (3,12) (10,12) (13,12) (17,12) (18,12)
+
+   $PYTHON_EXE scripts/drc_windows.py cells final.def draws.json
+   not reached:
+     (1,0) no logic, 2787 fill and tap
+     (10,0) no logic, 2 register files
+     (10,2) no logic, 2 register files
+     (13,2) no logic, 2 register files
+     (10,10) no logic, 2 register files
+     (1,12) no logic, 2782 fill and tap
+     (2,12) no logic, 2767 fill and tap
+     (3,12) no logic, 2785 fill and tap
+     (10,12) no logic, 2 register files
+     (13,12) no logic, 2 register files
+     (17,12) no logic, 1581 fill and tap, 1 register files
+     (18,12) no logic, 2449 fill and tap
+
+Seeds 27784, 26802, 173068 and 17734 were not run on the change. The default
+draw, which the whole sign-off runs, is not counted here.
