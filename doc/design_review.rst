@@ -635,9 +635,12 @@ records and ran no flow. Release 1.2 answers each finding.
      - medium
      - Each draw takes 50 windows, and the draw favours windows by their
        content.
-     - Seeds chosen from a survey of which windows each seed takes, run on
-       both layouts of release 1.2 until every window that holds standard
-       cells is reached; the windows left are listed with what they hold.
+     - Seeds chosen from a prediction of the windows that each seed takes,
+       each draw's windows then mapped from its clips. Ten seeds reach all
+       228 windows that hold logic cells on both layouts of release 1.2,
+       and every draw passed. Five more reach all 247 on the base; on the
+       change 12 windows with fill, tap or register files only are left,
+       listed with what they hold.
      - ``runs/drc_windows.rst``, Release 1.2
    * - R11-4
      - The rate-switch run used one set of source phases, and its phase
@@ -778,3 +781,12 @@ Release 1.2
        V4 to V8, and the mask comparison shows M1 unchanged as drawn.
      - ``runs/metal_change.rst``, Frozen layers; ``make eco-masks``,
        ``make eco-masks-selftest``
+   * - R12-3
+     - The rate-switch bench failed on the changed layout
+     - The bench reads ``STATUS`` after each resume with every bit compared,
+       and the commit at the start of its run now sets ``COMMIT_DONE``.
+       The change's test patch had not covered that bench, and the first
+       release run of 1.2 (whole sign-off run 12) failed there. The patch now
+       gives the bench the flag, which it expects after the commit and
+       clears; on the base's netlist the patched bench fails at the flag.
+     - ``make eco-rate-switch``; ``runs/signoff_whole.rst``, Twelfth run

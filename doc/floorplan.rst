@@ -550,6 +550,11 @@ cell area of 8,387.9 um2, and the starting utilization rises from 47.91% to
 ``make spare-reach`` measures the reach: every register lies within 14.8 um of
 a group and 14.4 um of a spare flop (base of release 1.2).
 
+.. figure:: images/spares.png
+   :width: 80%
+
+   Spare groups of the base, highlighted on the placed design.
+
 Checks
 ------
 

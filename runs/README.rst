@@ -536,3 +536,23 @@ sign-off's).
      - 0
      - 11,203
      - Metal-only change: the commit-done flag
+   * - signoff-whole-12
+     - clean clone of 478561f
+     - whole sign-off of the base and of the change, both SIGNOFF PASS, records compared; the change's rate-switch run failed
+     - +76.6
+     - 0
+     - +8.7
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,388
+     - Whole sign-off runs
+   * - signoff-whole-13
+     - clean clone of c0f0e27, release 1.2
+     - whole sign-off of the base and of the change, both SIGNOFF PASS, records compared, every own check passed
+     - +76.6
+     - 0
+     - +8.7
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,388
+     - Whole sign-off runs

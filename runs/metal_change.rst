@@ -182,6 +182,12 @@ net (``clknet_leaf_3__011133_``) and scan enable. No lockup latch is needed.
 ``spare_g25_aoi0`` lies 20 um north of the rest, because the ``AOI22`` and
 ``NOR2`` spares nearer to the pending state's XOR were taken first.
 
+.. figure:: ../doc/images/change.png
+   :width: 50%
+
+   The change's new nets and spares, highlighted, at the south edge west of
+   a register file of lane 1, from x = 74 to 98 um and y = 0 to 36 um.
+
 Routing in a scratch session
 ----------------------------
 
@@ -270,3 +276,22 @@ Scan
 ``make eco-scan-shift`` shifts every chain of the changed netlist: chain 15
 holds 650 flops and the three new registers, and every chain shifts as
 traced.
+
+Rate switch
+-----------
+
+The rate-switch bench reads ``STATUS`` after each resume with every bit
+compared. On the changed netlist its first commit sets ``COMMIT_DONE``, so
+whole sign-off run 12 failed ``make eco-rate-switch`` at both phase sets:
+
+.. code-block:: text
+
+   FAIL run: STATUS after resume: 0x00c reads 0x00000070, expected 0x00000030 under 0xffffffff at 985.394 ns
+
+The change's test patch now gives that bench the flag: once the commit is
+no longer pending, it expects ``COMMIT_DONE`` and clears it. ``make
+eco-rate-switch`` runs the patched bench on the changed netlist and passes
+both phase sets. On the base's netlist the patched bench fails at the flag
+(``COMMIT_DONE after the commit: 0x00c reads 0x00000000, expected
+0x00000040``), and ``make rate-switch`` keeps the unpatched bench for the base.
+

@@ -576,3 +576,84 @@ check of run 10, within 0.05 ps:
    PASS handoff check, 0 failures
 
 ``make handoff-check-selftest`` was not run again on this layout.
+
+Twelfth run, commit 478561f
+---------------------------
+
+The first release run of 1.2: ``make signoff THREADS=8`` in a clean clone of
+commit 478561f. It built the base from scratch to the recorded final DEF
+(SHA-256 ``2ea670911e7b2349...``), signed it off, made the change on it (final
+DEF ``bee2984f80a6d46d...``, the same as in the working tree) and signed that
+off. Both sign-offs passed, each with its record compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS sapele_esm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       15 of 15 items passed, 394 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sapele_esm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on the base. On the change, the clock comparison (largest
+change 1.9 ps), the mask comparison, scan shift (chains of 649 to 653 flops,
+three spare flops on chain 15), the four-state run on the patched RTL, the
+design figures and the spare reach passed, and the rate-switch run failed:
+
+.. code-block:: text
+
+   FAIL  eco-rate-switch      5 s  log build/own/eco-rate-switch.log
+   FAIL run: STATUS after resume: 0x00c reads 0x00000070, expected 0x00000030 under 0xffffffff at 985.394 ns
+
+The rate-switch bench compares ``STATUS`` whole, and on the changed netlist
+its first commit sets ``COMMIT_DONE``. The change's test patch now covers
+that bench (record "Metal-only change: the commit-done flag", Rate switch),
+and the release run was made again on the fixed commit.
+
+Thirteenth run, release 1.2 (commit c0f0e27)
+--------------------------------------------
+
+The release run of 1.2: ``make signoff THREADS=8`` in a clean clone of
+commit c0f0e27, which adds the rate-switch bench to the change's test patch.
+It built the same base (final DEF ``2ea670911e7b2349...``) and the same
+changed layout (``bee2984f80a6d46d...``) as run 12 and the working tree, and
+both sign-offs passed with their records compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS sapele_esm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       15 of 15 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=47
+   SIGNOFF PASS sapele_esm_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on both layouts:
+
+.. code-block:: text
+
+   PASS scan shift: 16 chains of 649 to 650 flops shift as traced
+   PASS rate switch: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+   PASS spare reach: every register within 15.0 um of a group
+   PASS clock compare: 63 rows, insertion and skew within 2.0 ps of the base (largest change 1.9 ps)
+   PASS mask difference: M1 M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 unchanged as drawn
+   PASS scan_chains: 16 chains of 649 to 653 flops, 10385 flops in all; spare flops: 3 on the chains, 113 off them
+   sign-off passed
+
+The base took 25.7 minutes of sign-off and the change 16.3. The figures
+equal those of the working tree's runs in ``runs/spares.rst`` and
+``runs/metal_change.rst``.
+
+In the same clone ``make handoff`` built every hand-off view from the changed
+layout and ``make handoff-check`` read them back with no failure. The views
+agree with the netlist within 3.0 ps in every mode and corner (``res1_ready``
+setup at SS), and the integration notes' bounds without clock latency,
+written from the working tree's check of the same layout, within 0.05 ps:
+
+.. code-block:: text
+
+   compare high slow: 1297 port slacks (5 clock ports and 16 unloaded inputs left out), largest difference setup +3.0 ps (res1_ready), hold -0.3 ps (res0_ready)
+   bounds  high slow: 35 ports against the integration notes' table, largest difference +0.05 ps (scan_in[8])
+   compare shift slow: 1327 port slacks (6 clock ports and 16 unloaded inputs left out), largest difference setup +1.9 ps (dsi0_ready), hold +1.3 ps (apb_pwdata[11])
+   PASS handoff check, 0 failures
+
+``make handoff-check-selftest`` was not run again on this layout.

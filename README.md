@@ -8,7 +8,7 @@ to a DSI-2 controller on the link clock. The block is one flat level,
 `sapele_esm`, of 47,302 synthesized cells and ten register-file macros, with
 six clocks and three modes (`high`, `low`, `shift`).
 
-![Routed layout](doc/images/layout.png)
+![Routed layout of release 1.2](doc/images/layout.png)
 
 The specification, interface, floorplan, integration notes and design review
 are in `doc/`. `runs/` holds the table of runs and a record of each run that
@@ -16,14 +16,17 @@ decided something.
 
 ## Status
 
-**Release 1.2 is being signed off.** In the working tree the base
-(`signoff/sapele_esm.toml`) ended `SIGNOFF PASS`, with its record written, and
-the change made in metal on it (`signoff/sapele_esm_eco.toml`) passed every
-check but the bench list's count of runs, which the next commit fixed; the
-change's bench, coverage, mutant and gate-level checks then passed again. `make
-handoff-check` passed on the views of the changed layout. The release run, a
-`make signoff` in a clean clone, follows. The figures below are those of the
-working-tree runs (`runs/spares.rst`, `runs/metal_change.rst`).
+**Release 1.2 is commit c0f0e27, and both of its layouts are signed off.**
+Whole sign-off run 13, a `make signoff` in a clean clone of that commit,
+built the base (`signoff/sapele_esm.toml`) from scratch, signed it off, made
+the metal-only change on it and signed that off (`signoff/sapele_esm_eco.toml`):
+`SIGNOFF PASS` for each (29 and 30 checks passed, each record compared), and
+every own check of both layouts passed. In the same clone `make handoff`
+built the hand-off views from the changed layout and `make handoff-check`
+read each back. The figures below are those of run 13. Run 12, on commit
+478561f, failed only the change's rate-switch run, whose bench the change's
+test patch did not yet cover (`runs/signoff_whole.rst`). Commits after
+c0f0e27 change records and documents only.
 
 Release 1.2 lays out the RTL of release 1.1 again with 58 spare groups
 (floorplan, Spare cells), and then adds `COMMIT_DONE` (`STATUS` bit 6) and its
@@ -44,17 +47,17 @@ and bench of the change are patches in `eco/`, which make applies to copies;
 | The change's tests on the RTL and the final netlist | pass | | | pass (`bench`, `gatesim`, `make eco-bench`) |
 | Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +78.6 ps | +76.6 ps; `low` +509.3, `shift` +523.8 | +76.6 ps; `low` +509.3, `shift` +522.4 (`slack`) |
 | Hold slack, every mode and corner | 0 | +8.4 ps | +8.7 ps | +8.7 ps (`slack`) |
-| Hold cells | at most 4% of the standard cells | 1,087 of 52,870 (2.1%) | 1,075 of 53,844 (2.0%) | the same (`make hold-account`) |
+| Hold cells | at most 4% of the standard cells | 1,087 of 52,870 (2.1%) | 1,075 of 53,844 (2.0%) (`make hold-account`, working tree, same layout) | the same; the change adds no cell |
 | Die, starting utilization | the same die, 48% with the spares | 183.49 x 122.31 um, 47.91% | the same, 48.48% | the same (`placement`, `make design-figures`) |
-| Scan chains | 16, lengths within 10% | 649 to 650 | 649 to 650, spares apart | 649 to 650, and 653 on chain 15 with the three new registers (`make scan-shift`) |
-| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 259.3 to 293.9 ps, 34.6 ps | 258.9 to 292.9 ps, 34.0 ps | within 2 ps of the base in every domain, mode and corner: largest change 1.8 ps of `pclk` skew (`make eco-clocks`) |
+| Scan chains | 16, lengths within 10% | 649 to 650 | 649 to 650, spares apart | 649 to 653: chain 15 holds its 650 flops and the three new registers (`make eco-scan-shift`) |
+| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 259.3 to 293.9 ps, 34.6 ps | 258.9 to 292.9 ps, 34.0 ps | within 2 ps of the base in every domain, mode and corner: largest change 1.9 ps, the latest arrival in the APB domain under `scan_clk` at SS, and 1.8 ps of `pclk` skew (`make eco-clocks`) |
 | SLVT share | 28% | 3.06% | 2.78% | 2.78% (`make design-figures`) |
 | Static drop per rail | 3% | 1.22% VDD, 1.88% VSS | 1.22%, 1.88% | 1.22%, 1.88% (`ir`) |
-| DRC and routing markers | none | none | none | none (`drc`, `routing`; further draws in `runs/drc_windows.rst`) |
+| DRC and routing markers | none | none | none; 15 further draws passed and reached all 247 windows | none; 11 further draws passed and reached all 228 windows that hold logic cells, 235 of 247 (`drc`, `routing`; `runs/drc_windows.rst`, Release 1.2) |
 | Rate switch on the routed netlist, two phase sets | pass | one set, passed | passed | passed (`make rate-switch`, `make eco-rate-switch`) |
 | Hand-off views against the netlist | within 5 ps | within 2.9 ps | | within 3.0 ps in all nine modes and corners (`res1_ready` setup at SS); the bounds table within 0.05 ps (`make handoff-check`) |
 | Line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% (`coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 27 of 30 | 27 of 30 (`mutants`) |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (`mutants`) |
 | Power, workload | | 90.52 mW | 90.57 mW | 90.57 mW (`power`) |
 
 The register files have a typical view only, so every figure that rests on
@@ -72,11 +75,18 @@ Open items:
   core reset) by counting gated clock edges, but it does not count in the
   draw, since the sign-off's bench may not look inside the design
   (`runs/mutants.rst`, Tests for the survivors of the gated queues' draw).
-- The sign-off's DRC draws reach only part of the die's windows. On the
-  release 1.1 layout the default draw of run 11 and eight further seeds
-  passed and reached 185 of the 247 windows, and the other 62 are unchecked
-  by the sign-off's deck. On release 1.0.1, 34 draws had reached 226
-  (`runs/drc_windows.rst`).
+- The sign-off's DRC checks 50 of the 247 windows a draw. On release 1.2
+  the default draw of each whole sign-off and seeded draws reached every
+  window that holds logic cells on both layouts. On the changed layout 12
+  windows were not reached: six hold fill and tap cells only and six lie
+  under the register files, and the sign-off's deck has not checked them
+  there (`runs/drc_windows.rst`, Release 1.2).
+
+- The spare groups take 1.49% of the cell area, against the plan's "about
+  1%". The plan's estimate counted the 20 um grid alone; its rules that
+  every register lie within 15 um of a group and that the grid be closer at
+  the control blocks add 12 groups on this floorplan (floorplan, Spare
+  cells).
 
 Known weaknesses, not closed by any check:
 
@@ -101,8 +111,9 @@ Known weaknesses, not closed by any check:
   does not repair with spares by itself: a miss would be mended by adding a
   spare delay cell or buffer to `eco/layout_patch.tcl`. The change of
   release 1.2 met timing and needed none.
-- The change's new flop at the edge of its `pclk` leaf moved the `pclk` skew
-  by 1.8 ps at SS, close to the 2 ps allowed for a change.
+- The change's new flop at the edge of its `pclk` leaf moved the APB
+  domain's latest arrival by 1.9 ps and its skew by 1.8 ps at SS, close to
+  the 2 ps allowed for a change.
 - The two start-state runs stand in the sign-off's second bench list
   (`[[extra_bench]]`), which counts for coverage and mutants but not at a
   release, because the gate-level check gives every run its own start state
@@ -131,7 +142,8 @@ Known weaknesses, not closed by any check:
 
 The whole sign-off runs are recorded in `runs/signoff_whole.rst`.
 `runs/signoff.csv` holds the base's figures and the change's, each written by
-a `--record` run in the working tree on the layouts of run 12.
+a `--record` run in the working tree on the layouts that runs 12 and 13 built
+again.
 
 ## Building and testing
 
