@@ -54,7 +54,8 @@
       "+test=power_on",
       "+test=presetn_commit",
       "+test=presetn_commit_slow",
-      "+test=slow_link,slow_core,equal_clocks,end_fill_reset"
+      "+test=slow_link,slow_core,equal_clocks,end_fill_reset",
+      "+test=commit_done_set,commit_done_clear,commit_done_race,commit_done_refused,commit_done_irq,commit_done_presetn,commit_done_switch,commit_done_presetn_irq"
     ]
   },
   "spec": "doc/specification.rst",

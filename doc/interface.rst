@@ -207,7 +207,7 @@ written again, and it keeps the committed configuration that the lanes use.
      - 0
      - reset
      - bit 0 switch done, bit 1 over-size, bit 2 framing error, bit 3 commit
-       done (ECO of release 1.2)
+       done
    * - 0x020
      - ``BPP``
      - RW
@@ -265,7 +265,7 @@ written again, and it keeps the committed configuration that the lanes use.
      - ``COMMIT_DONE``
      - W1C
      - both lanes have loaded a commit; set in the cycle in which
-       ``COMMIT_PENDING`` falls (ECO of release 1.2)
+       ``COMMIT_PENDING`` falls
    * - 8, 9
      - ``OVER_SIZE0``, ``OVER_SIZE1``
      - W1C
@@ -278,9 +278,7 @@ written again, and it keeps the committed configuration that the lanes use.
 ``apb_irq`` is high while a status flag of bits 0, 6, 8 to 9 or 10 to 11 is
 set and its enable in ``IRQ_ENABLE`` (bit 0, 3, 1 or 2) is set.
 
-``COMMIT_DONE`` and bit 3 of ``IRQ_ENABLE`` belong to the design after the ECO
-of release 1.2, marked "ECO of release 1.2" in these tables. In release 1.1 and
-in the base of release 1.2 both bits are reserved. ``COMMIT_DONE`` is set at the
+``COMMIT_DONE`` is set at the
 end of the pclk cycle in which ``COMMIT_PENDING`` falls, so a read whose setup
 phase falls in that cycle shows both bits clear. Software that polls for the
 end of a commit reads ``COMMIT_DONE``, or waits for ``apb_irq`` with bit 3 of
@@ -301,7 +299,7 @@ Requests that meet
        values that it was given
    * - ``COMMIT`` while ``COMMIT_PENDING``
      - ``apb_pslverr``, ignored
-   * - ``COMMIT`` while ``COMMIT_PENDING`` (ECO of release 1.2)
+   * - ``COMMIT`` while ``COMMIT_PENDING``
      - the refused write does not set ``COMMIT_DONE``; the flag is set once,
        when both lanes have loaded the pending commit
    * - ``COMMIT`` during a slice
@@ -319,19 +317,19 @@ Requests that meet
    * - a flag set by hardware in the cycle in which software clears it
      - the flag stays set
    * - ``COMMIT_PENDING`` falls in the cycle in which software clears
-       ``COMMIT_DONE`` (ECO of release 1.2)
+       ``COMMIT_DONE``
      - ``COMMIT_DONE`` stays set
    * - ``presetn`` at any cycle around a ``COMMIT`` write
      - the commit is lost to the reset or taken whole, and each lane loads
        the old or the new configuration
-   * - ``presetn`` while a commit is pending (ECO of release 1.2)
+   * - ``presetn`` while a commit is pending
      - ``COMMIT_DONE`` and bit 3 of ``IRQ_ENABLE`` are cleared. If both lanes
        load the commit while ``presetn`` is asserted, ``COMMIT_DONE`` is set
        at the end of the first cycle after the reset is released, and
        ``apb_irq`` rises once bit 3 of ``IRQ_ENABLE`` is written again
    * - any reset during a switch or a pause
      - the switch completes and the pause holds; see the specification
-   * - ``COMMIT`` during a switch or a pause (ECO of release 1.2)
+   * - ``COMMIT`` during a switch or a pause
      - lanes between slices load it while the switch or pause goes on, and
        ``COMMIT_DONE`` is set as at any other time; ``SWITCH_DONE`` and
        ``COMMIT_DONE`` are cleared each on its own

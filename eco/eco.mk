@@ -5,9 +5,11 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_COPIED := rtl tb design.json
 ECO_THREADS ?= 4
 
-# the runs that the patch adds, and the register run that it changes
-ECO_RUNS := commit_done_set,commit_done_clear,commit_done_race,commit_done_refused,commit_done_irq,commit_done_presetn,commit_done_switch,commit_done_presetn_irq \
-	registers
+# A metal-only change brings eco/rtl.patch and eco/tb.patch, made against the
+# tree of the base that it changes, and names here the runs that its test patch
+# adds or changes (ECO_RUNS) and those that must fail on the base (ECO_SELFTEST_RUNS).
+# The stage was last run for release 1.2, whose change is now part of the RTL.
+ECO_RUNS ?=
 
 .PHONY: eco-sources eco-bench eco-bench-all eco-bench-selftest eco-edit eco-patches
 
@@ -37,6 +39,7 @@ endef
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 
 eco-bench: eco-sources
+	@test -n "$(strip $(ECO_RUNS))" || { echo "ECO_RUNS names no run"; exit 1; }
 	$(call eco_bench_build,$(ECO_BENCH_DIR),$(ECO_SRC)/tb,$(ECO_SRC)/rtl)
 	$(call bench_runs,$(ECO_BENCH_DIR)/obj/Vsapele_esm_tb,$(ECO_RUNS),$(ECO_BENCH_DIR))
 
@@ -47,10 +50,10 @@ eco-bench-all: eco-sources
 
 # the patched bench on the RTL of the work tree, where every new run must fail
 ECO_SELFTEST_DIR := $(ECO_DIR)/selftest
-ECO_SELFTEST_RUNS := commit_done_set commit_done_clear commit_done_race commit_done_refused commit_done_irq \
-	commit_done_presetn commit_done_presetn_irq commit_done_switch
+ECO_SELFTEST_RUNS ?=
 
 eco-bench-selftest: eco-sources
+	@test -n "$(strip $(ECO_SELFTEST_RUNS))" || { echo "ECO_SELFTEST_RUNS names no run"; exit 1; }
 	$(call eco_bench_build,$(ECO_SELFTEST_DIR),$(ECO_SRC)/tb,rtl)
 	@for run in $(ECO_SELFTEST_RUNS); do \
 		if $(MAKE) --no-print-directory eco-bench-run ECO_RUN_BIN=$(ECO_SELFTEST_DIR)/obj/Vsapele_esm_tb \

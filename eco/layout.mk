@@ -8,7 +8,8 @@ ECO_ENV = $(FLOW_ENV) ECO_OUT=$(ECO_LAYOUT_DIR) ECO_BASE_DB=$(FLOW_DIR)/final.od
 	eco-figures eco-clock-compare-selftest eco-masks eco-masks-selftest
 
 # The base is rebuilt from its own scripts; a final DEF that differs from the
-# one signed off stops the change before it starts.
+# one signed off stops the change before it starts. A change records its base's
+# SHA-256 in eco/base_def.sha256 and its edits in eco/layout_patch.tcl.
 $(ECO_LAYOUT_DIR)/base.ok: $(FLOW_DIR)/final.odb $(ECO_BASE_SHA)
 	@mkdir -p $(@D)
 	@rm -f $@
