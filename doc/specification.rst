@@ -210,7 +210,8 @@ Samples coded per cycle set the lane's rate. The design parameter
        substream, and the block's padding and fill
    * - P2
      - ``esm_pack``
-     - each substream's bit-offset update and funnel shift into its window
+     - each substream's bit-offset update and funnel shift into its window,
+       and the request-fill decision for the codes in P1
    * - P3
      - ``esm_pack``
      - merge into the word-assembly register, full words to the word queue
@@ -228,11 +229,32 @@ At 8 samples a cycle the coder takes two groups a cycle, so a beat takes two
 cycles and a block six. At 12 it takes three groups a cycle, groups of two
 components can share a cycle, and a block takes four.
 
+The residual input keeps the last, second-to-last and fill flags of the block
+in progress in registers, and tags each beat with them as it is accepted. The
+block counters are updated in the cycle after the beat that moves them, and
+the flags of the next block are taken from counts that settled a cycle
+earlier. No counter is loaded from the residual port, so a port signal passes
+only a few gates before it reaches a register.
+
+A component's codes always take two cycles, and the second part always comes
+on lane A. The one-cycle loop of the offset update in P2 is the addition of a
+registered code length to the substream's bit offset. Whether the request
+fill follows a component is decided in the cycle before its second part
+reaches P2, from the registered offset and the lengths of both parts. The
+number of words that an update completes comes from the registered offset and
+length.
+
 All complete words that hold a block's bits are written into the balance FIFOs
 within 10 cycles of the acceptance of the block's last beat, and its remaining
 bits are in the word-assembly registers. Padding and fill after the block are
 not the block's bits. An assertion in the lane checks this bound at both
-settings.
+settings. The schedule behind the beat buffer does not depend on the data. At
+8 samples a cycle the last codes of a block reach P2 five cycles after its
+last beat is accepted, their complete words enter the word queue in the next
+cycle, and the queue writes one word a cycle into the balance FIFO. The front
+unit bench measures a worst case of 10 cycles at both settings. Deciding the
+fill a cycle ahead and updating the counters a cycle late added no cycle to
+this path, and the worst case was 10 cycles before these changes as well.
 
 Throughput at six cycles a block is 3.0 Gpixel/s at 1.125 GHz while the coded
 data fits the link: 64 bits at 500 MHz carry 10.6 bits per pixel at that rate.
@@ -248,6 +270,83 @@ less the words that the beats in flight can still add, while the request queue
 or the output FIFO has no room for a block, during a reset and during a rate
 switch. A stalled link therefore stops the residual port and loses nothing.
 Balance FIFO overflow is an assertion.
+
+Multiplexer and output FIFO
+---------------------------
+
+The pack pushes each request step into the multiplexer's request queue of 40
+entries as soon as it has computed the step. The multiplexer takes one step at
+a time and issues its words from the balance FIFOs in request order, one word a
+cycle, as each word becomes available. It loads the next queued step in the
+cycle in which the current step issues its last word. An issued word is read
+in M2 and held in M3. It is written into the output FIFO of 64 words only
+when the next word reaches M2 or the slice's last step has marked it as the
+last word, because its last flag is not known before. The output FIFO's output
+stage holds one more word on the link side.
+
+Last flag
+~~~~~~~~~
+
+The last word of a slice is the last word of its last step. A last step that
+requests no word (an empty last step) passes the flag to the word issued before
+it. That word is normally still in M2 when the empty step is loaded, and the
+flag moves with it into M3. If the empty step is loaded after the word has
+moved on, the multiplexer sets the flag on the word waiting in M3.
+
+The lane never loads an empty last step that late. If step ``N - 2`` is empty,
+``R_{N-2}(s) = R_{N-3}(s)`` in every substream. Step ``N - 3`` then requests at
+least one word of substream 0, because two blocks add at least 96 header bits
+to it and so ``R_{N-2}(0) > R_{N-4}(0)``. The last of these words ends at bit
+``R_{N-2}(0)``, at least 245 bits past ``P_{N-2}(0)``, while block ``N - 1``
+adds at most 48 header bits and 141 bits of padding to substream 0. The word
+is therefore completed by the end fill. Substream 0 is issued first within a
+step, so the last word of step ``N - 3`` is issued only after that end fill
+has reached the balance FIFO.
+
+The pack pushes a block's step three cycles after the block's header enters
+it, and starts the end fill two cycles after the last block's header enters
+it. Headers of consecutive blocks are at least one block apart, four cycles at
+12 samples a cycle and six at 8. The fill's first word then needs three cycles
+to become readable in the balance FIFO. Step ``N - 2`` is therefore in the
+request queue at least five cycles (seven at 8 samples a cycle) before the
+last word of step ``N - 3`` can be issued, and the empty step always finds that
+word in M2. The branch for a word in M3 is kept so that the multiplexer closes
+a slice correctly for any timing of steps and words at its own ports. The
+multiplexer's unit bench drives such late steps.
+
+Slice-size record
+~~~~~~~~~~~~~~~~~
+
+The output FIFO keeps the word count ``W`` of each slice in a record of four
+entries. An entry is written with the slice's first word and is released when
+the link side takes that word from the output stage. The record's pointers
+cross between the clocks in Gray code, through synchronizers of the same delay
+as those of the FIFO's pointers. The multiplexer holds a slice's first word in
+its balance FIFO while all four entries are in use.
+
+Each entry in use, as the core sees it, therefore belongs to a first word among
+the words that the FIFO counts as used and the word in its output stage, which
+are at most 65 consecutive words. The smallest slice has eight blocks (a width
+of 64 pixels and a height of 2 lines). It requests 16 words in step -1 and six
+more of substream 0 by step 6, since ``R_6(0)`` is at least
+``64 * ceil((7 * 48 + 245) / 64) = 640`` bits, so every slice writes at least
+22 words. Four first words span at least ``3 * 22 + 1 = 67`` words, and at most
+three entries are in use. None of these figures depends on
+``SAMPLES_PER_CYCLE``, so three entries are needed at 8 and at 12 samples a
+cycle. Three are reached, for example, by slices of eight blocks behind a
+stalled link.
+
+The record has four entries, the next power of two, because the Gray-coded
+pointers wrap correctly only at a power of two. In the lane the hold on a
+first word never acts. It is kept because the multiplexer's ports also accept
+slices of step -1 alone, 16 words, which fill the record. Without the guard
+the record would still not overflow on such slices, but only by one word. A
+first word is written only once the word after it has been issued, so a fifth
+first word and the word after it span at least ``4 * 16 + 2 = 66`` words from
+the oldest first word in use, against the 65 of the FIFO and its output stage.
+A record synchronizer that resolved a cycle after the FIFO's would remove that
+word of margin. The multiplexer's unit bench holds first words on a full record
+with such slices.
 
 Clocks and modes
 ----------------
