@@ -1,8 +1,21 @@
-# core sources
-create_clock -name clk_a -period 888.9 [get_ports clk_a]
-create_clock -name clk_b -period 1777.8 [get_ports clk_b]
-set_clock_uncertainty -setup 26.7 [get_clocks clk_a]
-set_clock_uncertainty -setup 53.4 [get_clocks clk_b]
+# core sources of the grade, setup uncertainty 3% of the period
+if {$constraint_grade eq "1350"} {
+    set core_period_a 740.7
+    set core_period_b 1481.5
+    set core_setup_a 22.2
+    set core_setup_b 44.4
+} elseif {$constraint_grade eq "1125"} {
+    set core_period_a 888.9
+    set core_period_b 1777.8
+    set core_setup_a 26.7
+    set core_setup_b 53.4
+} else {
+    error "unknown grade $constraint_grade"
+}
+create_clock -name clk_a -period $core_period_a [get_ports clk_a]
+create_clock -name clk_b -period $core_period_b [get_ports clk_b]
+set_clock_uncertainty -setup $core_setup_a [get_clocks clk_a]
+set_clock_uncertainty -setup $core_setup_b [get_clocks clk_b]
 
 # link sources
 create_clock -name lnk_a -period 2000 [get_ports lnk_a]

@@ -1,4 +1,5 @@
 set constraint_mode flow
+set constraint_grade 1350
 set constraint_dir [file dirname [info script]]
 
 source $constraint_dir/clocks.sdc

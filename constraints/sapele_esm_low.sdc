@@ -1,4 +1,5 @@
 set constraint_mode low
+set constraint_grade 1125
 set constraint_dir [file dirname [info script]]
 
 source $constraint_dir/clocks.sdc

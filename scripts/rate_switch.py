@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Run both rate switches on a routed netlist in the simulator, once in each
-phase set of the sources, and judge the clock-mux phases, merged pulses, the
-switch times and the words on both links."""
+"""Run both rate switches on a routed netlist in the simulator at the clock
+periods of one speed grade, once in each phase set of the sources, and judge
+the clock-mux phases, merged pulses, the switch times and the words on both
+links."""
 
 import argparse
 import glob
@@ -48,6 +49,7 @@ EMPTY = re.compile(r"(TAPCELL|FILLER|DECAP)\w*$")
 CHECKS = {1: ("phases", "merged", "switch", "words", "run"),
           2: ("phases", "merged", "placement", "switch", "words", "run")}
 PHASE_SETS = (1, 2)
+GRADES = (1125, 1350)
 BAD_INPUTS = (("overlap", 1, "phases"), ("late", 1, "switch"), ("flip", 1, "words"),
               ("merge", 2, "merged"), ("shift", 2, "placement"))
 FIGURES = {"phases": r"^phases .*$", "merged": r"^merged .*$", "placement": r"^placement switch 0 .*$",
@@ -185,7 +187,8 @@ def prepare(args):
 
 def run_bench(args, sources, phase_set, bad, log):
     command = shlex.split(args.simulator) + sources + ["+case=%s/" % os.path.abspath(args.case),
-                                                       "+phases=%d" % phase_set, "+bad=%s" % bad]
+                                                       "+grade=%d" % args.grade, "+phases=%d" % phase_set,
+                                                       "+bad=%s" % bad]
     with open(log + ".cmd", "w") as handle:
         handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
     start = time.time()
@@ -203,7 +206,7 @@ def verdicts(text):
     return found
 
 
-def report(text, status, seconds, log, phase_set):
+def report(text, status, seconds, log, grade, phase_set):
     problems = []
     for line in re.findall(r"^(source .*|rate lane .*|phases .*|merged .*|placement .*|switch \d+ .*|words .*|cycles .*)$",
                            text, re.M):
@@ -222,8 +225,8 @@ def report(text, status, seconds, log, phase_set):
     if not re.search(r"^words lane 0 compared [1-9]", text, re.M) or \
             not re.search(r"^words lane 1 compared [1-9]", text, re.M):
         problems.append("no words compared")
-    if not re.search(r"^rate switch run, .* phase set %d," % phase_set, text, re.M):
-        problems.append("the bench did not run phase set %d" % phase_set)
+    if not re.search(r"^rate switch run, .* grade %d MHz, phase set %d," % (grade, phase_set), text, re.M):
+        problems.append("the bench did not run phase set %d of the %d MHz grade" % (phase_set, grade))
     if status != 0 or not re.search(r"^RATE SWITCH PASS$", text, re.M):
         problems.append("the simulation did not pass (exit %d)" % status)
     print("simulator exit %d after %.0f s, log %s" % (status, seconds, log))
@@ -239,6 +242,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the bench on a netlist")
     parser.add_argument("--bench", default="tb/rate_switch/rate_switch_tb.sv")
+    parser.add_argument("--grade", type=int, choices=GRADES, required=True, help="speed grade, clk_a in MHz")
     parser.add_argument("--case", default="tests/cases/workload_8bpp")
     parser.add_argument("--models", nargs="*", default=sorted(glob.glob("rtl/models/*.v")))
     parser.add_argument("--top", default="sapele_esm")
@@ -267,12 +271,12 @@ def main():
         problems = 0
         for phase_set, log, status, text, seconds in runs:
             print("phase set %d" % phase_set)
-            problems += len(report(text, status, seconds, log, phase_set))
+            problems += len(report(text, status, seconds, log, args.grade, phase_set))
         if problems:
             print("FAIL rate switch: %d problems" % problems)
             return 1
-        print("PASS rate switch: phases, merged pulses, first-edge placement, switch times and words on both lanes, "
-              "phase sets 1 and 2")
+        print("PASS rate switch at %d MHz: phases, merged pulses, first-edge placement, switch times and words on "
+              "both lanes, phase sets 1 and 2" % args.grade)
         return 0
 
     missed = 0
@@ -288,7 +292,8 @@ def main():
                 for index, count in enumerate(counts.get(mux, [0] * 4)):
                     if count == 0:
                         unmerged.append("%s switch %d" % (mux, index))
-        if ended and found.get(check) == "FAIL" and status != 0 and not unmerged:
+        graded = re.search(r"^rate switch run, .* grade %d MHz," % args.grade, text, re.M)
+        if ended and graded and found.get(check) == "FAIL" and status != 0 and not unmerged:
             print("selftest: %s (phase set %d) fails check %s: %s (%.0f s)"
                   % (bad, phase_set, check, first.group(1) if first else "", seconds))
             for line in re.findall(FIGURES[check], text, re.M):
@@ -301,9 +306,9 @@ def main():
             if unmerged:
                 print("  no merged pulse after %s" % ", ".join(unmerged))
     if missed:
-        print("FAIL rate switch selftest: %d of %d bad inputs pass their check" % (missed, len(runs)))
+        print("FAIL rate switch selftest at %d MHz: %d of %d bad inputs pass their check" % (args.grade, missed, len(runs)))
         return 1
-    print("PASS rate switch selftest: every check fails on its bad input")
+    print("PASS rate switch selftest at %d MHz: every check fails on its bad input" % args.grade)
     return 0
 
 

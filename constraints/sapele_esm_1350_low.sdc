@@ -1,0 +1,8 @@
+set constraint_mode low
+set constraint_grade 1350
+set constraint_dir [file dirname [info script]]
+
+source $constraint_dir/clocks.sdc
+source $constraint_dir/modes.sdc
+source $constraint_dir/ports.sdc
+source $constraint_dir/crossings.sdc
