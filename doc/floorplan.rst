@@ -49,6 +49,13 @@ The estimate of 7,400 um2 of cells and 2,700 um2 of macros gave about
 176 x 117 um. The synthesized cells with their scan twins take 4% more, and
 the die grew by the same share.
 
+From release 2.0 the die is fixed at release 1.2's size in the flow's settings,
+so that both speed grades drop into the same place on the SoC. The floorplan
+step then sets the core inside the margin and reports the starting
+utilization, which the place check holds to 48% within one point. The
+1.35 GHz netlist after the scan swap, spares included, may therefore grow by
+at most 113 um2 over release 1.2's 7,848 um2.
+
 Lanes
 -----
 
@@ -125,6 +132,11 @@ Pins
 
 The pins are placed by port name, in regions of their edge, on M4 and M6 for
 the west and east edges and on M5 and M7 for the north and south edges.
+From release 2.0 the floorplan step places every signal pin exactly as in
+release 1.2's base layout, from the pin table that ``make pin-table`` wrote
+from it (``signoff/pins_release_1.2.csv``), and ``make pin-compare`` holds the
+final layout's outline and pins to that table. The regions below are those in
+which the pins of release 1.2 were placed.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +381,9 @@ through a buffer and a small tree of their own, so that no port drives
 registers without a tree.
 
 ``make clock-report`` measures the insertion from each clock port to every
-register and register-file clock pin, mux included, in each mode at the slow
-and fast corners, with the constraints' derates. Insertion is the late arrival
+register and register-file clock pin, mux included, in each mode of both
+speed grades at the slow, typical and fast corners, with the constraints'
+derates. Insertion is the late arrival
 of the rising edge, and skew is the spread of those arrivals over a domain.
 The mux's own flops are listed apart and are not counted in a domain's skew.
 The report fails when ``clk_a``, ``clk_b``, ``lnk_a``, ``lnk_b`` or ``pclk``
@@ -549,6 +562,14 @@ cell area of 8,387.9 um2, and the starting utilization rises from 47.91% to
 48.48%. The plan's estimate of 45 groups and 1.1% counted the grid alone.
 ``make spare-reach`` measures the reach: every register lies within 14.8 um of
 a group and 14.4 um of a spare flop (base of release 1.2).
+
+From release 2.0 the spare stage starts from release 1.2's 58 groups, whose
+points ``make spare-points`` took from that layout as the mean origin of each
+group's cells (``flow/spare_points.csv``), and adds a group only for a
+register still beyond reach. It adds groups until every register lies within
+14.5 um of one after global placement, since legalization and repair still
+move registers. The routed layout of release 2.0 holds the 58 groups within 0.63 um of
+their places in release 1.2 (0.18 um on average) and two more for reach.
 
 .. figure:: images/spares.png
    :width: 80%

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair_setup.tcl
 source flow/clock_root.tcl
 set_thread_count $::env(THREADS)
 
@@ -221,7 +222,7 @@ source flow/lockup_paths.tcl
 
 # setup and hold at both corners
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_by_threshold $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_cells

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair_setup.tcl
 set_thread_count $::env(THREADS)
 
 # The functional pass works on the routed database and the shift pass on its
@@ -125,7 +126,7 @@ if {$repair_limits} {
     repair_design
 }
 if {$repair_setup} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_setup_by_threshold $eco_setup_margin
 }
 if {$repair_hold} {
     unset_dont_use $hold_cells

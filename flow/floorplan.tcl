@@ -37,15 +37,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# die from the area, 1.5:1 with the long side east-west
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set margin_difference [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
-set core_height [expr {(-$margin_difference + sqrt($margin_difference ** 2 + 4.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
-set rows [expr {round($core_height / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set core_width [expr {round(($die_aspect * $die_height - 2.0 * $core_margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
+# fixed die, rows and sites inside the margin
+set core_height [expr {floor(($die_height - 2.0 * $core_margin) / $row_height + 1e-9) * $row_height}]
+set core_width [expr {floor(($die_width - 2.0 * $core_margin) / $site_width + 1e-9) * $site_width}]
 puts [format "floorplan: cells %.1f um2 after scan swap, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f %%" \
     $die_width $die_height $core_width $core_height \
@@ -76,24 +70,60 @@ proc port_names {pattern} {
     return $names
 }
 
-set north_lane [format "%.2f-%.2f" [expr {$middle_y + 4.0}] [expr {$die_height - $pin_corner_avoidance}]]
-set south_lane [format "%.2f-%.2f" $pin_corner_avoidance [expr {$middle_y - 4.0}]]
-set center_x [format "%.2f-%.2f" [expr {$middle_x - 3.0}] [expr {$middle_x + 3.0}]]
-set center_y [format "%.2f-%.2f" [expr {$middle_y - 3.0}] [expr {$middle_y + 3.0}]]
-set west_half [format "%.2f-%.2f" $pin_corner_avoidance [expr {$middle_x - 4.0}]]
+# signal pins as release 1.2 placed them, so that every later layout drops
+# into its place; the table gives each shape relative to its pin's placement
+if {[info exists pin_table_file]} {
+    set table [open $pin_table_file]
+    set placed_pins 0
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "units,*" $line] || [string match "die,*" $line]} {
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 12 || [lindex $fields 0] ne "pin"} {
+            error "floorplan: unparsed line in $pin_table_file: $line"
+        }
+        lassign $fields - name direction port layer left bottom right top x y orientation
+        if {$name in {VDD VSS}} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || $port != 1 || $orientation ne "N"} {
+            error "floorplan: pin $name port $port $orientation does not fit this netlist"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[$db getTech] findLayer $layer] \
+            [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+        $bpin setPlacementStatus PLACED
+        incr placed_pins
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [llength [$bterm getBPins]] == 0} {
+            error "floorplan: pin [$bterm getName] is not in $pin_table_file"
+        }
+    }
+    puts "floorplan: $placed_pins pins from $pin_table_file"
+} else {
+    set north_lane [format "%.2f-%.2f" [expr {$middle_y + 4.0}] [expr {$die_height - $pin_corner_avoidance}]]
+    set south_lane [format "%.2f-%.2f" $pin_corner_avoidance [expr {$middle_y - 4.0}]]
+    set center_x [format "%.2f-%.2f" [expr {$middle_x - 3.0}] [expr {$middle_x + 3.0}]]
+    set center_y [format "%.2f-%.2f" [expr {$middle_y - 3.0}] [expr {$middle_y + 3.0}]]
+    set west_half [format "%.2f-%.2f" $pin_corner_avoidance [expr {$middle_x - 4.0}]]
 
-set_io_pin_constraint -region left:$north_lane -pin_names [port_names res0_*]
-set_io_pin_constraint -region left:$south_lane -pin_names [port_names res1_*]
-set_io_pin_constraint -region right:$north_lane -pin_names [port_names dsi0_*]
-set_io_pin_constraint -region right:$south_lane -pin_names [port_names dsi1_*]
-set_io_pin_constraint -region right:$center_y -pin_names [port_names {lnk_a lnk_b link_rst_n}]
-set_io_pin_constraint -region top:$center_x -pin_names [port_names {clk_a clk_b scan_clk core_rst_n}]
-set_io_pin_constraint -region top:$west_half -pin_names [port_names {scan_en scan_mode scan_in* scan_out*}]
-set_io_pin_constraint -region bottom:$west_half -pin_names [port_names {apb_* pclk presetn}]
-place_pins \
-    -hor_layers $pin_layers_horizontal \
-    -ver_layers $pin_layers_vertical \
-    -corner_avoidance $pin_corner_avoidance
+    set_io_pin_constraint -region left:$north_lane -pin_names [port_names res0_*]
+    set_io_pin_constraint -region left:$south_lane -pin_names [port_names res1_*]
+    set_io_pin_constraint -region right:$north_lane -pin_names [port_names dsi0_*]
+    set_io_pin_constraint -region right:$south_lane -pin_names [port_names dsi1_*]
+    set_io_pin_constraint -region right:$center_y -pin_names [port_names {lnk_a lnk_b link_rst_n}]
+    set_io_pin_constraint -region top:$center_x -pin_names [port_names {clk_a clk_b scan_clk core_rst_n}]
+    set_io_pin_constraint -region top:$west_half -pin_names [port_names {scan_en scan_mode scan_in* scan_out*}]
+    set_io_pin_constraint -region bottom:$west_half -pin_names [port_names {apb_* pclk presetn}]
+    place_pins \
+        -hor_layers $pin_layers_horizontal \
+        -ver_layers $pin_layers_vertical \
+        -corner_avoidance $pin_corner_avoidance
+}
 
 # macros
 proc snap_down {value grid} {

@@ -1,6 +1,6 @@
 FLOW_DIR := $(BUILD)/flow
 FLOW_SDC ?= $(SYNTH_SDC)
-FLOW_SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
+FLOW_SHIFT_SDC ?= constraints/$(DESIGN)_1350_shift.sdc
 LAYOUT_THREADS = $(THREADS)
 
 # fast corner for hold, macros' typical view in both; the same issues as the
@@ -38,7 +38,7 @@ $(REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef flow/flow.mk
 	@test "$$(grep -c '$(REGFILE_GAP)' $@)" -eq 1 || { rm -f $@; echo "expected one gap obstruction in $@"; exit 1; }
 
 # floorplan, pins, macros and scan flops
-FLOORPLAN_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/floorplan.tcl signoff/pins_release_1.2.csv \
 	$(SYNTH_NETLIST) $(FLOW_SDC) $(REGFILE_LEF)
 
 $(FLOW_DIR)/floorplan.sha: FORCE | $(SYNTH_NETLIST) $(REGFILE_LEF)
@@ -61,7 +61,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
 pdn: $(FLOW_DIR)/pdn.odb
 
 # global placement, scan stitching, detailed placement
-PLACE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/clock_root.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/lockup_paths.tcl flow/place.tcl \
+PLACE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/clock_root.tcl flow/spares.tcl flow/spare_points.csv flow/scan_common.tcl flow/scan_stitch.tcl flow/lockup_paths.tcl flow/place.tcl \
 	$(FLOW_DIR)/pdn.sha
 
 $(FLOW_DIR)/place.sha: FORCE | $(FLOW_DIR)/pdn.odb
@@ -71,6 +71,15 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 	$(call layout_stage,place)
 
 place: $(FLOW_DIR)/place.odb
+
+# the spare groups' points of a layout whose groups later layouts keep; the
+# committed table is release 1.2's
+.PHONY: spare-points
+SPARE_POINTS_DEF ?= $(FLOW_DIR)/final.def
+SPARE_POINTS_SOURCE ?= $(SPARE_POINTS_DEF)
+
+spare-points:
+	python3 scripts/spare_points.py $(SPARE_POINTS_DEF) --out flow/spare_points.csv --source "$(SPARE_POINTS_SOURCE)"
 
 # trial of the core clock tree on the placed design
 CTS_TRIAL_INPUTS := flow/settings.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_memories.tcl \
@@ -86,7 +95,7 @@ cts-trial: $(FLOW_DIR)/cts_trial.odb
 
 # clock trees, then setup and hold repair at both corners
 CTS_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/clock_root.tcl flow/clock_trunk.tcl flow/clock_memories.tcl \
-	flow/lockup_paths.tcl flow/scan_common.tcl flow/scan_order.tcl flow/cts.tcl $(FLOW_DIR)/place.sha
+	flow/lockup_paths.tcl flow/scan_common.tcl flow/scan_order.tcl flow/repair_setup.tcl flow/cts.tcl $(FLOW_DIR)/place.sha
 
 $(FLOW_DIR)/cts.sha: FORCE | $(FLOW_DIR)/place.odb
 	$(call content_stamp,$(CTS_INPUTS),$(FAST_LIBS))
@@ -96,7 +105,10 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
 
 cts: $(FLOW_DIR)/cts.odb
 
-# insertion and skew of every domain, mode and corner; a miss fails the target
+# insertion and skew of every domain, mode and corner; a miss fails the target.
+# Both grades share the tree, and each of their modes is timed under its own
+# constraints.
+CLOCK_MODES ?= high low shift 1350_high 1350_low 1350_shift
 CLOCK_REPORT_DB ?= $(FLOW_DIR)/cts.odb
 CLOCK_PARASITICS ?= estimate
 CLOCK_SPEF ?= $(FLOW_DIR)/final.spef
@@ -109,7 +121,7 @@ CLOCK_LIMITED := clk_a clk_b lnk_a lnk_b pclk
 clock-report: $(CLOCK_REPORT_DB)
 	@rm -f $(CLOCK_REPORT)
 	@status=0; \
-	for mode in high low shift; do \
+	for mode in $(CLOCK_MODES); do \
 		for corner in $(CLOCK_CORNERS); do \
 			$(FLOW_ENV) CLOCK_DB=$(CLOCK_REPORT_DB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_TABLE=$(CLOCK_REPORT) \
 				CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
@@ -134,7 +146,7 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/shift_hold.sha
 shift-hold: $(FLOW_DIR)/shift_hold.odb
 
 # global route, repair on its wires, detailed route
-ROUTE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/route.tcl $(FLOW_DIR)/shift_hold.sha
+ROUTE_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/repair_setup.tcl flow/route.tcl $(FLOW_DIR)/shift_hold.sha
 
 $(FLOW_DIR)/route.sha: FORCE | $(FLOW_DIR)/shift_hold.odb
 	$(call content_stamp,$(ROUTE_INPUTS),$(FAST_LIBS))
@@ -148,7 +160,7 @@ route: $(FLOW_DIR)/route.odb
 # then in shift, and routes of what changed; a pass with nothing to repair
 # hands its database on as it is
 .PHONY: eco
-ECO_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/eco.tcl flow/extract.tcl $(FLOW_DIR)/route.sha
+ECO_INPUTS := $(LAYOUT_TIMER) flow/settings.tcl flow/lockup_paths.tcl flow/repair_setup.tcl flow/eco.tcl flow/extract.tcl $(FLOW_DIR)/route.sha
 
 $(FLOW_DIR)/eco.sha: FORCE | $(FLOW_DIR)/route.odb
 	$(call content_stamp,$(ECO_INPUTS),$(FAST_LIBS))
@@ -200,12 +212,12 @@ $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/final.odb flow/power.tcl flow/extrac
 power: $(FLOW_DIR)/power_sources.toml
 
 # hand-off views: GDS, abstract, netlist, parasitics of each corner, and a
-# timing view for each mode and corner and constraints for each mode, each
-# timing view in a session of its own
+# timing view for each mode and corner and constraints for each mode of both
+# speed grades, each timing view in a session of its own
 HANDOFF_DIR := $(BUILD)/handoff
-# release 1.2 hands over the layout after its metal-only change
-HANDOFF_LAYOUT ?= $(BUILD)/eco/layout
-HANDOFF_MODES := high low shift
+# the routed layout; a metal-only change hands over $(BUILD)/eco/layout instead
+HANDOFF_LAYOUT ?= $(FLOW_DIR)
+HANDOFF_MODES := high low shift 1350_high 1350_low 1350_shift
 HANDOFF_CORNERS := slow typical fast
 handoff_libs_slow = $(SLOW_LIBS)
 handoff_libs_typical = $(TYPICAL_LIBS)
@@ -219,12 +231,17 @@ $(HANDOFF_DIR)/$(DESIGN)_slow.spef: $(HANDOFF_LAYOUT)/final.gds flow/handoff_lay
 		> $(HANDOFF_DIR)/layout.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
 
+# a view's stem is its mode and corner; the corner is the last word, since a
+# mode of the 1.35 GHz grade (1350_high) holds an underscore itself
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
+
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_slow.spef flow/handoff_timing.tcl $(LAYOUT_TIMER) \
 		$(wildcard constraints/*.sdc)
 	@echo "hand-off timing view $*, log in $(HANDOFF_DIR)/timing_$*.log"
-	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
-		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
-		HANDOFF_LIBS="$(handoff_libs_$(word 2,$(subst _, ,$*)))" HANDOFF_TIMER=$(LAYOUT_TIMER) \
+	@$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_MODE=$(call handoff_mode,$*) \
+		HANDOFF_CORNER=$(call handoff_corner,$*) \
+		HANDOFF_LIBS="$(handoff_libs_$(call handoff_corner,$*))" HANDOFF_TIMER=$(LAYOUT_TIMER) \
 		$(LAYOUT_RUN) flow/handoff_timing.tcl \
 		> $(HANDOFF_DIR)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/timing_$*.log; exit 1; }
 
@@ -253,21 +270,22 @@ handoff-check: $(HANDOFF_VIEWS)
 	python3 scripts/handoff_check.py $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OPTIONS)
 
 # the check must fail on a timing view without one of its pins, on one whose
-# clock-to-output arcs of a port are 50 ps late, and on a wrong figure in the
-# integration notes' table of bounds without clock latency
+# clock-to-output arcs of a port are 50 ps late (one such view of each grade),
+# on constraints of the other grade, and on a wrong figure in either grade's
+# table of bounds without clock latency in the integration notes
 handoff-check-selftest: $(HANDOFF_VIEWS)
 	python3 scripts/handoff_check_selftest.py $(HANDOFF_DIR) $(BUILD)/handoff-check-selftest -- $(HANDOFF_CHECK_OPTIONS)
 
-# the integration notes' table of bounds without clock latency, from the last
-# make handoff-check
+# the integration notes' tables of bounds without clock latency, one a grade,
+# from the last make handoff-check
 handoff-bounds:
 	python3 scripts/bound_table.py $(HANDOFF_CHECK_DIR) doc/integration.rst $(if $(BOUND_RUN),--run '$(BOUND_RUN)')
 
 # insertion and skew of every domain, mode and corner on extracted wires, and
 # the table of the integration notes generated from them
 handoff-clocks:
-	$(MAKE) --no-print-directory eco-clocks
-	python3 scripts/clock_table.py $(BUILD)/eco/layout/clock_report.txt doc/integration.rst
+	$(MAKE) --no-print-directory signoff-clocks
+	python3 scripts/clock_table.py $(FLOW_DIR)/clock_report_final.txt doc/integration.rst
 
 # pictures for the documents; the viewer writes an image only when a plain
 # session opens it, so the picture run leaves out -gui
@@ -290,14 +308,14 @@ doc/images/placement.png: $(FLOW_DIR)/place.odb scripts/picture.tcl
 doc/images/layout.png: $(FLOW_DIR)/final.odb scripts/picture.tcl
 	$(call picture,$(FLOW_DIR)/final.def,$@)
 
-# the spare groups of the base, and the change of release 1.2 on its spares
+# the spare groups, and a metal-only change on its spares
 doc/images/spares.png: $(FLOW_DIR)/place.odb scripts/picture.tcl
 	$(call picture,$(FLOW_DIR)/place.def,$@,PICTURE_HIGHLIGHT='spare_*')
 
 doc/images/change.png: $(BUILD)/eco/layout/final.def scripts/picture.tcl
 	$(call picture,$(BUILD)/eco/layout/final.def,$@,PICTURE_HIGHLIGHT='$(shell cut -d , -f 1 $(BUILD)/eco/layout/spares_used.csv 2>/dev/null | tail -n +2 | tr '\n' ' ')' PICTURE_AREA='74 0 98 36' PICTURE_NETS='eco_*')
 
-pictures: doc/images/floorplan.png doc/images/placement.png doc/images/layout.png doc/images/spares.png doc/images/change.png
+pictures: doc/images/floorplan.png doc/images/placement.png doc/images/layout.png doc/images/spares.png
 
 # floorplan and scan targets on the placed design
 PLACE_CHECK_OPTIONS = --platform $(PLATFORM_DIR) --die-aspect 1.5 --aspect-tolerance 0.02 \
@@ -344,6 +362,7 @@ POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
 POWER_SDC ?= constraints/$(DESIGN)_high.sdc
 POWER_GROUPS_DIR ?= $(FLOW_DIR)/power_groups
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
 
 power-groups: $(POWER_DB)
 	@mkdir -p $(POWER_GROUPS_DIR)
@@ -351,5 +370,36 @@ power-groups: $(POWER_DB)
 	@$(FLOW_ENV) POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_SDC) \
 		POWER_OUT=$(POWER_GROUPS_DIR) $(LAYOUT_RUN) scripts/power_groups.tcl > $(POWER_GROUPS_DIR)/layout.log 2>&1 \
 		|| { tail -20 $(POWER_GROUPS_DIR)/layout.log; exit 1; }
-	python3 scripts/power_groups.py $(POWER_GROUPS_DIR) --report $(POWER_REPORT) --config signoff/$(DESIGN).limits.toml \
+	python3 scripts/power_groups.py $(POWER_GROUPS_DIR) --report $(POWER_REPORT) --config $(POWER_LIMITS) \
+		--liberty $(TYPICAL_CELL_LIBS) \
 		$(if $(POWER_RUN),--run '$(POWER_RUN)')
+
+# standard-cell power of one power-groups result against a reference result,
+# by group and by threshold, held to the grade's increase limit
+.PHONY: power-compare
+POWER_AFTER ?= $(POWER_GROUPS_DIR)
+POWER_INCREASE_LIMIT ?= 30
+POWER_NAMES ?= before after
+
+power-compare:
+	@test -n "$(POWER_BEFORE)" || { echo "FAIL power compare: POWER_BEFORE names no power-groups result"; exit 1; }
+	python3 scripts/power_compare.py $(POWER_BEFORE) $(POWER_AFTER) --limit-percent $(POWER_INCREASE_LIMIT) \
+		--names $(POWER_NAMES) --out $(POWER_AFTER)/compare.rst
+
+# the worst path to each setup endpoint under a slack limit in ps, grouped by unit,
+# path kind and logic depth, in one mode at the slow corner
+.PHONY: endpoint-classes
+CLASSES_DB ?= $(FLOW_DIR)/place.odb
+CLASSES_SDC ?= constraints/$(DESIGN)_1350_high.sdc
+CLASSES_SPEF ?=
+CLASSES_SLACK ?= 100
+CLASSES_IDEAL ?= $(if $(filter %/place.odb,$(CLASSES_DB)),1,0)
+CLASSES_DIR ?= $(FLOW_DIR)/classes
+
+endpoint-classes: $(CLASSES_DB)
+	@mkdir -p $(CLASSES_DIR)
+	@$(FLOW_ENV) CLASSES_DB=$(CLASSES_DB) CLASSES_SDC=$(CLASSES_SDC) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_SLACK=$(CLASSES_SLACK) CLASSES_IDEAL=$(CLASSES_IDEAL) \
+		CLASSES_REPORT=$(CLASSES_DIR)/paths.rpt $(LAYOUT_RUN) scripts/endpoint_classes.tcl > $(CLASSES_DIR)/classes.log 2>&1 \
+		|| { tail -20 $(CLASSES_DIR)/classes.log; exit 1; }
+	@grep -E '^classes' $(CLASSES_DIR)/classes.log
+	python3 scripts/endpoint_classes.py $(CLASSES_DIR)/paths.rpt --rst $(CLASSES_DIR)/classes.rst

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/repair_setup.tcl
 set_thread_count $::env(THREADS)
 
 read_db $out_dir/shift_hold.odb
@@ -32,7 +33,7 @@ puts [format "timing: global route, worst setup slack %.1f ps" [expr {[sta::wors
 puts [format "timing: global route, worst hold slack %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_by_threshold $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_cells

@@ -48,6 +48,18 @@ proc chain_head {port} {
     error "no scan input behind [$port getName]"
 }
 
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# A buffer whose output also feeds logic, such as one that repair put on the
+# last flop's output, stays on its net, and the chain's end is cut behind it.
 proc chain_tail {port} {
     set sink $port
     set net [$port getNet]
@@ -62,6 +74,9 @@ proc chain_tail {port} {
         }
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             break
+        }
+        if {[net_loads $net] > 1} {
+            return $sink
         }
         set sink [$inst findITerm A]
         set net [$sink getNet]

@@ -18,8 +18,9 @@ set row_height 0.270
 set site_width 0.054
 
 # floorplan
-set target_utilization 0.48
-set die_aspect 1.5
+# release 1.2's die, which both grades keep so that the block stays a drop-in
+set die_width 183.492
+set die_height 122.310
 set core_margin 1.08
 set macro_halo 1.08
 # macro corners on the M4 pitch put every macro pin on a track
@@ -30,6 +31,8 @@ set pair_channel 15.12
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_avoidance 3.0
+# the pins of release 1.2, which both grades keep
+set pin_table_file signoff/pins_release_1.2.csv
 
 # the scan flop of each plain flop, QN to QN, so every chain inverts
 set scan_twins {
@@ -84,6 +87,8 @@ set dont_use_cells {
     DFFASRHQNx1_ASAP7_75t_*
     ICG*_ASAP7_75t_*
 }
+# the threshold that setup repair takes last
+set slvt_cells {*_ASAP7_75t_SL}
 
 # spare groups, placed after global placement on a grid over the free rows;
 # flops first, then gates, each with the tie level that its inputs take
@@ -92,6 +97,11 @@ set spare_dense_grid 10.0
 set spare_dense_prefixes {u_regs. u_core_ctrl. u_link_ctrl. u_core_mux. u_link_mux. u_pclk_mux.}
 set spare_dense_registers 12
 set spare_reach 15.0
+# Groups are added until every register lies this much nearer, because legal
+# placement and repair still move registers after the spare stage.
+set spare_reach_margin 0.5
+# the groups of release 1.2, so that a later layout keeps them
+set spare_points_file flow/spare_points.csv
 set spare_group {
     flop  SDFHx1_ASAP7_75t_R   2 low
     inv   INVx1_ASAP7_75t_R    2 low

@@ -83,22 +83,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the coarse grid over the core
-set points {}
-set grid [expr {round($spare_grid * $dbu)}]
-set columns [expr {max(1, round(double([$core dx]) / $grid))}]
-set rows [expr {max(1, round(double([$core dy]) / $grid))}]
-for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-        set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
-        set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
-        if {[spare_point_free $x $y]} {
-            lappend points [list $x $y]
-        }
-    }
-}
-set coarse [llength $points]
-
 proc nearest_group {x y} {
     global points
     set best 1e9
@@ -109,31 +93,67 @@ proc nearest_group {x y} {
     return $best
 }
 
-# a finer grid where the control blocks' registers gather
-set grid [expr {round($spare_dense_grid * $dbu)}]
-set columns [expr {max(1, round(double([$core dx]) / $grid))}]
-set rows [expr {max(1, round(double([$core dy]) / $grid))}]
-for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-        set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
-        set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
-        set near 0
-        foreach register $control_registers {
-            lassign $register rx ry
-            if {[distance_um $x $y $rx $ry] <= $spare_dense_grid / 2.0} {
-                incr near
-            }
-        }
-        if {$near < $spare_dense_registers || [nearest_group $x $y] < $spare_dense_grid * 0.7} {
-            continue
-        }
-        set point [spare_free_near $x $y]
-        if {$point ne {}} {
-            lappend points $point
+# release 1.2's groups, which later layouts keep
+set points {}
+set kept 0
+set coarse 0
+set dense 0
+if {[info exists spare_points_file]} {
+    set table [open $spare_points_file]
+    foreach line [split [read $table] "\n"] {
+        if {[regexp {^(\d+),(-?\d+),(-?\d+)$} $line -> index x y]} {
+            lappend points [list $x $y]
+        } elseif {$line ne "" && ![string match "#*" $line] && $line ne "group,x,y"} {
+            error "spares: unparsed line in $spare_points_file: $line"
         }
     }
+    close $table
+    set kept [llength $points]
+    if {$kept == 0} {
+        error "spares: no group in $spare_points_file"
+    }
+} else {
+    # the coarse grid over the core
+    set grid [expr {round($spare_grid * $dbu)}]
+    set columns [expr {max(1, round(double([$core dx]) / $grid))}]
+    set rows [expr {max(1, round(double([$core dy]) / $grid))}]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
+            set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
+            if {[spare_point_free $x $y]} {
+                lappend points [list $x $y]
+            }
+        }
+    }
+    set coarse [llength $points]
+
+    # a finer grid where the control blocks' registers gather
+    set grid [expr {round($spare_dense_grid * $dbu)}]
+    set columns [expr {max(1, round(double([$core dx]) / $grid))}]
+    set rows [expr {max(1, round(double([$core dy]) / $grid))}]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
+            set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
+            set near 0
+            foreach register $control_registers {
+                lassign $register rx ry
+                if {[distance_um $x $y $rx $ry] <= $spare_dense_grid / 2.0} {
+                    incr near
+                }
+            }
+            if {$near < $spare_dense_registers || [nearest_group $x $y] < $spare_dense_grid * 0.7} {
+                continue
+            }
+            set point [spare_free_near $x $y]
+            if {$point ne {}} {
+                lappend points $point
+            }
+        }
+    }
+    set dense [expr {[llength $points] - $coarse}]
 }
-set dense [expr {[llength $points] - $coarse}]
 
 # a group at each register still beyond reach, the farthest first
 set filled 0
@@ -148,7 +168,7 @@ while {1} {
             set worst_point $register
         }
     }
-    if {$worst <= $spare_reach} {
+    if {$worst <= $spare_reach - $spare_reach_margin} {
         break
     }
     set point [spare_free_near {*}$worst_point]
@@ -208,5 +228,5 @@ foreach point $points {
     }
     incr group
 }
-puts [format "spares: %d groups (%d on the %.0f um grid, %d near the control blocks, %d for reach), %d cells, %.1f um2" \
-    $group $coarse $spare_grid $dense $filled $cells $area]
+puts [format "spares: %d groups (%d kept from release 1.2, %d on the %.0f um grid, %d near the control blocks, %d for reach), %d cells, %.1f um2" \
+    $group $kept $coarse $spare_grid $dense $filled $cells $area]
