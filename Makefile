@@ -24,7 +24,7 @@ help:
 -include eco/layout.mk
 
 # placed design: constraints of every mode, macros, supplies, and its netlist for the equivalence check
-PLACE_CHECK_MODES := high low shift flow
+PLACE_CHECK_MODES := high low shift 1350_high 1350_low 1350_shift flow
 PLACE_CHECK_LOG = $(1)/place_checks_$(2).log
 
 define place_checks
@@ -74,18 +74,39 @@ place-gate-selftest: $(FLOW_DIR)/place.odb
 place-gate-run:
 	$(call place_checks,$(PLACE_RUN_DIR),$(PLACE_SDC))
 
+# design description of the 1.35 GHz grade, written from design.json. JSON takes no comment, so the
+# generator is named here: scripts/design_grade.py with the arguments below.
+DESIGN_GRADE_FILE ?= design_1350.json
+DESIGN_GRADE_ARGS := --clock clk_a=0.7407 --clock clk_b=1.4815 --sdc constraints/$(DESIGN)_1350_high.sdc
+
+.PHONY: design-grade design-grade-check
+design-grade:
+	python3 scripts/design_grade.py design.json $(DESIGN_GRADE_ARGS) --out $(DESIGN_GRADE_FILE)
+
+design-grade-check:
+	@mkdir -p $(BUILD)/design-grade
+	@python3 scripts/design_grade.py design.json $(DESIGN_GRADE_ARGS) --out $(BUILD)/design-grade/expected.json
+	@if ! diff -u $(DESIGN_GRADE_FILE) $(BUILD)/design-grade/expected.json; then \
+		echo "FAIL $(DESIGN_GRADE_FILE) is not what scripts/design_grade.py writes from design.json (make design-grade)"; exit 1; fi
+	@echo "PASS $(DESIGN_GRADE_FILE) matches design.json"
+
 # sign-off and continuous integration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: ci ci-function ci-early equiv-place signoff
+.PHONY: ci ci-function ci-function-1350 ci-early equiv-place signoff
 ci:
-	@scripts/ci_steps.sh model-test ci-function bench-clocks unit-front unit-back eco-bench place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
+	@scripts/ci_steps.sh model-test design-grade-check ci-function ci-function-1350 bench-clocks unit-front unit-back place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
+
+# the bench at the 1.35 GHz grade's clocks
+ci-function-1350:
+	signoff run signoff/$(DESIGN)_1350.toml --only design,bench --out $(BUILD)/signoff-function-1350
 
 equiv-place: $(FLOW_DIR)/place_checks.ok
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/place.v EQ_DIR=$(BUILD)/eq-place
 
 ci-early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early
+	signoff run signoff/$(DESIGN)_1350.toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early-1350

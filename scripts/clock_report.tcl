@@ -83,7 +83,7 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
 # the rise at the port.
 if {![file exists $table]} {
     set channel [open $table w]
-    puts $channel [format "%-5s %-7s %-9s %-8s %6s %6s %9s %9s %9s %9s %7s  %s" \
+    puts $channel [format "%-10s %-7s %-9s %-8s %6s %6s %9s %9s %9s %9s %7s  %s" \
         mode corner group clock pins macros "early_ps" "min_ps" "mean_ps" "max_ps" "skew_ps" "latest pin"]
 } else {
     set channel [open $table a]
@@ -110,7 +110,7 @@ foreach key [lsort [dict keys $groups]] {
     if {$verdict ni {ok "no limit"}} {
         incr misses
     }
-    set line [format "%-5s %-7s %-9s %-8s %6d %6d %9.1f %9.1f %9.1f %9.1f %7.1f  %s" \
+    set line [format "%-10s %-7s %-9s %-8s %6d %6d %9.1f %9.1f %9.1f %9.1f %7.1f  %s" \
         $mode $corner $group $clock [llength $arrivals] $macros $earliest [lindex $least 0] $mean \
         [lindex $latest 0] $skew [lindex $latest 2]]
     puts $channel $line

@@ -10,7 +10,11 @@ from pathlib import Path
 
 import bound_table
 
-MODES = ["high", "low", "shift"]
+MODES = bound_table.MODES
+# core periods of each speed grade in ps, as its constraints set them
+CORE_PERIODS = {"1.125 GHz": {"clk_a": 888.9, "clk_b": 1777.8}, "1.35 GHz": {"clk_a": 740.7, "clk_b": 1481.5}}
+PERIOD_TOLERANCE = 0.05
+CLOCK_PERIOD = re.compile(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)")
 CORNERS = ["slow", "typical", "fast"]
 PHYSICAL_CELLS = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s", re.M)
 INNER_OBJECTS = re.compile(r"\bget_(cells|pins|nets|lib_cells)\b")
@@ -205,6 +209,7 @@ def main():
         left_out = ", ".join(f"{count} {word}" for word, count in sorted(dropped.items()))
         check.say(f"sdc {mode}: {len(references)} reference pins; the view's copy leaves out {left_out}; "
                   f"{len(latency_ports[mode])} ports bounded without clock latency")
+        check_periods(check, mode, views[f"sdc {mode}"])
 
     # sessions
     libraries = {"slow": options.libs_slow, "typical": options.libs_typical, "fast": options.libs_fast}
@@ -316,6 +321,7 @@ def main():
 
     # views against the netlist
     tolerance = options.tolerance
+    grade_worst = {}
     for mode in MODES:
         for corner in CORNERS:
             try:
@@ -330,11 +336,47 @@ def main():
                 continue
             compare_ports(check, f"netlist {mode} {corner} as read", bit_ports, {name: rows[0][0] for name, rows in flat.items()})
             clocks = set(re.findall(r"create_clock .*\[get_ports \{?([^}\]]+)\}?\]", views[f"sdc {mode}"].read_text()))
-            compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports[mode], tolerance, out, clocks)
+            worst = compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports[mode], tolerance, out, clocks)
+            grade = grade_of(mode)
+            grade_worst.setdefault(grade, {"views": 0, "setup": (0.0, ""), "hold": (0.0, "")})
+            grade_worst[grade]["views"] += 1
+            for kind, (difference, port) in worst.items():
+                if port and abs(difference) >= abs(grade_worst[grade][kind][0]):
+                    grade_worst[grade][kind] = (difference, f"{port}, {mode} {corner}")
             if table is not None:
                 compare_bounds(check, mode, corner, table, bounds, latency_ports[mode])
 
+    # largest difference of each grade's views from the netlist
+    for grade in bound_table.GRADES:
+        found = grade_worst.get(grade)
+        expected = len(bound_table.MODE_NAMES) * len(CORNERS)
+        if not found or found["views"] != expected:
+            check.fail(f"grade {grade}: {found['views'] if found else 0} of {expected} views compared with the netlist")
+            continue
+        check.say(f"grade {grade}: {found['views']} views, largest difference from the netlist setup "
+                  f"{found['setup'][0]:+.1f} ps ({found['setup'][1] or 'none'}), "
+                  f"hold {found['hold'][0]:+.1f} ps ({found['hold'][1] or 'none'})")
+
     return finish(check, out)
+
+
+def grade_of(mode):
+    return next(grade for grade, prefix in sorted(bound_table.GRADES.items(), key=lambda item: -len(item[1]))
+                if mode.startswith(prefix))
+
+
+def check_periods(check, mode, sdc):
+    # constraints written under the other grade's clocks must not pass
+    grade = grade_of(mode)
+    periods = {name: float(period) for name, period in CLOCK_PERIOD.findall(sdc.read_text())}
+    wrong = [f"{clock} " + (f"{periods[clock]:g} ps" if clock in periods else "missing") + f", not {period} ps"
+             for clock, period in CORE_PERIODS[grade].items()
+             if clock not in periods or abs(periods[clock] - period) > PERIOD_TOLERANCE]
+    if wrong:
+        check.fail(f"sdc {mode}: periods of the {grade} grade: " + ", ".join(wrong))
+    else:
+        check.say(f"sdc {mode}: " + ", ".join(f"{clock} {period:g} ps" for clock, period in CORE_PERIODS[grade].items())
+                  + f", as at {grade}")
 
 
 def compare_ports(check, view, reference, found):
@@ -402,6 +444,7 @@ def compare_slacks(check, mode, corner, view, flat, with_latency, latency_ports,
     if latency_worst:
         check.say(f"known   {mode} {corner}: a view reads beyond the bounds without clock latency, by the block's own latency: "
                   + ", ".join(f"{group} {value:+.1f} ps" for group, (value, port) in sorted(latency_worst.items())))
+    return worst
 
 
 def compare_bounds(check, mode, corner, table, found, bounds):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import gzip
 import json
 import re
 import sys
@@ -15,6 +16,8 @@ INVERTER = re.compile(r"^INV")
 GATE = re.compile(r"^ICG")
 HOLD_CELL = re.compile(r"^hold\d+$")
 MUX_MERGE = re.compile(r"^u_(core|link|pclk)_mux\.u_or$")
+PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL", "ENDCAP")
+THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 DOMAINS = {"core": "core", "link": "link", "pclk": "APB"}
 DOMAIN_CLOCKS = {"core": "``clk_a``, ``clk_b``", "link": "``lnk_a``, ``lnk_b``", "APB": "``pclk``"}
 # the register files' write and read enables, as the specification names them
@@ -77,6 +80,7 @@ class Design:
         self.functions = defaultdict(dict)
         for row in read_tsv(folder / "functions.tsv"):
             self.functions[row["master"]][row["pin"]] = parse_function(row["function"])
+        self.area = {row["master"]: float(row["area_um2"]) for row in read_tsv(folder / "masters.tsv")}
         self.total = report_total(folder / "power.rpt")
 
     def master(self, instance):
@@ -323,6 +327,26 @@ def module_of(register):
     return name
 
 
+def liberty_leakage(paths):
+    """Each cell's leakage without a state condition, in watts, over all its supply pins."""
+    leakage = {}
+    for path in paths:
+        with (gzip.open(path, "rt") if path.suffix == ".gz" else path.open()) as handle:
+            text = handle.read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"1(pW|nW|uW|mW)"', text)
+        if not unit:
+            raise ValueError(f"{path} states no leakage unit")
+        scale = {"pW": 1e-12, "nW": 1e-9, "uW": 1e-6, "mW": 1e-3}[unit.group(1)]
+        for block in re.split(r"\n\s*cell \(", text)[1:]:
+            values = re.findall(r"leakage_power \(\) \{\s*value : ([-+0-9.eE]+);\s*related_pg_pin", block)
+            if not values:
+                raise ValueError(f"{path} gives {block[:block.index(')')]} no leakage without a condition")
+            leakage[block[:block.index(")")]] = sum(float(value) for value in values) * scale
+    if not leakage:
+        raise ValueError("the Liberty files hold no cells")
+    return leakage
+
+
 def percent(part, whole):
     return f"{100.0 * part / whole:.1f}" if whole else "-"
 
@@ -340,6 +364,8 @@ def main():
     parser.add_argument("folder", type=Path, help="the tables that scripts/power_groups.tcl wrote")
     parser.add_argument("--report", type=Path, required=True, help="the sign-off's report.json")
     parser.add_argument("--config", type=Path, required=True, help="the sign-off limits with the stated power of each macro")
+    parser.add_argument("--liberty", type=Path, nargs="+", required=True,
+                        help="the standard cells' typical Liberty, for the leakage of each cell's RVT twin")
     parser.add_argument("--run", default="", help="the run named under the tables")
     parser.add_argument("--groups", type=int, default=12, help="enable groups listed in the table")
     options = parser.parse_args()
@@ -440,6 +466,70 @@ def analyse(options):
     out.append(f"{options.run + ': ' if options.run else ''}database ``{inputs['database']}``, parasitics "
                f"``{inputs['parasitics']}``, activity ``{inputs['activity']}``, constraints ``{inputs['constraints']}``, "
                f"sign-off figure from ``{options.report}``.\n")
+
+    # Standard cells by threshold, fill and tap cells apart. The leakage of a
+    # cell as RVT scales its own by the Liberty's ratio of the twins' leakage
+    # without a state condition, since the timer's state weighting is not
+    # repeated here.
+    library = liberty_leakage(options.liberty)
+    thresholds = {name: [0, 0.0, 0.0, 0.0, 0.0] for name in list(THRESHOLDS.values()) + ["physical"]}
+    for name, row in design.instances.items():
+        master = row["master"]
+        match = STANDARD_CELL.search(master)
+        if not match:
+            continue
+        if master not in design.area:
+            raise ValueError(f"masters.tsv has no area for {master}")
+        leakage = row["power"][2]
+        physical = master.startswith(PHYSICAL_ONLY)
+        if not physical and match.group(1) != "R":
+            twin = STANDARD_CELL.sub("_ASAP7_75t_R", master)
+            if master not in library or twin not in library:
+                raise ValueError(f"the Liberty has no leakage for {master} or {twin}")
+            as_rvt = leakage * library[twin] / library[master] if library[master] else library[twin]
+        else:
+            as_rvt = leakage
+        entry = thresholds["physical" if physical else THRESHOLDS[match.group(1)]]
+        entry[0] += 1
+        entry[1] += design.area[master]
+        entry[2] += leakage
+        entry[3] += row["power"][3]
+        entry[4] += as_rvt
+    standard = sum(watts for key, watts in groups.items() if key != "macro")
+    by_threshold = sum(entry[3] for entry in thresholds.values())
+    if abs(by_threshold - standard) > 1e-6 * max(standard, 1e-9):
+        raise ValueError(f"the thresholds add up to {by_threshold * 1e3:.4f} mW and the standard-cell groups "
+                         f"to {standard * 1e3:.4f} mW")
+    logic = [thresholds[name] for name in THRESHOLDS.values()]
+    logic_cells = sum(entry[0] for entry in logic)
+    logic_area = sum(entry[1] for entry in logic)
+    logic_leakage = sum(entry[2] for entry in logic)
+    logic_as_rvt = sum(entry[4] for entry in logic)
+    rows = []
+    for name in THRESHOLDS.values():
+        cells, area, leakage, total, as_rvt = thresholds[name]
+        rows.append([name, f"{cells:,}", percent(cells, logic_cells), f"{area:,.1f}", percent(area, logic_area),
+                     f"{leakage * 1e6:.1f}", f"{as_rvt * 1e6:.1f}", mw(total), percent(total, standard)])
+    rows.append(["**Standard cells**", f"**{logic_cells:,}**", "**100.0**", f"**{logic_area:,.1f}**", "**100.0**",
+                 f"**{logic_leakage * 1e6:.1f}**", f"**{logic_as_rvt * 1e6:.1f}**", f"**{mw(standard)}**", "**100.0**"])
+    cells, area, leakage, total, _ = thresholds["physical"]
+    rows.append(["Fill and tap cells, not counted", f"{cells:,}", "", f"{area:,.1f}", "", f"{leakage * 1e6:.1f}",
+                 "", mw(total), ""])
+    out.append(list_table("Standard-cell power by threshold, layout tool",
+                          ["Threshold", "Cells", "Cells, %", "Area, um2", "Area, %", "Leakage, uW",
+                           "Leakage as RVT, uW", "mW", "% of standard cells"], rows))
+
+    # tables for the comparison of two layouts
+    with (options.folder / "groups.tsv").open("w") as handle:
+        handle.write("group\tcells\tpower_w\n")
+        for key in ("macro", "tree", "merge", "gates", "clock pins", "registers", "hold", "other", "spare"):
+            handle.write(f"{key}\t{counts[key]}\t{groups[key]!r}\n")
+        handle.write(f"stated\t\t{stated!r}\nlayout total\t\t{layout_total!r}\n")
+        handle.write(f"signoff total\t\t{signoff_mw * 1e-3!r}\n")
+    with (options.folder / "thresholds.tsv").open("w") as handle:
+        handle.write("threshold\tcells\tarea_um2\tleakage_w\tpower_w\trvt_leakage_w\n")
+        for name, (cells, area, leakage, total, as_rvt) in thresholds.items():
+            handle.write(f"{name}\t{cells}\t{area!r}\t{leakage!r}\t{total!r}\t{as_rvt!r}\n")
 
     # One more clock gate is taken to cost what the always open source gate of
     # its domain's mux spends in itself, its output net left out.

@@ -170,11 +170,27 @@ foreach port [get_ports *] {
 }
 close $table
 
+set masters_in_use [lsort -unique [lmap inst [get_cells *] {get_property $inst ref_name}]]
+
+# footprint of each master in use
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+set table [open $out/masters.tsv w]
+puts $table "master\tarea_um2"
+foreach cell $masters_in_use {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "power groups: $cell is not a master of the database"
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($microns * $microns)}]
+    puts $table [join [list $cell [format %.6f $area]] \t]
+}
+close $table
+
 # output functions and clock pins of the cells in use
 set clock_pins [dict create]
 set table [open $out/functions.tsv w]
 puts $table "master\tpin\tfunction"
-foreach cell [lsort -unique [lmap inst [get_cells *] {get_property $inst ref_name}]] {
+foreach cell $masters_in_use {
     foreach lib_pin [get_lib_pins -quiet */$cell/*] {
         set function [$lib_pin function]
         if {$function ne ""} {
