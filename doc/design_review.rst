@@ -790,3 +790,226 @@ Release 1.2
        gives the bench the flag, which it expects after the commit and
        clears; on the base's netlist the patched bench fails at the flag.
      - ``make eco-rate-switch``; ``runs/signoff_whole.rst``, Twelfth run
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2 (commit c0f0e27, whole sign-off run 13) read its
+README, the records of the metal-only change, the spares, the mutants and the
+run, the change's sign-off configuration and RTL patch and the layout picture.
+No flow was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RL12-1
+     - The branch that sets M3's last flag for an empty last step loaded
+       after the word before it has left M2 is reached by no input at the
+       block's pins, and coverage finds its lines unreached (mutant 92).
+     - low
+     - Kept. The specification derives that the lane loads such a step at
+       least five cycles before that word can issue (seven at 8 samples a
+       cycle), because the word holds end-fill bits of substream 0. The
+       multiplexer's own ports allow a later step, and its unit bench
+       fails without the branch.
+     - Specification, Multiplexer and output FIFO, Last flag; ``make
+       unit-back``, test ``late_last_step``
+   * - RL12-2
+     - The first-word guard on the output FIFO's slice-size record never
+       acts in the lane, since four first words span at least 67 words
+       against the 65 that the FIFO and its output stage hold (mutant 2).
+     - low
+     - Four entries and the guard kept. The lane needs three entries at 8
+       and at 12 samples a cycle, and the Gray-coded pointers round this to
+       four. Slices of step -1 alone at the multiplexer's ports fill the
+       record, with one word of margin without the guard.
+     - Specification, Multiplexer and output FIFO, Slice-size record;
+       ``make unit-back``, test ``full_record``
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for the 1.35 GHz grade was reviewed against the requirements,
+release 1.2 and the sign-off's notes on benches, power and limits before
+work began, and changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The top-level bench derived ``lnk_a``, ``lnk_b`` and ``pclk`` from
+       the core period, so at 0.7407 ns no run would apply the stated 2.0 ns
+       link and the power workload would run the link faster than its
+       constraints.
+     - high
+     - The grade has its own design description, ``design_1350.json``,
+       written from ``design.json`` with the grade's core periods. The bench
+       takes the core period from ``+period_ns`` and keeps the link and
+       ``pclk`` at their own periods.
+     - Sign-off of ``sapele_esm_1350``: ``bench`` (each period applied),
+       ``bench_block_cycles`` 6, ``power`` at 740.7 ps; ``make
+       design-grade-check`` in ``make ci``
+   * - GR-2
+     - The rate-switch bench offsets ``clk_a`` by +50 and +60 ppm, so a
+       pulse limit of 370.4 ps fails on the first pulse.
+     - medium
+     - The limit is half of the faster source's period rounded down,
+       370.3 ps for the core and 1,000 ps for the link at 1.35 GHz.
+     - ``make rate-switch`` (1.35 GHz) and ``make rate-switch-1125`` on the
+       routed netlist, and their selftests at each grade's limits
+   * - GR-3
+     - ``make ci`` applied release 1.2's patches, which fail on a folded
+       tree, and ``make signoff`` stopped at the change's base SHA-256.
+     - medium
+     - The patches, the base SHA-256, the layout patch and the change's
+       configuration left the project, and the change left ``make ci`` and
+       ``make signoff``. The stage's scripts stay in ``eco/``.
+     - CI on the folded tree; the release run's ``make signoff``
+   * - GR-4
+     - The stage budget left out skew and the register files' derate.
+     - medium
+     - About 550 ps of logic a stage and about 370 ps after a register
+       file read.
+     - Routed timing of the grade in ``high`` at SS, worst classes in
+       ``runs/grade_1350.rst``
+   * - GR-5
+     - 1.5% more cells before placement would break the place check's 48%
+       within one point.
+     - medium
+     - The grade's netlist may grow by at most 113 um2 before placement;
+       timing closes with thresholds and sizing in repair.
+     - ``make place-check`` on the grade's first synthesis and in every
+       release run; ``runs/grade_1350.rst``, First placement
+
+Release 2.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 40 31
+
+   * - ID
+     - Part
+     - Result
+     - Covered by
+   * - FD-1
+     - The commit-done flag in the RTL
+     - Release 1.2's RTL and test patches are applied to ``rtl/`` and
+       ``tb/``, and the eight commit-done runs are in the design
+       description's list. The interface describes ``COMMIT_DONE`` and its
+       enable as part of the register map. The reference model covers no
+       register and needed no change. The change's patches, layout patch,
+       base SHA-256 and configuration left the project, and the change left
+       ``make ci`` and ``make signoff``; the stage's scripts stay in
+       ``eco/``, and a change names its own runs there.
+     - ``bench`` and ``gatesim`` of both configurations; CI; integration
+       notes, Commit-done flag and Metal-only changes
+   * - SG-1
+     - The grade's constraints and configuration
+     - ``constraints/sapele_esm_1350_{high,low,shift}.sdc`` set the grade
+       and read the same sources as the 1.125 GHz files. The core periods,
+       the 3% setup uncertainty (22.2 and 44.4 ps) and the residual ports'
+       45% follow the grade; the crossing bound is derived as 90% of the
+       ``clk_a`` period rounded down to 10 ps (800 and 660 ps).
+       ``signoff/sapele_esm_1350.toml`` includes the locked limits and
+       reads ``design_1350.json``; both configurations share
+       ``signoff/sapele_esm_layout.toml``. The layout is built against the
+       1.35 GHz constraints.
+     - ``sdc``, ``constrained`` and ``exceptions`` of both configurations;
+       the place checks in all six modes and the flow's
+   * - SG-2
+     - The grade's first placement
+     - Folded RTL synthesized at the grade and placed on release 1.2's die
+       with its pins and spare groups: 48.71% starting utilization, the
+       netlist 56 um2 over release 1.2 against the budget of 113 um2, and
+       the setup endpoints in ``high`` at SS by class.
+     - ``runs/grade_1350.rst``, First placement; ``make endpoint-classes``
+   * - SG-3
+     - RTL changes at the cause
+     - The pack's offset loop keeps the addition of a registered length and
+       a select from a register, with the fill decided a cycle ahead; the
+       residual input's flags are registers and no counter is fed from a
+       port. The latency to the balance FIFO stays at 10 cycles.
+     - Equivalence, ``bench``, unit benches, clock-mux bench and mutants;
+       ``runs/grade_1350.rst``, RTL change at the cause
+   * - SG-4
+     - The flow at the grade
+     - Same die, pins and spare groups (58 kept within 0.63 um, two added
+       for reach), starting utilization 48.75%. Setup repair takes LVT and
+       sizing first and SLVT only for what is left: SLVT 1.77%, hold cells
+       1,615 of 55,544 (2.9%), core insertion at most 286.0 ps and skew
+       30.4 ps at both rates, setup +77.4 ps at 1.35 GHz and +154.4 ps at
+       1.125 GHz in ``high`` at SS, hold +7.4 ps. The scan reordering after
+       the tree had rewired a buffer that repair shared with logic; the
+       sign-off's ``equiv`` and ``rtl`` found it, and the search for a
+       chain's end now stops at such a buffer.
+     - ``runs/grade_1350.rst``, Threshold plan; ``make place-check``,
+       ``make design-figures``, ``make signoff-clocks``, ``make
+       hold-account``
+   * - SG-5
+     - Benches at the grade's clocks
+     - The top-level bench takes each clock's period, and the workload
+       measures 6 cycles a block at each grade. The rate-switch bench takes
+       the grade's periods and limits and passed on the routed netlist for
+       both grades (shortest phases 370.4 and 1,000.1 ps at 1.35 GHz,
+       switches within 4.99 cycles, words exact), each check seen failing
+       on its bad input at the grade's limits. Mutants 27 of 30 and 17 of
+       20 at both grades.
+     - ``bench`` and ``power`` of ``sapele_esm_1350``; ``make
+       rate-switch``, ``make rate-switch-1125`` and their selftests
+   * - SG-6
+     - The grade as a drop-in
+     - Release 1.2's pin table is generated from its base layout and
+       committed; the comparison holds the outline and every pin exactly,
+       and fails on a pin moved by a track or put on another layer.
+     - ``make pin-compare`` in ``make signoff``; ``make
+       pin-compare-selftest``
+   * - SG-7
+     - Power and drop at the grade
+     - Standard cells 21.32 mW against release 1.2's 18.01 mW (+18.4%),
+       split by group and threshold; the clock network is 78.3% of the
+       increase, not the 20% expected, since it was 77% of release 1.2's
+       standard-cell power. Static drop 1.29% VDD and 2.08% VSS with the
+       macros at 1.8 and 1.2 mW.
+     - ``power`` and ``ir`` of ``sapele_esm_1350``; ``make power-groups``
+       and the comparison; ``runs/power_grade.rst``
+   * - SG-8
+     - Hand-off views for both grades
+     - One GDS, LEF, netlist and SPEF; an SDC for each grade and mode and
+       a Liberty view for each grade, mode and corner; the insertion per
+       domain and mode for both grades; the integration notes say which
+       files serve which grade and what the SoC changes for 1.35 GHz. In
+       run 14 the 18 views agree with the netlist within 0.9 ps in setup
+       and 3.2 ps in hold.
+     - ``make handoff``, ``make handoff-check``, ``make
+       handoff-check-selftest``; integration notes, Speed grades
+   * - R20-1
+     - Scan reordering rewired a buffer that repair shared with logic
+     - The search for a chain's end walked back from ``scan_out`` through a
+       slew buffer that also fed the functional loads of the last flop, and
+       moved the buffer's input to the new last flop. Scan shift passed;
+       the sign-off's ``equiv`` and ``rtl`` failed at one register of the
+       pack's word queue. The search now stops at a buffer whose output
+       feeds other loads.
+     - Sign-off ``equiv`` and ``rtl``; ``runs/grade_1350.rst``, Scan
+       reordering
+   * - R20-2
+     - DRC draws on the new layout
+     - The seeds that reached every window with logic on release 1.2 take
+       other windows on this layout. Twenty-one seeded draws, chosen from
+       survey runs, and the default draw passed with no marker and reach
+       222 of the 228 windows with logic; six along the die's edges, with 1
+       to 32 logic cells each, are not reached (open).
+     - ``runs/drc_windows.rst``, Release 2.0; ``drc_windows.py cells``

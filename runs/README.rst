@@ -556,3 +556,85 @@ sign-off's).
      - 0 routing, 0 DRC
      - 8,388
      - Whole sign-off runs
+   * - grade-place-1
+     - 48,108 cells, the commit-done flag folded in, synthesized at 1.35 GHz (31c6a92)
+     - detailed placement on release 1.2's die, pins and spare groups; 1.35 GHz, ideal clocks
+     - +4.6
+     - 0
+     - +12.8
+     - not routed
+     - not routed
+     - 7,904 after the scan swap with spares
+     - The 1.35 GHz grade, First placement
+   * - grade-route-1
+     - grade-place-1 (31c6a92)
+     - final database, extracted, 1.35 GHz; sign-off slack +73.9 / +8.9, every check but the record passed (run so-1350-a)
+     - +73.9
+     - 0
+     - +8.9
+     - none over capacity
+     - 0
+     - 8,459
+     - The 1.35 GHz grade
+   * - grade-route-2
+     - pack and residual input changed at the cause (0bb50c0)
+     - final database, extracted, 1.35 GHz
+     - +77.3
+     - 0
+     - +7.8
+     - none over capacity
+     - 0
+     -
+     - The 1.35 GHz grade, Threshold plan
+   * - grade-route-3
+     - grade-route-2 with LVT before SLVT in setup repair (85821d6)
+     - final database, extracted, 1.35 GHz
+     - +81.6
+     - 0
+     - +6.5
+     - none over capacity
+     - 0
+     -
+     - The 1.35 GHz grade, Threshold plan
+   * - grade-route-4
+     - grade-route-3 with spare groups to 14.5 um (38e0fca)
+     - final database, extracted, 1.35 GHz; sign-off equiv and rtl failed at one register that scan reordering had rewired
+     - +77.5
+     - 0
+     - +7.8
+     - none over capacity
+     - 0
+     -
+     - The 1.35 GHz grade, Threshold plan
+   * - grade-route-5
+     - grade-route-4 with the scan reordering mended (525c2c8)
+     - final database, extracted, 1.35 GHz; the layout of release 2.0
+     - +76.0
+     - 0
+     - +7.4
+     - none over capacity
+     - 0
+     - 8,498
+     - The 1.35 GHz grade, Scan reordering
+   * - signoff-whole-14
+     - clean clone of 1977ddf, release 2.0 candidate (not in the published history; Commits below)
+     - whole sign-off of the one layout for 1.35 GHz and for 1.125 GHz, both SIGNOFF PASS, records compared, every own check passed; hand-off views of both grades read back
+     - +77.4
+     - 0
+     - +7.4
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,498
+     - Whole sign-off runs
+
+Commits
+-------
+
+The records of the 1.35 GHz grade name the commits that their runs were made
+on: 58271ee, 31c6a92, 0bb50c0, 85821d6, 38e0fca, 180c7bc, 525c2c8 and the
+release candidate 1977ddf. Those commits are not in the published history,
+which was lost before it was published. The same work was committed again,
+from the working tree that followed them, as the series that starts at commit
+4eb60f2, and the records keep the old names for the states that their runs
+read. Those states cannot be checked out; a run whose figures the README
+states for release 2.0 is made again on the published commits.

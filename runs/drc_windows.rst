@@ -304,3 +304,59 @@ on this layout.
 
 Seeds 27784, 26802, 173068 and 17734 were not run on the change. The default
 draw, which the whole sign-off runs, is not counted here.
+
+Release 2.0
+-----------
+
+The layout of release 2.0 (final DEF ``c85f1a78e6ab20c4...``, built alike in
+the working tree of commit 525c2c8 and in whole sign-off run 14) holds logic
+cells in 228 of the 247 windows, as release 1.2 did. Its wires differ, and so
+do the windows that a seed takes: the ten seeds that reached every window
+with logic on release 1.2 reached 195 of the 247 windows here, and left 27
+windows with logic. The prediction used for release 1.2 was not run again.
+Instead, survey runs were started for seeds 2 to 14, 22, 42 to 48, 100 to 103
+and 110 to 113, and stopped once the 50 clips were written; the clips of one
+such survey (seed 4) fell in the same 50 windows as its whole draw. Seeds
+were chosen from the surveys, one at a time, by the most windows with logic
+not yet reached, and drawn in full in three rounds: 4, 3, 8 and 42; 44, 14
+and 2; 110, 111, 113 and 46.
+
+Each draw ran as ``signoff run signoff/sapele_esm_1350.toml --only drc --seed
+N -j 3`` (``-j 2`` in the last two rounds) on the working tree's layout, two
+to four at a time beside other runs, each into an output folder of its own.
+All 21 seeded draws passed with 3 of 3 items and no marker outside the 15
+rules that stock blocks break, in 12 to 23 minutes. With the default draw of
+run 14 they reach 222 of the 228 windows with logic and 227 of the 247 in all:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py coverage draws.json
+    12 2.21856133.12.241..
+    11 1119979765159216411
+    10 4213774496.662294.1
+     9 5978545663174219812
+     8 2137553474376999715
+     7 312555947338845861.
+     6 1784555456359494361
+     5 2478513638488799972
+     4 9245425796989977861
+     3 63555664951465797..
+     2 2..1654461.34.192.1
+     1 2112656941.59.58111
+     0 1.1.598133124.15324
+   227 of 247 windows reached by 22 draws
+
+   $PYTHON_EXE scripts/drc_windows.py cells final.def draws.json
+     (3,0) 22 logic cells, 2609 fill and tap
+     (1,2) 2 logic cells, 3125 fill and tap
+     (2,2) 1 logic cells, 3119 fill and tap
+     (17,3) 32 logic cells, 2552 fill and tap, 1 register files
+     (18,3) 7 logic cells, 2684 fill and tap
+     (18,7) 8 logic cells, 2757 fill and tap
+   222 of 228 windows holding logic reached by 22 draws, 227 of 247 in all
+
+The command exits with 1 while a window with logic is not reached, so the
+target is missed on this layout. The six windows left lie along the die's
+west, south and east edges and hold 1 to 32 logic cells among 2,500 to 3,100
+fill and tap cells, and none of the 29 surveys reached them. The sign-off's
+deck has not checked these six windows on this layout.

@@ -644,3 +644,33 @@ now gives that edge, and the monitor waits for three samples. On a scratch
 copy of the patched RTL whose interrupt is registered once more, so that it
 falls one cycle later, the run fails again with the same line at 460.1 ns;
 on the patched RTL it passes.
+
+Release 2.0
+-----------
+
+With the commit-done flag in the RTL and the pack and residual input changed
+for the 1.35 GHz grade, the draw's numbers move: mutant 2 is now 3, 92 is 93,
+94 is 95 and 99 is 101, each the same change at the same expression. The
+sign-off of the release layout at 1.35 GHz (``signoff run
+signoff/sapele_esm_1350.toml --record``, working tree of commit 525c2c8)
+caught 27 of 30 over all modules and 17 of 20 in control logic, as release
+1.2 did, with these survivors:
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/esm_ssm.v:69: '!first_pending' inverted in '!first_pending || !record_full'
+   survivor 16 (all): rtl/esm_cg.v:9: ...u_store_cg.test_enable stuck at 1
+   survivor 17 (all): rtl/esm_lane.v:127: u_lane0.core_reset stuck at 0 in 'mux_busy || step_valid || core_reset'
+   survivor 93 (control): rtl/esm_ssm.v:177: u_lane0.u_ssm.m3_write inverted as the condition of 'end else if (m3_write) begin'
+   survivor 95 (control): rtl/esm_pack.v:528: '|stream_busy' stuck at 1
+   survivor 101 (control): rtl/esm_ofifo.v:169: u_lane0.u_ofifo.write_open stuck at 0
+
+Survivors 16, 17 and 95 are caught by the clock-mux bench (Checks of the
+gated clocks). Survivors 3 and 93 are the multiplexer's guard on a full
+slice-size record and its branch for an empty last step after its word has
+left M2, which the specification now derives as unreachable from the lane
+(design review, RL12-1 and RL12-2). The multiplexer's unit bench drives both
+with the tests ``full_record`` and ``late_last_step``: ``full_record`` fails
+on a scratch copy with mutant 3, and ``late_last_step`` on a copy without the
+branch. Mutant 93 itself was not applied to the unit bench. Survivor 101 needs a core reset shorter than
+the specification allows, as before. No RTL was changed to remove a mutant.

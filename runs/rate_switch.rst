@@ -553,3 +553,56 @@ The following are not covered:
   not a netlist with a broken handshake.
 - The forced overlap of phase set 1 waits for a B edge in a low phase of A,
   which phase set 2 never gives, so it runs in phase set 1 only.
+
+Release 2.0: both speed grades
+------------------------------
+
+The bench takes the grade as ``+grade=1125`` or ``+grade=1350``, which
+``scripts/rate_switch.py --grade`` passes and checks in the log; a missing or
+unknown grade fails the run. At 1.35 GHz the sources are 0.7407, 1.4815, 2.0,
+4.0 and 10.0 ns. The pulse limit is half of the faster source's period rounded
+down to 0.1 ps, 370.3 ps at the core mux and 1,000 ps at the link mux, because
+the bench offsets ``clk_a`` by +50 and +60 ppm and its half period is then
+370.39 ps. A switch must complete within eight cycles of ``clk_b`` (1.4815 ns)
+or ``lnk_b`` (4.0 ns). The 1.125 GHz limits are those above.
+
+1.4815 ns is 67.5 ppm longer than twice 0.7407 ns, where 1.7778 is exactly
+twice 0.8889. With phase set 2's offsets of 1.125 GHz, ``clk_b``'s edge drifted
+out of ``clk_a``'s high phase before the second core switch, and the
+placement check failed there. At 1.35 GHz ``clk_b`` takes +32.5 ppm in phase
+set 2, which keeps the relative drift of 40 ppm that the set was laid out
+with.
+
+``make rate-switch`` (1.35 GHz) and ``make rate-switch-1125`` ran on the
+routed netlist of the release layout (working tree of commit 38e0fca), and
+``make rate-switch-selftest`` and ``make rate-switch-1125-selftest`` on the
+same netlist. Both grades passed every check in both phase sets, and every
+bad input failed its own check at each grade's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.35 GHz
+     - 1.125 GHz
+   * - Shortest phase, core mux
+     - 370.4 ps (limit 370.3)
+     - 444.5 ps (limit 444.4)
+   * - Shortest phase, link mux
+     - 1,000.1 ps (limit 1,000.0)
+     - 1,000.1 ps (limit 1,000.0)
+   * - Longest switch
+     - 4.99 cycles of the slower source
+     - 4.98 cycles
+   * - Words on each lane
+     - 1,536 of 1,536, no mismatch
+     - 1,536 of 1,536, no mismatch
+
+.. code-block:: text
+
+   selftest: overlap (phase set 1) fails check phases: core mux output low for 151.8 ps
+   selftest: late (phase set 1) fails check switch: core mux switch 0 took 14.52 cycles of its slower source
+   selftest: flip (phase set 1) fails check words: lane 1: slice 0 word 112 is 01ea642c4727d1a52, expected 01ea642c4727f1a52
+   selftest: merge (phase set 2) fails check merged: core mux output high for 1111.1 ps, 370.3 ps over the high phase of clk_b
+   selftest: shift (phase set 2) fails check placement: core mux switch 0: a merged pulse at the first edge of clk_b would not be 50.0 ps longer than the high phase of clk_b
+   PASS rate switch selftest at 1350 MHz: every check fails on its bad input

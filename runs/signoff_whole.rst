@@ -657,3 +657,61 @@ written from the working tree's check of the same layout, within 0.05 ps:
    PASS handoff check, 0 failures
 
 ``make handoff-check-selftest`` was not run again on this layout.
+
+Fourteenth run, release 2.0 (commit 1977ddf)
+--------------------------------------------
+
+The release run of 2.0: ``make signoff THREADS=8`` in a clean clone of
+commit 1977ddf. It built the layout once (final DEF ``c85f1a78e6ab20c4...``,
+the same as the working tree's at commit 525c2c8, on which both records were
+written) and signed it off for the 1.35 GHz grade and then for the
+1.125 GHz grade, each with its record compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS sapele_esm_1350: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_block_cycles=6 synth_cells=48292 cell_area_um2=8498.1 power_mw=107.6 period_ns=0.7407 setup_slack_ns=0.07735 hold_slack_ns=0.007374
+   SIGNOFF PASS sapele_esm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_block_cycles=6 synth_cells=48292 cell_area_um2=8498.1 power_mw=90.854 period_ns=0.8889 setup_slack_ns=0.15436 hold_slack_ns=0.007374
+   PASS  record       16 of 16 items passed (each)
+
+Every own check passed:
+
+.. code-block:: text
+
+   pass  gds                275 s
+   pass  signoff-run-1350  1821 s
+   pass  signoff-run       1528 s
+   pass  signoff-clocks      44 s
+   PASS scan shift: 16 chains of 650 to 651 flops shift as traced
+   PASS rate switch at 1350 MHz: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+   PASS rate switch at 1125 MHz: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 1.77 % (985 of 55544 standard cells, at most 28 %)
+   PASS utilization: 48.75 % of a 21787.0 um2 core, 129.5 um2 of it spare cells (target 48.0 +- 1.0)
+   PASS scan_chains: 16 chains of 650 to 651 flops, 10406 flops in all; spare flops: 0 on the chains, 120 off them
+   PASS spare reach: every register within 15.0 um of a group
+   PASS pin compare: outline (0 0) (183492 122310) and 690 pins (2 inout, 503 input, 185 output) with 778 shapes as in signoff/pins_release_1.2.csv
+   sign-off passed
+
+The sign-off ran slower than in earlier releases because seeded DRC draws of
+the same layout ran beside it.
+
+In the same clone ``make handoff`` built one GDS, LEF, netlist and SPEF
+for each corner, an SDC for each grade and mode and a Liberty view for each
+grade, mode and corner, and ``make handoff-check`` read them back with no
+failure. The views of both grades agree with the netlist within 0.9 ps in
+setup and 3.2 ps in hold, and each grade's table of bounds without clock
+latency in the integration notes, written from the working tree's check of
+the same layout, within 0.05 ps:
+
+.. code-block:: text
+
+   compare high slow: 1297 port slacks (5 clock ports and 16 unloaded inputs left out), largest difference setup -0.8 ps (scan_out[10]), hold -0.2 ps (apb_prdata[31])
+   bounds  high slow: 35 ports against the integration notes' table, largest difference -0.05 ps (scan_in[12])
+   grade 1.125 GHz: 9 views, largest difference from the netlist setup +0.9 ps (dsi1_data[8], shift slow), hold +3.2 ps (dsi1_last, shift slow)
+   grade 1.35 GHz: 9 views, largest difference from the netlist setup +0.9 ps (dsi1_data[8], 1350_shift slow), hold +3.2 ps (dsi1_last, 1350_shift slow)
+   PASS handoff check, 0 failures
+
+``make handoff-check-selftest`` was not run again on this layout; it passed
+on an earlier layout of the working tree with the tables of that layout.

@@ -1,14 +1,17 @@
 # Sapele-ESM
 
 Sapele-ESM is a two-lane VDC-M entropy coder and substream multiplexer for an
-XR display SoC, in ASAP7 at 1.125 GHz. Each lane takes one panel's quantized
-residuals, codes each 8x2 block into four substreams with a group code, orders
-the substreams' 64-bit words as the decoder will request them, and hands them
-to a DSI-2 controller on the link clock. The block is one flat level,
-`sapele_esm`, of 47,302 synthesized cells and ten register-file macros, with
-six clocks and three modes (`high`, `low`, `shift`).
+XR display SoC, in ASAP7. Each lane takes one panel's quantized residuals,
+codes each 8x2 block into four substreams with a group code, orders the
+substreams' 64-bit words as the decoder will request them, and hands them to
+a DSI-2 controller on the link clock. The block is one flat level,
+`sapele_esm`, of 48,292 synthesized cells and ten register-file macros,
+with six clocks and three modes (`high`, `low`, `shift`). One layout serves two
+speed grades: 1.35 GHz (`clk_a` 740.7 ps, `clk_b` 1481.5 ps, for panels at
+144 and 72 Hz) and 1.125 GHz (888.9 and 1777.8 ps, 120 and 60 Hz), with the
+link clocks, `pclk` and `scan_clk` the same in both.
 
-![Routed layout of release 1.2](doc/images/layout.png)
+![Routed layout of release 2.0](doc/images/layout.png)
 
 The specification, interface, floorplan, integration notes and design review
 are in `doc/`. `runs/` holds the table of runs and a record of each run that
@@ -16,55 +19,92 @@ decided something.
 
 ## Status
 
-**Release 1.2 is commit c0f0e27, and both of its layouts are signed off.**
-Whole sign-off run 13, a `make signoff` in a clean clone of that commit,
-built the base (`signoff/sapele_esm.toml`) from scratch, signed it off, made
-the metal-only change on it and signed that off (`signoff/sapele_esm_eco.toml`):
-`SIGNOFF PASS` for each (29 and 30 checks passed, each record compared), and
-every own check of both layouts passed. In the same clone `make handoff`
-built the hand-off views from the changed layout and `make handoff-check`
-read each back. The figures below are those of run 13. Run 12, on commit
-478561f, failed only the change's rate-switch run, whose bench the change's
-test patch did not yet cover (`runs/signoff_whole.rst`). Commits after
-c0f0e27 change records and documents only.
+**Release 2.0's one layout is signed off for both speed grades in whole
+sign-off run 14.** Run 14, a `make signoff` in a clean clone of commit
+1977ddf, built the layout from scratch (final DEF SHA-256
+`c85f1a78e6ab20c4...`, the same as the working tree's) and signed it off for
+1.35 GHz (`signoff/sapele_esm_1350.toml`) and for 1.125 GHz
+(`signoff/sapele_esm.toml`): `SIGNOFF PASS` for each, 29 checks passed and the record compared (16 of 16 figures), and every own check of the layout passed. In the same clone `make handoff` built
+the views of both grades and `make handoff-check` read each back (0 failures; the views of both grades within 0.9 ps of the netlist in setup and 3.2 ps in hold, each grade's bounds table within 0.05 ps).
+Commit 1977ddf and the commits of the grade's work before it are not in the
+published history, which was lost before it was published; the same work
+stands in the published history as the series that starts at commit 4eb60f2
+(`runs/README.rst`, Commits). The whole sign-off of the published release
+commit follows as run 15.
+The figures below are those of run 14 and of the project's checks in that
+run; the power split and the DRC draws come from the working tree's layout of
+commit 525c2c8, whose final DEF is the same.
 
-Release 1.2 lays out the RTL of release 1.1 again with 58 spare groups
-(floorplan, Spare cells), and then adds `COMMIT_DONE` (`STATUS` bit 6) and its
-interrupt enable (`IRQ_ENABLE` bit 3) as a change in M2 to M4 and the vias V1
-to V3 on 21 of the spares, with no cell added, removed or moved
-(`runs/metal_change.rst`; integration notes, Metal-only changes). The RTL
-and bench of the change are patches in `eco/`, which make applies to copies;
-`rtl/` is that of release 1.1. The base's final DEF has SHA-256
-`2ea670911e7b2349...`, and the change's stage stops on any other.
+Release 2.0 folds release 1.2's commit-done flag into the RTL, adds the
+1.35 GHz grade and signs off one layout for both grades, on release 1.2's die,
+pins and spare groups. Its changes, each with its reason:
 
-| Target of release 1.2 | Limit | Release 1.1 (run 10) | Base of 1.2 | Change of 1.2 |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
-| Spare cells | about 1% of the cell area, count, area and reach recorded | none | 1,044 cells in 58 groups, 125.2 um2, 1.49% of 8,387.9 um2; every register within 14.8 um of a group and 14.4 um of a spare flop (`make spare-reach`) | 21 used, 1,023 free |
-| `[frozen]` against the base's final DEF | ports, base layers, pins, pin order, outline; M5 to M9 and V4 to V8 unchanged | | | passed: 0 cells added, removed, moved or resized, 47 nets routed again (`frozen`, `goals`) |
-| Masks as drawn | M1 and M5 to M9, V4 to V8 unchanged | | | M1 unchanged; V1, M2, V2, M3, V3 and M4 changed (`make eco-masks`) |
-| Equivalence with the patched RTL's netlist, and the `rtl` check | pass | | | pass (`equiv`, `rtl`) |
-| The change's tests on the RTL and the final netlist | pass | | | pass (`bench`, `gatesim`, `make eco-bench`) |
-| Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +78.6 ps | +76.6 ps; `low` +509.3, `shift` +523.8 | +76.6 ps; `low` +509.3, `shift` +522.4 (`slack`) |
-| Hold slack, every mode and corner | 0 | +8.4 ps | +8.7 ps | +8.7 ps (`slack`) |
-| Hold cells | at most 4% of the standard cells | 1,087 of 52,870 (2.1%) | 1,075 of 53,844 (2.0%) (`make hold-account`, working tree, same layout) | the same; the change adds no cell |
-| Die, starting utilization | the same die, 48% with the spares | 183.49 x 122.31 um, 47.91% | the same, 48.48% | the same (`placement`, `make design-figures`) |
-| Scan chains | 16, lengths within 10% | 649 to 650 | 649 to 650, spares apart | 649 to 653: chain 15 holds its 650 flops and the three new registers (`make eco-scan-shift`) |
-| Core insertion and skew, extracted, SS | 350 ps, 80 ps | 259.3 to 293.9 ps, 34.6 ps | 258.9 to 292.9 ps, 34.0 ps | within 2 ps of the base in every domain, mode and corner: largest change 1.9 ps, the latest arrival in the APB domain under `scan_clk` at SS, and 1.8 ps of `pclk` skew (`make eco-clocks`) |
-| SLVT share | 28% | 3.06% | 2.78% | 2.78% (`make design-figures`) |
-| Static drop per rail | 3% | 1.22% VDD, 1.88% VSS | 1.22%, 1.88% | 1.22%, 1.88% (`ir`) |
-| DRC and routing markers | none | none | none; 15 further draws passed and reached all 247 windows | none; 11 further draws passed and reached all 228 windows that hold logic cells, 235 of 247 (`drc`, `routing`; `runs/drc_windows.rst`, Release 1.2) |
-| Rate switch on the routed netlist, two phase sets | pass | one set, passed | passed | passed (`make rate-switch`, `make eco-rate-switch`) |
-| Hand-off views against the netlist | within 5 ps | within 2.9 ps | | within 3.0 ps in all nine modes and corners (`res1_ready` setup at SS); the bounds table within 0.05 ps (`make handoff-check`) |
-| Line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% (`coverage`) |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (`mutants`) |
-| Power, workload | | 90.52 mW | 90.57 mW | 90.57 mW (`power`) |
+- `COMMIT_DONE` (`STATUS` bit 6) and its enable (`IRQ_ENABLE` bit 3), added in
+  metal in release 1.2, are in `rtl/` and `tb/`. Release 1.2's patches, layout
+  patch, base SHA-256 and change configuration left the project, and the
+  change's stage stays in `eco/` for the next metal-only change (integration
+  notes, Metal-only changes). Release 1.2 is rebuilt from its own commit.
+- The pack's offset loop keeps only the addition of a registered code length,
+  with the request fill decided a cycle ahead, and the residual input's block
+  flags and counters run from registers, so that no counter is fed from a
+  port. These were the worst setup classes at the grade's first placement
+  (`runs/grade_1350.rst`). The latency to the balance FIFO stays at 10 cycles.
+- Constraints for the grade (`constraints/sapele_esm_1350_*.sdc`) come from
+  the same sources as the 1.125 GHz files, with the core periods, the 3% setup
+  uncertainty, the residual ports' 45% and the crossing bound (90% of the
+  `clk_a` period, 800 and 660 ps) derived from the grade.
+- The floorplan keeps release 1.2's die and places every pin from release
+  1.2's pin table, and the spare stage starts from release 1.2's 58 groups
+  (`make pin-compare`, floorplan chapter).
+- Setup repair sizes and swaps to LVT first and takes SLVT only for what is
+  left (`flow/repair_setup.tcl`), which took the SLVT share from 5.16% to
+  1.88% on the same netlist.
+- The top-level bench takes each clock's period, and the rate-switch bench
+  each grade's source periods and limits.
+
+**The 1.35 GHz grade** (`signoff/sapele_esm_1350.toml`):
+
+| Target | Limit | Release 1.2 (run 13, at 1.125 GHz) | Release 2.0 at 1.35 GHz |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 14) |
+| Setup slack, every mode and corner | 0, and +15 ps in `high` at SS | +76.6 ps at 888.9 ps | +77.4 ps; `low` +392.7, `shift` +409.9 (`slack`) |
+| Hold slack, every mode and corner | 0 | +8.7 ps | +7.4 ps (`slack`) |
+| Hold cells | at most 4% of the standard cells | 1,075 of 53,844 (2.0%) | 1,615 of 55,544 (2.9%), counted in the final DEF |
+| Core insertion and skew, extracted, both rates | 350 ps, 80 ps in each domain | 258.9 to 292.9 ps, 34.0 ps | core 255.6 to 286.0 ps at SS, skew 30.4 ps, the same tree in the modes of both grades; every domain within 350 and 80 ps at every corner (`make signoff-clocks`) |
+| SLVT share | 28% | 2.78% | 1.77% (`make design-figures`; LVT first in repair) |
+| Die, pins, starting utilization | release 1.2's die and pins, 48% within one point | 183.49 x 122.31 um, 48.48% | the same die, every pin as in release 1.2 (`make pin-compare`), 48.75% with 60 spare groups |
+| Netlist after the scan swap with spares | at most 113 um2 over 7,848 um2 | 7,848 um2 | 7,913 um2 with 60 groups, +65 um2 |
+| Static drop per rail, macros at 1.8 and 1.2 mW | 3% | 1.22% VDD, 1.88% VSS (1.5 and 1.0 mW) | 1.29% VDD, 2.08% VSS (`ir`) |
+| Scan chains | 16, lengths within 10% | 649 to 650 | 650 to 651, spares apart (`make scan-shift`) |
+| `bench_block_cycles` | at most 6 | 6 | 6 with the grade's link (`bench`, `goals`) |
+| Standard-cell workload power | at most 30% above release 1.2's | 18.01 mW (`make power-groups`) | 21.32 mW, +18.4%; the clock network 78.3% of the increase (`make power-compare`, `runs/power_grade.rst`) |
+| Rate switch on the routed netlist, both phase sets | pass at 370.3 and 1,000 ps | passed at 444.4 ps | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles, 1,536 words on each lane exact (`make rate-switch`) |
+| Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 14: 18 views within 0.9 ps (setup) and 3.2 ps (hold) of the netlist, bounds within 0.05 ps |
+| DRC and routing markers, draws reaching every window with logic | none | none, 10 draws reached all 228 | **missed:** no marker in 22 draws (the default and 21 seeds), which reach 222 of the 228 windows with logic (`runs/drc_windows.rst`, Release 2.0) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 (and no fewer than release 1.2) | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 |
+
+**The 1.125 GHz grade on the same layout** (`signoff/sapele_esm.toml`):
+
+| Target | Limit | Release 1.2 (run 13) | Release 2.0 at 1.125 GHz |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 14) |
+| Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +76.6 ps | +154.4 ps; `low` +536.4, `shift` +549.9 |
+| Hold slack | 0 | +8.7 ps | +7.4 ps |
+| Static drop per rail | 3% | 1.22%, 1.88% | 1.11% VDD, 1.75% VSS |
+| Rate switch, both phase sets | pass at 444.4 and 1,000 ps | passed | passed: shortest phases 444.5 and 1,000.1 ps, switches within 4.98 cycles (`make rate-switch-1125`) |
+| Power, workload | | 90.57 mW | 90.85 mW |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 |
+
+Every other limit of release 1.2's base holds at both grades on the one
+layout, with the clock trees, chains, hold cells, SLVT share and die of the
+table above.
+
 
 The register files have a typical view only, so every figure that rests on
 them (their timing at SS and FF, their power, the drop near them) is an
-estimate. `runs/spares.rst` compares the base with release 1.1. Release 1.1
-is commit 247bfc8 (run 11), 1.0.1 commit e402ff2 (run 9) and 1.0 commit
-71650dd (run 8).
+estimate. Release 1.2 is commit c0f0e27 (whole sign-off run 13), 1.1 commit
+247bfc8 (run 11), 1.0.1 commit e402ff2 (run 9) and 1.0 commit 71650dd
+(run 8).
 
 Open items:
 
@@ -74,19 +114,26 @@ Open items:
   at 1, the pack's busy flag stuck at 1 and the multiplexer gate without the
   core reset) by counting gated clock edges, but it does not count in the
   draw, since the sign-off's bench may not look inside the design
-  (`runs/mutants.rst`, Tests for the survivors of the gated queues' draw).
-- The sign-off's DRC checks 50 of the 247 windows a draw. On release 1.2
-  the default draw of each whole sign-off and seeded draws reached every
-  window that holds logic cells on both layouts. On the changed layout 12
-  windows were not reached: six hold fill and tap cells only and six lie
-  under the register files, and the sign-off's deck has not checked them
-  there (`runs/drc_windows.rst`, Release 1.2).
-
-- The spare groups take 1.49% of the cell area, against the plan's "about
-  1%". The plan's estimate counted the 20 um grid alone; its rules that
-  every register lie within 15 um of a group and that the grid be closer at
-  the control blocks add 12 groups on this floorplan (floorplan, Spare
-  cells).
+  (`runs/mutants.rst`). The other three are the multiplexer's two branches
+  that the lane cannot reach (design review, RL12-1 and RL12-2), which the
+  multiplexer's unit bench now drives, and the output FIFO's closed flag
+  under a core reset shorter than the specification allows.
+- The spare groups take 1.52% (129.5 um2 of 8,498.1 um2) of the cell area, against the plan's
+  "about 1%" for release 1.2. The plan's estimate counted the 20 um grid
+  alone; its reach rule and the groups at the control blocks add the rest,
+  and release 2.0 adds two groups for reach to release 1.2's 58 (floorplan,
+  Spare cells).
+- The seeded DRC draws of release 1.2 take other windows on this layout.
+  Twenty-two draws, with seeds chosen from survey runs, passed with no
+  marker and reach 222 of the 228 windows that hold logic cells. Six windows
+  along the die's edges, with 1 to 32 logic cells each among fill and tap
+  cells, came up in none of 29 surveys and have not been checked by the
+  sign-off's deck on this layout (`runs/drc_windows.rst`, Release 2.0).
+- The clock network accounts for 78.3% of the grade's increase in
+  standard-cell power, not the 20% that the plan expected: it was already
+  77% of release 1.2's standard-cell power, and its energy a cycle hardly
+  changed (`runs/power_grade.rst`). The increase as a whole is within its
+  30%.
 
 Known weaknesses, not closed by any check:
 
@@ -97,23 +144,11 @@ Known weaknesses, not closed by any check:
 - The mux assertion holds off until each side's first reset has acted,
   since the gates' state is undefined before it. A power-up from random
   register state can merge both sources until the resets act.
-- The rate-switch run uses two sets of source phases and offsets, with four
-  switches of each mux in each set, and no sweep of phases was run. In the
-  second set the new source's first edge falls inside a high phase of the
-  old source at every switch, where the merged-pulse check sees an overlap
-  as a long high phase. A merge that adds less than 1 ps is not seen
-  (`runs/rate_switch.rst`, Phase set 2 and merged pulses).
-- The change's `[frozen]` table leaves M1 out, because the check counts each
-  V1 via on M1 and every new pin connection lands one. The project's mask
-  comparison holds M1 as drawn instead (`make eco-masks`,
-  `runs/metal_change.rst`).
-- The change's stage times every mode at SS and FF and stops on a miss. It
-  does not repair with spares by itself: a miss would be mended by adding a
-  spare delay cell or buffer to `eco/layout_patch.tcl`. The change of
-  release 1.2 met timing and needed none.
-- The change's new flop at the edge of its `pclk` leaf moved the APB
-  domain's latest arrival by 1.9 ps and its skew by 1.8 ps at SS, close to
-  the 2 ps allowed for a change.
+- The rate-switch run uses two sets of source phases and offsets for each
+  grade, with four switches of each mux in each set, and no sweep of phases
+  was run. At 1.35 GHz `clk_b`'s offset in the second set is +32.5 ppm, so
+  that its edge drifts against `clk_a` as in the 1.125 GHz set
+  (`runs/rate_switch.rst`). A merge that adds less than 1 ps is not seen.
 - The two start-state runs stand in the sign-off's second bench list
   (`[[extra_bench]]`), which counts for coverage and mutants but not at a
   release, because the gate-level check gives every run its own start state
@@ -121,29 +156,36 @@ Known weaknesses, not closed by any check:
 - The four-state run only sees unknowns that reach an output through data
   logic (`runs/own_checks.rst`).
 - Lockup latches between clock trees are timed only in `shift`; in the
-  functional modes their path into the next scan input has an 800 ps bound
-  and no hold check.
-- Hold is now kept 5 ps above the constraints before routing, and the worst
-  hold of every mode is +8.4 ps at a scan input. The ECO stage on the
-  sign-off's extraction catches what the estimates miss, and in run 10 it
-  found nothing to repair.
+  functional modes their path into the next scan input has a bound of 90%
+  of the `clk_a` period and no hold check.
 - The ECO stage's shift pass holds `shift` alone, so a hold repair there
-  would not see functional setup. It repaired nothing in run 10.
-- Samples per cycle of 12 have not been simulated at gate level.
+  would not see functional setup.
+- Samples per cycle of 12 have not been simulated at gate level, and the
+  top-level bench runs at 8 only.
 - A core reset shorter than the specification's minimum, which the link side
   does not see, leaves the output FIFO's write gate waiting for a discard
-  that never comes, so the lane stops until the next reset. A scratch run
-  showed it with `core_rst_n` low for 3 to 8 ns and the link at 100 MHz
-  (`runs/mutants.rst`, mutant 99).
+  that never comes, so the lane stops until the next reset
+  (`runs/mutants.rst`).
 - A timing view can't carry the bounds without clock latency of the resets
   and, outside `shift`, of the chain ends. The SoC takes them from the
   integration notes (Port budgets, Bounds without clock latency), and `make
-  handoff-check` compares that table with the netlist.
+  handoff-check` compares each grade's table with the netlist.
+- The hand-off read-back compares each view with the flat netlist under the
+  same constraints and does not judge slack. In that flat session
+  `res0_ready` and `res1_ready` read below their 45% budget in `high` at the
+  slow corner (-126.0 ps at 1.35 GHz, -49.0 ps at 1.125 GHz, run 14), where
+  the sign-off's port timing reads +117.4 ps and +194.4 ps; the difference between the two sessions was not
+  traced.
+- The metal-only change's stage (`eco/`) was last run on release 1.2's base.
+  Its `[frozen]` check would count a V1 via on M1, and the stage stops on a
+  timing miss rather than repairing with spares by itself.
+- A metal-only change that uses spares must meet timing at both grades.
 
-The whole sign-off runs are recorded in `runs/signoff_whole.rst`.
-`runs/signoff.csv` holds the base's figures and the change's, each written by
-a `--record` run in the working tree on the layouts that runs 12 and 13 built
-again.
+The whole sign-off runs are recorded in `runs/signoff_whole.rst`, and the
+grade's first placement, RTL change, threshold plan and layouts in
+`runs/grade_1350.rst`. `runs/signoff.csv` holds the figures of both grades,
+each written by a `--record` run in the working tree on the layout that the
+release run built again.
 
 ## Building and testing
 
@@ -156,7 +198,7 @@ are described in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: everything that continuous integration runs (about 15 minutes) |
-| `make ci` | model tests, bench, coverage and mutants, the clock-mux bench, the unit benches, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off on the placed design, floorplan and scan check, each with its self-test |
+| `make ci` | model tests, the check of `design_1350.json` against `design.json`, bench, coverage and mutants, the bench at the 1.35 GHz grade's clocks, the clock-mux bench, the unit benches, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off of both grades on the placed design, floorplan and scan check, each with its self-test |
 | `make bench` | the top-level bench in Verilator, every run of both lists |
 | `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked, and lane state that no port shows in most runs of the bench list |
 | `make unit-front`, `make unit-back` | the unit benches of the front (coder and pack, at 8 and 12 samples a cycle, against the reference model) and of the back end (multiplexer to link, and one lane on the generated cases) |
@@ -164,18 +206,23 @@ are described in `tools/README.rst`.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | every layout stage to the final database and GDS, the ECO stage included (about 3 minutes on 8 threads) |
 | `make eco` | repair of the routed database on extracted wires at both corners and in `shift`, and routing of what changed |
-| `make rate-switch` | both clock muxes switched four times on the routed netlist while both lanes stream; `make rate-switch-selftest` shows each check failing on a bad input |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF per corner, a Liberty view for each mode and corner and an SDC for each mode |
+| `make rate-switch` | both clock muxes switched four times on the routed netlist while both lanes stream, at the clock periods and limits of the 1.35 GHz grade; `make rate-switch-1125` does the same at 1.125 GHz, and `make rate-switch-selftest` and `make rate-switch-1125-selftest` show each check failing on a bad input at the limits of each grade |
+| `make design-grade` | `design_1350.json`, the design description of the 1.35 GHz grade, written from `design.json` by `scripts/design_grade.py` with the grade's core periods and constraints; `make design-grade-check` (in `make ci`) fails while the file differs from what the script writes |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF per corner, a Liberty view for each speed grade, mode and corner and an SDC for each grade and mode |
 | `make handoff-check` | each hand-off view read back in a fresh session, the timing views compared with the netlist, and the integration notes' table of bounds without clock latency compared with the netlist; `make handoff-check-selftest` shows it failing |
 | `make handoff-bounds` | that table of the integration notes, written from the last `make handoff-check` |
 | `make handoff-clocks` | the clock report on extracted wires and the insertion tables of the integration notes |
 | `make hold-account` | every hold cell of a final database by stage, endpoint class, mode, corner and margin (`runs/hold_account.rst`) |
-| `make power-groups` | the sign-off's workload power of the final layout split by group, with the registers behind each clock gate (`runs/power_groups.rst`) |
+| `make power-groups` | the sign-off's workload power of the final layout split by group and by threshold, with the registers behind each clock gate (`runs/power_groups.rst`); `POWER_LIMITS` names the grade's limits |
+| `make power-compare` | the standard-cell power of one `make power-groups` result against a reference result (`POWER_BEFORE`), by group and by threshold, held to the grade's increase limit and the SLVT share (`runs/power_grade.rst`) |
 | `make spare-reach` | count, area and reach of the spare groups, and the free spares by kind and region |
-| `make eco-sources`, `make eco-bench` | copies of the RTL and bench with the change's patches from `eco/`, and the patched bench on the patched RTL (in `make ci`); `make eco-bench-selftest` shows the new runs failing on the RTL without the change |
+| `make eco-sources`, `make eco-bench` | for a metal-only change: copies of the RTL and bench with the change's own patches in `eco/`, and the patched bench on the patched RTL; `make eco-bench-selftest` shows the new runs failing on the RTL without the change (no change is pending in this release) |
 | `make eco-layout`, `make eco-gds` | the metal-only change on the base's final database: SHA-256 check, spares mapped and rewired, the changed nets routed on M2 to M4 in a scratch session and spliced, rule check and timing (`build/eco/layout/`) |
 | `make eco-masks` | the base's and the changed GDS compared mask by mask; `make eco-masks-selftest` shows it failing |
 | `make eco-clocks` | insertion and skew of the changed layout against the base's, within 2 ps |
-| `make signoff` | the base to GDS, its sign-off in all three modes and the project's own checks (scan shift through every chain, the rate-switch run, four-state run after each reset, clock insertion and skew, SLVT share, outline, utilization and chains, spare reach), then the change on it with its own sign-off and the same checks, its clocks against the base's and its masks |
+| `make signoff` | the layout to GDS, its sign-off for the 1.35 GHz grade and for the 1.125 GHz grade, each in all three modes, and the project's own checks (clock insertion and skew in the modes of both grades, scan shift through every chain, the rate-switch run at both grades, four-state run after each reset, SLVT share, outline, utilization and chains, spare reach, pins and outline against release 1.2) |
+| `make pin-compare` | outline and every pin of the final DEF against release 1.2's pin table (`signoff/pins_release_1.2.csv`), exactly; `make pin-compare-selftest` shows it failing on a pin moved by one track and on a pin on another layer, and `make pin-table` writes the table again from release 1.2's base layout |
+| `make spare-points` | the spare groups' points of a layout, as `flow/spare_points.csv` holds release 1.2's |
+| `make endpoint-classes` | the worst path to every setup endpoint under a slack limit, grouped by unit, path kind and logic depth (`runs/grade_1350.rst`) |
 
 Build results go to `build/`, which is never committed.
