@@ -626,6 +626,16 @@ sign-off's).
      - 0 routing, 0 DRC
      - 8,498
      - Whole sign-off runs
+   * - signoff-whole-15
+     - clean clone of 6292328, release 2.0
+     - whole sign-off of the one layout for 1.35 GHz and for 1.125 GHz, both SIGNOFF PASS, records compared, every own check passed; the same final DEF and figures as run 14; hand-off views of both grades read back
+     - +77.4
+     - 0
+     - +7.4
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,498
+     - Whole sign-off runs
 
 Commits
 -------

@@ -715,3 +715,83 @@ the same layout, within 0.05 ps:
 
 ``make handoff-check-selftest`` was not run again on this layout; it passed
 on an earlier layout of the working tree with the tables of that layout.
+
+Fifteenth run, release 2.0 (commit 6292328)
+-------------------------------------------
+
+Commit 1977ddf of run 14 is not in the published history (``runs/README.rst``,
+Commits), so the release run was made again on the published release commit:
+``make signoff THREADS=8`` in a clean clone of commit 6292328. It built the
+layout once, to the same final DEF as run 14 (``c85f1a78e6ab20c4...``), and
+signed it off for both grades, each with its record compared. Every figure
+equals run 14's:
+
+.. code-block:: text
+
+   SIGNOFF PASS sapele_esm_1350: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_block_cycles=6 synth_cells=48292 die_area_um2=22443 core_area_um2=21787 cell_area_um2=8498.1 wire_length_um=3.1726e+05 power_mw=107.6 period_ns=0.7407 setup_slack_ns=0.07735 hold_slack_ns=0.007374 timed_endpoints=65817 exceptions=42 excepted_endpoints=1238 max_delays_ns=8.46
+   SIGNOFF PASS sapele_esm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_block_cycles=6 synth_cells=48292 die_area_um2=22443 core_area_um2=21787 cell_area_um2=8498.1 wire_length_um=3.1726e+05 power_mw=90.854 period_ns=0.8889 setup_slack_ns=0.15436 hold_slack_ns=0.007374 timed_endpoints=65817 exceptions=42 excepted_endpoints=1238 max_delays_ns=7.8
+   PASS  record       16 of 16 items passed (each)
+
+Every own check passed:
+
+.. code-block:: text
+
+   pass  gds                223 s
+   pass  signoff-run-1350  2267 s
+   pass  signoff-run       3298 s
+   pass  signoff-clocks      70 s
+   PASS scan shift: 16 chains of 650 to 651 flops shift as traced
+   PASS rate switch at 1350 MHz: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+   PASS rate switch at 1125 MHz: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 1.77 % (985 of 55544 standard cells, at most 28 %)
+   PASS die_aspect: 183.49 x 122.31 um, 1.500 wide to high (target 1.50 +- 0.02, long side east-west)
+   PASS utilization: 48.75 % of a 21787.0 um2 core, 129.5 um2 of it spare cells (target 48.0 +- 1.0)
+   PASS scan_chains: 16 chains of 650 to 651 flops, 10406 flops in all; spare flops: 0 on the chains, 120 off them
+   PASS spare reach: every register within 15.0 um of a group
+   PASS pin compare: outline (0 0) (183492 122310) and 690 pins (2 inout, 503 input, 185 output) with 778 shapes as in signoff/pins_release_1.2.csv
+   sign-off passed
+
+The two sign-offs took longer than in run 14 because DRC survey runs and
+seeded draws of the same layout, in another clone, ran beside them.
+
+In the same clone ``make handoff THREADS=8`` built the views of both grades
+and ``make handoff-check THREADS=8`` read them back with no failure, with the
+same figures as in run 14:
+
+.. code-block:: text
+
+   compare 1350_high slow: 1297 port slacks (5 clock ports and 16 unloaded inputs left out), largest difference setup -0.8 ps (scan_out[10]), hold -0.2 ps (apb_prdata[31])
+   bounds  1350_high slow: 35 ports against the integration notes' table, largest difference -0.05 ps (scan_in[12])
+   grade 1.125 GHz: 9 views, largest difference from the netlist setup +0.9 ps (dsi1_data[8], shift slow), hold +3.2 ps (dsi1_last, shift slow)
+   grade 1.35 GHz: 9 views, largest difference from the netlist setup +0.9 ps (dsi1_data[8], 1350_shift slow), hold +3.2 ps (dsi1_last, 1350_shift slow)
+   PASS handoff check, 0 failures
+
+``make handoff-check-selftest`` was not run again.
+
+The read-back's flat session gives ``res1_ready`` -126.0 ps in ``1350_high``
+at the slow corner, where the sign-off reads +117.4 ps. Both sessions were
+listed again with OpenSTA on run 15's hand-off netlist and slow SPEF, once
+with the hand-off constraints (``sapele_esm_1350_high.sdc``) and once with the
+read-back's copy of them, which leaves out each ``-reference_pin``. The launch
+side is the same in both (``u_lane1.u_res_in.beat_valid_q``, clock at 245.7
+ps, data at the port at 511.2 ps). Only the required time differs:
+
+.. code-block:: text
+
+   hand-off constraints                            read-back's copy
+   740.7  clock clk_a (rise edge)                  740.7  clock clk_a (rise edge)
+   984.2  ...position_q[8]$_DFFE_PP_/CLK (ref.)      0.0  clock network delay (propagated)
+   -22.2  clock uncertainty                        -22.2  clock uncertainty
+  -333.3  output external delay                   -333.3  output external delay
+   628.6  data required time                       385.2  data required time
+   117.5  slack (MET)                             -126.0  slack (VIOLATED)
+
+The difference, 243.5 ps, is the clock arrival at the budget's reference pin
+(984.2 - 740.7 ps). A view can't carry a reference pin, so in the flat
+session every port budget counts from the ideal edge; the integration notes
+count each budget from the mean clock arrival, as the sign-off does. At
+1.125 GHz the same difference takes the port from +194.4 ps to -49.0 ps.
+

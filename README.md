@@ -19,21 +19,23 @@ decided something.
 
 ## Status
 
-**Release 2.0's one layout is signed off for both speed grades in whole
-sign-off run 14.** Run 14, a `make signoff` in a clean clone of commit
-1977ddf, built the layout from scratch (final DEF SHA-256
-`c85f1a78e6ab20c4...`, the same as the working tree's) and signed it off for
-1.35 GHz (`signoff/sapele_esm_1350.toml`) and for 1.125 GHz
-(`signoff/sapele_esm.toml`): `SIGNOFF PASS` for each, 29 checks passed and the record compared (16 of 16 figures), and every own check of the layout passed. In the same clone `make handoff` built
-the views of both grades and `make handoff-check` read each back (0 failures; the views of both grades within 0.9 ps of the netlist in setup and 3.2 ps in hold, each grade's bounds table within 0.05 ps).
-Commit 1977ddf and the commits of the grade's work before it are not in the
-published history, which was lost before it was published; the same work
-stands in the published history as the series that starts at commit 4eb60f2
-(`runs/README.rst`, Commits). The whole sign-off of the published release
-commit follows as run 15.
-The figures below are those of run 14 and of the project's checks in that
-run; the power split and the DRC draws come from the working tree's layout of
-commit 525c2c8, whose final DEF is the same.
+**Release 2.0 is commit 6292328, and its one layout is signed off for both
+speed grades.** Whole sign-off run 15, a `make signoff THREADS=8` in a clean
+clone of that commit, built the layout from scratch (final DEF SHA-256
+`c85f1a78e6ab20c4...`, the same as the working tree's and run 14's) and
+signed it off for 1.35 GHz (`signoff/sapele_esm_1350.toml`) and for
+1.125 GHz (`signoff/sapele_esm.toml`): `SIGNOFF PASS` for each, 29 checks
+passed and the record compared (16 of 16 figures), and every own check of the
+layout passed. In the same clone `make handoff` built the views of both
+grades and `make handoff-check` read each back (0 failures; the views of both
+grades within 0.9 ps of the netlist in setup and 3.2 ps in hold, each grade's
+bounds table within 0.05 ps). Run 14, on commit 1977ddf, which the published
+history does not hold (`runs/README.rst`, Commits), gave the same final DEF
+and every figure the same. The figures below are those of run 15 and of the
+project's checks in that run; the power split comes from the working tree's
+layout of commit 525c2c8 and the DRC draws from that layout and from run 15's,
+all with the same final DEF. Commits after 6292328 change records, documents
+and the DRC window script only.
 
 Release 2.0 folds release 1.2's commit-done flag into the RTL, adds the
 1.35 GHz grade and signs off one layout for both grades, on release 1.2's die,
@@ -66,7 +68,7 @@ pins and spare groups. Its changes, each with its reason:
 
 | Target | Limit | Release 1.2 (run 13, at 1.125 GHz) | Release 2.0 at 1.35 GHz |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 14) |
+| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 15) |
 | Setup slack, every mode and corner | 0, and +15 ps in `high` at SS | +76.6 ps at 888.9 ps | +77.4 ps; `low` +392.7, `shift` +409.9 (`slack`) |
 | Hold slack, every mode and corner | 0 | +8.7 ps | +7.4 ps (`slack`) |
 | Hold cells | at most 4% of the standard cells | 1,075 of 53,844 (2.0%) | 1,615 of 55,544 (2.9%), counted in the final DEF |
@@ -79,7 +81,7 @@ pins and spare groups. Its changes, each with its reason:
 | `bench_block_cycles` | at most 6 | 6 | 6 with the grade's link (`bench`, `goals`) |
 | Standard-cell workload power | at most 30% above release 1.2's | 18.01 mW (`make power-groups`) | 21.32 mW, +18.4%; the clock network 78.3% of the increase (`make power-compare`, `runs/power_grade.rst`) |
 | Rate switch on the routed netlist, both phase sets | pass at 370.3 and 1,000 ps | passed at 444.4 ps | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles, 1,536 words on each lane exact (`make rate-switch`) |
-| Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 14: 18 views within 0.9 ps (setup) and 3.2 ps (hold) of the netlist, bounds within 0.05 ps |
+| Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 15: 18 views within 0.9 ps (setup) and 3.2 ps (hold) of the netlist, bounds within 0.05 ps |
 | DRC and routing markers, draws reaching every window with logic | none | none, 10 draws reached all 228 | **missed:** no marker in 22 draws (the default and 21 seeds), which reach 222 of the 228 windows with logic (`runs/drc_windows.rst`, Release 2.0) |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 (and no fewer than release 1.2) | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 |
 
@@ -87,7 +89,7 @@ pins and spare groups. Its changes, each with its reason:
 
 | Target | Limit | Release 1.2 (run 13) | Release 2.0 at 1.125 GHz |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 14) |
+| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 15) |
 | Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +76.6 ps | +154.4 ps; `low` +536.4, `shift` +549.9 |
 | Hold slack | 0 | +8.7 ps | +7.4 ps |
 | Static drop per rail | 3% | 1.22%, 1.88% | 1.11% VDD, 1.75% VSS |
@@ -171,11 +173,15 @@ Known weaknesses, not closed by any check:
   integration notes (Port budgets, Bounds without clock latency), and `make
   handoff-check` compares each grade's table with the netlist.
 - The hand-off read-back compares each view with the flat netlist under the
-  same constraints and does not judge slack. In that flat session
-  `res0_ready` and `res1_ready` read below their 45% budget in `high` at the
-  slow corner (-126.0 ps at 1.35 GHz, -49.0 ps at 1.125 GHz, run 14), where
-  the sign-off's port timing reads +117.4 ps and +194.4 ps; the difference between the two sessions was not
-  traced.
+  same constraints and does not judge slack. Its constraints leave out the
+  budgets' reference pins, which a view can't carry, so there each port
+  budget counts from the clock's ideal edge, not from the mean clock arrival
+  as the sign-off and the integration notes count it. `res1_ready` thus
+  reads -126.0 ps in that session in `high` at the slow corner at 1.35 GHz
+  (-49.0 ps at 1.125 GHz) and +117.5 ps with the hand-off constraints: the
+  difference, 243.5 ps, is the clock arrival at the reference pin, as path
+  listings of both sessions on run 15's views show
+  (`runs/signoff_whole.rst`, Fifteenth run).
 - The metal-only change's stage (`eco/`) was last run on release 1.2's base.
   Its `[frozen]` check would count a V1 via on M1, and the stage stops on a
   timing miss rather than repairing with spares by itself.
