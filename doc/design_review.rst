@@ -991,7 +991,7 @@ Release 2.0
        a Liberty view for each grade, mode and corner; the insertion per
        domain and mode for both grades; the integration notes say which
        files serve which grade and what the SoC changes for 1.35 GHz. In
-       run 14 the 18 views agree with the netlist within 0.9 ps in setup
+       runs 14 and 15 the 18 views agree with the netlist within 0.9 ps in setup
        and 3.2 ps in hold.
      - ``make handoff``, ``make handoff-check``, ``make
        handoff-check-selftest``; integration notes, Speed grades
@@ -1008,8 +1008,11 @@ Release 2.0
    * - R20-2
      - DRC draws on the new layout
      - The seeds that reached every window with logic on release 1.2 take
-       other windows on this layout. Twenty-one seeded draws, chosen from
-       survey runs, and the default draw passed with no marker and reach
-       222 of the 228 windows with logic; six along the die's edges, with 1
-       to 32 logic cells each, are not reached (open).
-     - ``runs/drc_windows.rst``, Release 2.0; ``drc_windows.py cells``
+       other windows on this layout. Twenty-six seeded draws, chosen from
+       192 survey runs, and the default draw passed with no marker and reach
+       227 of the 228 windows with logic. Window (18,7), with 8 logic cells
+       at the east edge, came up in no survey or draw and is open in
+       ``signoff/pending`` ('tool:'); the project's own run of the
+       platform's deck on it passed, and fails on an injected sliver.
+     - ``runs/drc_windows.rst``, Release 2.0; ``drc_windows.py cells``,
+       ``drc_windows.py deck``

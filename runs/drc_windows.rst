@@ -360,3 +360,90 @@ target is missed on this layout. The six windows left lie along the die's
 west, south and east edges and hold 1 to 32 logic cells among 2,500 to 3,100
 fill and tap cells, and none of the 29 surveys reached them. The sign-off's
 deck has not checked these six windows on this layout.
+
+Release 2.0, the six windows left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+More survey runs were made on a copy of the layout files of whole sign-off
+run 15 (the same final DEF), in a clone of their own: seeds 200 to 362, 163 surveys, each
+``signoff run signoff/sapele_esm_1350.toml --only drc --seed N -j 1`` into an
+output folder of its own, stopped once its 50 clips were written and mapped
+with ``drc_windows.py windows``. Five of the six windows came up:
+
+.. list-table:: Surveys that reached the six windows
+   :header-rows: 1
+
+   * - Window
+     - Logic cells
+     - Seeds whose survey reached it
+   * - (3,0)
+     - 22
+     - 210, 234, 272, 279, 318, 341
+   * - (17,3)
+     - 32
+     - 218, 241, 285, 324, 351
+   * - (1,2)
+     - 2
+     - 283
+   * - (2,2)
+     - 1
+     - 282
+   * - (18,3)
+     - 7
+     - 358
+   * - (18,7)
+     - 8
+     - none of the 163
+
+Seeds 210, 218, 282, 283 and 358 were drawn in full, each ``--only drc
+--seed N -j 2`` into its own output folder, beside other runs. Each draw's
+clips fell in the windows of its survey, and each passed with 3 of 3 items
+and no marker outside the rules that stock blocks break:
+
+.. code-block:: text
+
+   seed 210  PASS drc 3 of 3, 2342 s; 81617 markers in 17 stock rules; reaches (3,0)
+   seed 218  PASS drc 3 of 3, 2322 s; 80891 markers in 15 stock rules; reaches (17,3)
+   seed 282  PASS drc 3 of 3, 2291 s; 81564 markers in 16 stock rules; reaches (2,2)
+   seed 283  PASS drc 3 of 3, 2169 s; 77976 markers in 15 stock rules; reaches (1,2)
+   seed 358  PASS drc 3 of 3, 2166 s; 77161 markers in 15 stock rules; reaches (18,3)
+
+The 22 draws above left six windows with logic; these five draws reach five
+of them, so the 27 draws reach 227 of the 228 windows that hold logic cells. Window (18,7), at the east edge with 8 logic cells among 2,757
+fill and tap cells, came up in none of 192 surveys (29 before, 163 here) and
+in no draw, so the sign-off's deck has not checked it on this layout. It is
+listed in ``signoff/pending`` with a reason that starts with 'tool:'.
+
+In its place, ``drc_windows.py deck`` ran the platform's KLayout deck
+(``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on that window and on
+(18,3), judged against the rules that draws 210 and 218 name in their
+``violations.txt`` (``runs/drc_stock_rules.txt``, written by
+``drc_windows.py stock``). Each window was clipped with a 1 um border and
+flattened, and the latch-up rule (``ACTIVE.LUP.1``), which looks 30 um round
+a device for a substrate contact, was taken from a second run on a clip with
+a 31 um border that holds only the layers that rule reads. On the 1 um clip
+alone the latch-up rule marks devices whose contacts the clip cut off, as it
+did in window (1,2); with the 31 um clip of (1,2) it marked nothing. Each run
+took about 23 minutes beside other runs, most of it the latch-up rule:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py deck final.gds runs/drc_stock_rules.txt OUT 18,3
+   pass (18,3): 1217 markers in the window, 1217 in 6 rules of rules.txt
+   PASS deck on 1 windows, 0 failed
+   $PYTHON_EXE scripts/drc_windows.py deck final.gds runs/drc_stock_rules.txt OUT 18,7
+   pass (18,7): 1225 markers in the window, 1225 in 6 rules of rules.txt
+   PASS deck on 1 windows, 0 failed
+
+With ``--inject``, which puts an M2 sliver 9 nm wide at the window's centre,
+the same command fails:
+
+.. code-block:: text
+
+   FAIL (18,3): 1219 markers in the window, 1217 in 6 rules of rules.txt; in other rules: M2.W.1 2; latch-up run left out, since --inject only shows the check failing
+   FAIL deck on 1 windows, 1 failed
+
+This stand-in is the project's own run of the platform's deck, not the
+sign-off: its clip, border and judgement are the project's, and it is no
+proof that the sign-off's deck would pass the window.
+
