@@ -1008,11 +1008,10 @@ Release 2.0
    * - R20-2
      - DRC draws on the new layout
      - The seeds that reached every window with logic on release 1.2 take
-       other windows on this layout. Twenty-six seeded draws, chosen from
-       192 survey runs, and the default draw passed with no marker and reach
-       227 of the 228 windows with logic. Window (18,7), with 8 logic cells
-       at the east edge, came up in no survey or draw and is open in
-       ``signoff/pending`` ('tool:'); the project's own run of the
-       platform's deck on it passed, and fails on an injected sliver.
+       other windows on this layout. Twenty-seven seeded draws, chosen from
+       257 survey runs, and the default draw passed with no marker and reach
+       all 228 windows with logic. The last, (18,7), came up in one survey
+       (seed 408); until then the project's own run of the platform's deck
+       stood in for it, which passed, and fails on an injected sliver.
      - ``runs/drc_windows.rst``, Release 2.0; ``drc_windows.py cells``,
        ``drc_windows.py deck``

@@ -393,7 +393,7 @@ with ``drc_windows.py windows``. Five of the six windows came up:
      - 358
    * - (18,7)
      - 8
-     - none of the 163
+     - none of the 163; 408 in the further surveys below
 
 Seeds 210, 218, 282, 283 and 358 were drawn in full, each ``--only drc
 --seed N -j 2`` into its own output folder, beside other runs. Each draw's
@@ -409,12 +409,25 @@ and no marker outside the rules that stock blocks break:
    seed 358  PASS drc 3 of 3, 2166 s; 77161 markers in 15 stock rules; reaches (18,3)
 
 The 22 draws above left six windows with logic; these five draws reach five
-of them, so the 27 draws reach 227 of the 228 windows that hold logic cells. Window (18,7), at the east edge with 8 logic cells among 2,757
-fill and tap cells, came up in none of 192 surveys (29 before, 163 here) and
-in no draw, so the sign-off's deck has not checked it on this layout. It is
-listed in ``signoff/pending`` with a reason that starts with 'tool:'.
+of them, so the 27 draws reach 227 of the 228 windows that hold logic cells.
+Window (18,7), at the east edge with 8 logic cells among 2,757 fill and tap
+cells, came up in none of 192 surveys (29 before, 163 here) and in no draw.
+Further surveys of seeds 363 to 427 (65) were run in the same way, and the
+survey of seed 408 reached it. Seed 408 was drawn in full (``-j 8``), its
+clips fell in the windows of its survey, and it passed:
 
-In its place, ``drc_windows.py deck`` ran the platform's KLayout deck
+.. code-block:: text
+
+   seed 408  PASS drc 3 of 3, 541 s; 81395 markers in 16 stock rules; reaches (18,7)
+
+The 28 draws, the default of run 14 and 27 seeds, reach all 228 windows that
+hold logic cells on the layout of release 2.0, with no marker outside the
+rules that stock blocks break. Before seed 408 was found, window (18,7) stood
+in ``signoff/pending`` with a reason that started with 'tool:', and the
+project's own run of the platform's deck stood in for it, as below; the row
+was then taken out.
+
+Standing in for the sign-off's deck, ``drc_windows.py deck`` ran the platform's KLayout deck
 (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on that window and on
 (18,3), judged against the rules that draws 210 and 218 name in their
 ``violations.txt`` (``runs/drc_stock_rules.txt``, written by

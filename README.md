@@ -34,8 +34,9 @@ history does not hold (`runs/README.rst`, Commits), gave the same final DEF
 and every figure the same. The figures below are those of run 15 and of the
 project's checks in that run; the power split comes from the working tree's
 layout of commit 525c2c8 and the DRC draws from that layout and from run 15's,
-all with the same final DEF. Commits after 6292328 change records, documents,
-the DRC window script and the pending list only.
+all with the same final DEF. Commits after 6292328 change records, documents
+and the DRC window script, and held one DRC window in the pending list for a
+commit until a draw reached it; the list is empty again.
 
 Release 2.0 folds release 1.2's commit-done flag into the RTL, adds the
 1.35 GHz grade and signs off one layout for both grades, on release 1.2's die,
@@ -82,7 +83,7 @@ pins and spare groups. Its changes, each with its reason:
 | Standard-cell workload power | at most 30% above release 1.2's | 18.01 mW (`make power-groups`) | 21.32 mW, +18.4%; the clock network 78.3% of the increase (`make power-compare`, `runs/power_grade.rst`) |
 | Rate switch on the routed netlist, both phase sets | pass at 370.3 and 1,000 ps | passed at 444.4 ps | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles, 1,536 words on each lane exact (`make rate-switch`) |
 | Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 15: 18 views within 0.9 ps (setup) and 3.2 ps (hold) of the netlist, bounds within 0.05 ps |
-| DRC and routing markers, draws reaching every window with logic | none | none, 10 draws reached all 228 | **missed by one window:** no marker in 27 draws (the default and 26 seeds), which reach 227 of the 228 windows with logic; the last, (18,7), came up in no draw or survey, and an own run of the platform's deck on it passed (`runs/drc_windows.rst`, Release 2.0; `signoff/pending`) |
+| DRC and routing markers, draws reaching every window with logic | none | none, 10 draws reached all 228 | none in 28 draws (the default and 27 seeds chosen from 257 survey runs), which reach all 228 windows with logic (`runs/drc_windows.rst`, Release 2.0) |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 (and no fewer than release 1.2) | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 |
 
 **The 1.125 GHz grade on the same layout** (`signoff/sapele_esm.toml`):
@@ -125,19 +126,6 @@ Open items:
   alone; its reach rule and the groups at the control blocks add the rest,
   and release 2.0 adds two groups for reach to release 1.2's 58 (floorplan,
   Spare cells).
-- The seeded DRC draws of release 1.2 take other windows on this layout.
-  Twenty-seven draws, with seeds chosen from 192 survey runs, passed with no
-  marker and reach 227 of the 228 windows that hold logic cells. Window
-  (18,7), at the east edge with 8 logic cells among 2,757 fill and tap
-  cells, came up in none of the surveys, so the sign-off's deck has not
-  checked it on this layout. It stands in `signoff/pending` with a reason
-  that starts with 'tool:': the sign-off's draw takes 50 of the 247 windows
-  and favours busy ones. In its place the project's own run of the
-  platform's KLayout deck on that window (`scripts/drc_windows.py deck`,
-  the latch-up rule on a 31 um neighbourhood) found markers only in rules
-  that the sign-off's passing draws also show, and it fails on an injected
-  M2 sliver. That run is not the sign-off (`runs/drc_windows.rst`, Release
-  2.0, the six windows left).
 - The clock network accounts for 78.3% of the grade's increase in
   standard-cell power, not the 20% that the plan expected: it was already
   77% of release 1.2's standard-cell power, and its energy a cycle hardly
