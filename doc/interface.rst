@@ -156,6 +156,11 @@ is low. Once ``dsi*_valid`` is high it stays high, with the same word, until
 the word is taken. ``apb_prdata`` is 0 outside the access phase of a read.
 ``apb_pslverr`` is high only in the access phase of an access that fails.
 
+The ten register files are in no scan chain. In shift each of their clock
+pins passes ``scan_clk`` only in cycles in which the logic that the chains
+drive enables the write or read (specification, Register-file clock gates), so
+their contents after a scan test are undefined, as they were before.
+
 Registers
 ---------
 

@@ -537,3 +537,62 @@ logic never reads a word in the cycle in which it is written. The macros'
 Liberty has a typical view only, so it is derated by 10%, and every figure that
 rests on it is an estimate. They have no GDS, so DRC and LVS see them as black
 boxes.
+
+Register-file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each wrapper holds the macro and two clock gates (``esm_cg``), and nothing
+else. ``u_write_gate`` drives ``wclk`` from the wrapper's write clock and
+``u_read_gate`` drives ``rclk`` from its read clock.
+
+- *Enables.* The write gate's enable is the wrapper's ``write_enable``, and
+  the read gate's its ``read_enable``: the very signals that drive ``wen_in``
+  and ``ren_in``, which stay connected. A gate is transparent while its clock
+  is low and holds while it is high, so the macro sees the rising edge of a
+  cycle exactly when the enable is high before that edge, and no edge in a
+  cycle whose enable is low. The enable is timed to the gate's clock pin,
+  which the gate's own delay puts ahead of the macro's clock pin.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Gate
+       - Clock
+       - Enable
+     * - balance FIFO, write
+       - core
+       - ``write_valid`` of the FIFO: the pack stage's word for that
+         substream
+     * - balance FIFO, read
+       - core
+       - ``read_enable`` of the FIFO: the multiplexer's ``read`` for that
+         substream, decided in the same cycle from the FIFO levels and the
+         output FIFO's free count
+     * - output FIFO, write
+       - core
+       - ``accept``: a word from the multiplexer while the write side is open
+     * - output FIFO, read
+       - link
+       - ``fetch``: a word available, the output stage empty or taken, and no
+         discard
+
+- *Read data while gated.* ``rdata_out`` holds the word of the last read
+  until the next read, as it does with an ungated clock and ``ren_in`` low, so
+  gating changes no value that the logic sees. A balance FIFO's read data is
+  taken by the multiplexer's word stage (``m3_data``) in the cycle after the
+  read, from the FIFO that the read selected; the other three FIFOs' read data
+  is not used in that cycle. The output FIFO's read data is the link side's
+  output word: the link output register takes it while ``read_valid`` is high,
+  and it holds until the next fetch.
+- *Test enable.* Each gate's test enable is low in every mode, shift
+  included. The register files are in no scan chain and shift loads no state
+  into them. With the test enable low, a macro's clock passes in shift only
+  where the enable that the shifting flops drive is high, as the macro would
+  then write or read with an ungated clock, so the memories see no more
+  activity than before and shift draws less power. A gate whose test enable
+  is held high passes no edge in the layout tool's timer, which would leave
+  the macros' pins untimed in shift there, while the sign-off times them.
+- *Check.* Each wrapper counts, on each side, the macro's clock edges and the
+  source edges with the enable high, modulo two, and an assertion fails where
+  they differ at the next source edge: an enable high in a cycle whose gate
+  stayed closed, or an edge in a cycle whose enable was low.
