@@ -363,14 +363,19 @@ registers behind it, so that a gate takes the place of a buffer level, and
 the 46 gates at the taps are ``ICGx4_ASAP7_75t_SL``, since each drives a
 whole leaf tree. The ungated registers of a tap hang on a
 ``BUFx16f_ASAP7_75t_SL`` at the tap. The tree step builds only the leaves
-below the gates and tap buffers, with a skew bound of 40 ps. The register
-files' clock pins are held back from it and then joined to the tap that
-serves their place, each through a ``BUFx4_ASAP7_75t_SL`` 2 um from its pin.
-A leaf whose registers see the clock more than 30 ps before the latest leaf
-then gets a ``BUFx2_ASAP7_75t_SL`` named ``clock_pad_*`` at the root of its own
-tree, one a pass. The register-file buffers stay on the tap or gate copy
-ahead of the pads, so that each pad drives one load and delays only
-registers. The run in the record "Repair placement" took 32 pads in two
+below the gates and tap buffers, with a skew bound of 40 ps. Each
+register-file clock pin has its own clock gate in the netlist (specification,
+Register-file clock gates). The tree steps find these 20 gates by their
+wrapper instance (``*.u_ram.u_write_gate.u_icg``, ``*.u_ram.u_read_gate.u_icg``)
+and place each one 2 um out from its macro's edge at the height of the pin
+that it drives, with no buffer between gate and pin. The 18 gates on the core
+clock are held back from the tree step and then joined to the tap that serves
+their place, so the register files keep their level in the tree. The two read
+gates of the output FIFOs are sinks of the link tree. A leaf whose registers
+see the clock more than 30 ps before the latest leaf then gets a
+``BUFx2_ASAP7_75t_SL`` named ``clock_pad_*`` at the root of its own tree, one a
+pass. The register-file gates stay on the tap ahead of the pads, so that a pad
+delays only registers. The run in the record "Repair placement" took 32 pads in two
 passes.
 
 The link and APB trees are small, 333 and 142 clock pins, and are built by the

@@ -82,8 +82,8 @@ proc pin_position {iterm} {
     return [list [$box xCenter] [$box yCenter]]
 }
 
-# register files wait until the leaves exist, so that they join the register
-# tree and not a tree of their own
+# register-file gates wait until the leaves exist, so that they join the
+# register tree and not a tree of their own
 set memories {}
 proc hold_back {iterm source} {
     global memories
@@ -91,13 +91,53 @@ proc hold_back {iterm source} {
     $iterm disconnect
 }
 
+proc is_memory_gate {inst} {
+    global memory_gate_pattern
+    regexp $memory_gate_pattern [$inst getName]
+}
+
+# each register-file gate stands in front of the macro's clock pin, centred
+# memory_gate_offset out from the macro's edge
+proc place_memory_gate {gate} {
+    global memory_gate_offset dbu
+    set pins {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            lappend pins $sink
+        }
+    }
+    if {[llength $pins] != 1} {
+        error "register-file gate [$gate getName] drives [llength $pins] macro pins"
+    }
+    set pin [lindex $pins 0]
+    set box [[$pin getInst] getBBox]
+    set width [[$gate getMaster] getWidth]
+    if {[[$pin getInst] getOrient] eq "MY"} {
+        set x [expr {[$box xMax] + $memory_gate_offset * $dbu - $width / 2}]
+    } else {
+        set x [expr {[$box xMin] - $memory_gate_offset * $dbu - $width / 2}]
+    }
+    $gate setLocation [expr {round($x)}] [[$pin getBBox] yCenter]
+    $gate setPlacementStatus PLACED
+}
+
+set memory_gates 0
+foreach inst [$block getInsts] {
+    if {[is_memory_gate $inst]} {
+        place_memory_gate $inst
+        incr memory_gates
+    }
+}
+puts "cts: $memory_gates register-file gates at their macros"
+
 # the lane clock gates are copied to every tap that has registers behind
 # them, and each copy stands at its tap in place of a buffer level
 set gated_nets {}
 set gate_copies 0
 foreach iterm [$root_net getITerms] {
     set gate [$iterm getInst]
-    if {[$iterm isOutputSignal] || $gate eq $root_buffer || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+    if {[$iterm isOutputSignal] || $gate eq $root_buffer || ![regexp {^ICG} [[$gate getMaster] getName]]
+        || [is_memory_gate $gate]} {
         continue
     }
     set groups {}
@@ -131,7 +171,7 @@ foreach iterm [$root_net getITerms] {
         $copy setPlacementStatus PLACED
         foreach sink $sinks {
             if {[[[$sink getInst] getMaster] isBlock]} {
-                hold_back $sink $net
+                error "register-file clock pin [[$sink getInst] getName]/[[$sink getMTerm] getName] behind a lane gate"
             } elseif {[$sink getNet] ne $net} {
                 $sink disconnect
                 $sink connect $net
@@ -162,13 +202,16 @@ foreach iterm [$root_net getITerms] {
     }
     set net [lindex $ungated_nets [nearest_tap {*}[pin_position $iterm]]]
     if {[[$inst getMaster] isBlock]} {
+        error "register-file clock pin [$inst getName]/[[$iterm getMTerm] getName] without its gate"
+    }
+    if {[is_memory_gate $inst]} {
         hold_back $iterm $net
         continue
     }
     $iterm disconnect
     $iterm connect $net
 }
-puts "cts: [llength $memories] register file clock pins held back, [llength $gated_nets] gated branches, $gate_copies gate copies"
+puts "cts: [llength $memories] register-file gates held back, [llength $gated_nets] gated branches, $gate_copies gate copies"
 
 detailed_placement
 create_ndr -name clock_trunk -width [list $trunk_layer *2 $trunk_layer_cross *2] \

@@ -90,7 +90,8 @@ foreach port {lnk_a pclk} {
         set pending [lrange $pending 1 end]
         lappend local_nets [$net getName]
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]
+                && ![is_memory_gate [$iterm getInst]]} {
                 lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
             }
         }
@@ -135,8 +136,8 @@ source flow/clock_memories.tcl
 
 # Even out the core leaves. A leaf whose registers see the clock more than
 # leaf_window before the latest gets a buffer at the root of its own tree, one
-# a pass. The register-file buffers stay on the tap or gate copy ahead of the
-# pads, so that a pad drives a single load and delays only registers.
+# a pass. The register-file gates stay on the tap ahead of the pads, so that a
+# pad delays only registers.
 proc sta_pin {iterm} {
     get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -154,7 +155,7 @@ proc register_clock_pins {net} {
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
-            } elseif {![[$inst getMaster] isBlock]} {
+            } elseif {![[$inst getMaster] isBlock] && ![is_memory_gate $inst]} {
                 lappend pins [sta_pin $iterm]
             }
         }
@@ -162,9 +163,6 @@ proc register_clock_pins {net} {
     return $pins
 }
 
-proc is_memory_buffer {iterm} {
-    string match clock_memory_buffer_* [[$iterm getInst] getName]
-}
 
 set leaf_drivers {}
 foreach name $leaf_nets {
@@ -192,7 +190,7 @@ for {set pass 1} {$pass <= $leaf_passes} {incr pass} {
         }
         set loads {}
         foreach iterm [[$driver getNet] getITerms] {
-            if {[$iterm isInputSignal] && ![is_memory_buffer $iterm]} {
+            if {[$iterm isInputSignal] && ![is_memory_gate [$iterm getInst]]} {
                 lappend loads [sta_pin $iterm]
             }
         }

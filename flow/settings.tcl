@@ -130,8 +130,10 @@ set trunk_cell BUFx16f_ASAP7_75t_SL
 set trunk_layer M5
 set trunk_layer_cross M6
 set leaf_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set memory_buffer_cell BUFx4_ASAP7_75t_SL
-set memory_buffer_offset 2.0
+# register-file clock gates, found by their wrapper, stand this far out from
+# the macro's edge at the height of the clock pin that they drive
+set memory_gate_pattern {\.u_ram\.u_(write|read)_gate\.u_icg$}
+set memory_gate_offset 2.0
 
 # clock trees
 set leaf_skew 40

@@ -123,6 +123,42 @@ foreach key [lsort [dict keys $groups]] {
     }
 }
 puts $channel "  $tied_spares spare flops with their clock on a tie cell in $mode at $corner"
+
+# register-file gates: arrival at the gate and its lead on the macro's pin
+set memory_gates 0
+foreach inst [$block getInsts] {
+    if {![regexp $memory_gate_pattern [$inst getName]]} {
+        continue
+    }
+    set macro_pins {}
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            lappend macro_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        }
+    }
+    if {[llength $macro_pins] != 1} {
+        error "[$inst getName] drives [llength $macro_pins] register-file clock pins"
+    }
+    set gate_pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/CLK"]
+    set macro_pin [get_pins [string map {[ \\[ ] \\]} [lindex $macro_pins 0]]]
+    set clocks [get_property $macro_pin clocks]
+    if {[llength $clocks] != 1} {
+        error "[lindex $macro_pins 0] has [llength $clocks] clocks in $mode"
+    }
+    set gate_late [get_property $gate_pin arrival_max_rise]
+    set pin_late [get_property $macro_pin arrival_max_rise]
+    if {$gate_late eq "" || $pin_late eq ""} {
+        error "[$inst getName] has no clock arrival in $mode at the $corner corner"
+    }
+    puts $channel [format "  register-file gate %s %s %s %.1f %.1f %.1f %s" $mode $corner \
+        [get_property [lindex $clocks 0] full_name] $gate_late $pin_late [expr {$pin_late - $gate_late}] [string map {\\ {}} [$inst getName]]]
+    incr memory_gates
+}
+if {$memory_gates != 20} {
+    puts $channel "  miss: $memory_gates register-file gates in $mode at $corner, not 20"
+    puts "clock report: miss, $memory_gates register-file gates in $mode at $corner"
+    incr misses
+}
 if {$unclocked > 0} {
     puts $channel "  miss: $unclocked register clock pins reached by no clock in $mode at $corner"
     puts "clock report: miss, $unclocked register clock pins reached by no clock in $mode at $corner"

@@ -30,7 +30,48 @@ def parse_report(path):
     return rows
 
 
-def render(rows, run):
+def parse_gates(path):
+    gates = []
+    for line in path.read_text().splitlines():
+        if not line.startswith("  register-file gate"):
+            continue
+        match = re.match(r"  register-file gate (\w+) (\w+) (\w+) ([-\d.]+) ([-\d.]+) ([-\d.]+) (\S+)$", line)
+        if not match:
+            raise ValueError(f"{path}: unparsed line {line!r}")
+        mode, corner, clock = match.groups()[:3]
+        gate, pin, lead = (float(value) for value in match.groups()[3:6])
+        gates.append(dict(mode=mode, corner=corner, clock=clock, gate=gate, pin=pin, lead=lead, name=match.group(7)))
+    return gates
+
+
+def render_gates(gates):
+    found = {(gate["mode"], gate["corner"]) for gate in gates}
+    missing = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in found]
+    if missing:
+        raise ValueError("the report has no register-file gates for " + ", ".join(missing))
+    lines = [".. list-table:: Register-file clock gates, arrival at the gate and lead on the macro pin, ps",
+             "   :header-rows: 1", "", "   * - Mode", "     - Corner", "     - Gates", "     - Gate, min",
+             "     - Gate, max", "     - Pin, max", "     - Lead, min", "     - Lead, max"]
+    for mode in MODES:
+        for corner in CORNERS:
+            rows = [gate for gate in gates if gate["mode"] == mode and gate["corner"] == corner]
+            lines += [f"   * - ``{mode}``", f"     - {CORNERS[corner]}", f"     - {len(rows)}",
+                      f"     - {min(row['gate'] for row in rows):.1f}", f"     - {max(row['gate'] for row in rows):.1f}",
+                      f"     - {max(row['pin'] for row in rows):.1f}", f"     - {min(row['lead'] for row in rows):.1f}",
+                      f"     - {max(row['lead'] for row in rows):.1f}"]
+    lines.append("")
+    for mode in (MODES[0], MODES[len(MODE_NAMES)]):
+        lines += [f".. list-table:: Register-file clock gates in ``{mode}`` at SS, ps", "   :header-rows: 1", "",
+                  "   * - Gate", "     - Clock", "     - Gate", "     - Pin", "     - Lead"]
+        for row in sorted((gate for gate in gates if gate["mode"] == mode and gate["corner"] == "slow"),
+                          key=lambda gate: gate["name"]):
+            lines += [f"   * - ``{row['name']}``", f"     - ``{row['clock']}``", f"     - {row['gate']:.1f}",
+                      f"     - {row['pin']:.1f}", f"     - {row['lead']:.1f}"]
+        lines.append("")
+    return lines
+
+
+def render(rows, run, gates):
     found = {(row["mode"], row["corner"]) for row in rows}
     missing = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in found]
     if missing:
@@ -41,6 +82,7 @@ def render(rows, run):
     for grade, prefix in GRADES.items():
         for name in MODE_NAMES:
             lines += render_mode(rows, prefix + name, f"``{name}`` at {grade}")
+    lines += render_gates(gates)
     lines.append(END)
     return "\n".join(lines)
 
@@ -76,7 +118,7 @@ def main():
                                check=True).stdout.strip()
         run = f"``make signoff-clocks`` on commit {commit}" + (" with uncommitted changes" if dirty else "")
     try:
-        table = render(parse_report(options.report), run)
+        table = render(parse_report(options.report), run, parse_gates(options.report))
     except (OSError, ValueError) as error:
         print(f"clock table: {error}")
         return 1
