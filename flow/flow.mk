@@ -379,12 +379,33 @@ power-groups: $(POWER_DB)
 .PHONY: power-compare
 POWER_AFTER ?= $(POWER_GROUPS_DIR)
 POWER_INCREASE_LIMIT ?= 30
+POWER_TREE_LIMIT ?= 90
+POWER_TOTAL_LIMIT ?=
 POWER_NAMES ?= before after
 
 power-compare:
 	@test -n "$(POWER_BEFORE)" || { echo "FAIL power compare: POWER_BEFORE names no power-groups result"; exit 1; }
 	python3 scripts/power_compare.py $(POWER_BEFORE) $(POWER_AFTER) --limit-percent $(POWER_INCREASE_LIMIT) \
+		--tree-limit-percent $(POWER_TREE_LIMIT) $(if $(POWER_TOTAL_LIMIT),--total-limit-percent $(POWER_TOTAL_LIMIT)) \
 		--names $(POWER_NAMES) --out $(POWER_AFTER)/compare.rst
+
+# the clock trees of a final layout by level, with load, slew, wire and the
+# power of each level from a power-groups result of the same layout
+.PHONY: clock-tree-levels
+LEVELS_DB ?= $(POWER_DB)
+LEVELS_SPEF ?= $(POWER_SPEF)
+LEVELS_SDC ?= $(POWER_SDC)
+LEVELS_POWER ?= $(POWER_GROUPS_DIR)
+LEVELS_DIR ?= $(FLOW_DIR)/clock_tree_levels
+
+clock-tree-levels: $(LEVELS_DB)
+	@mkdir -p $(LEVELS_DIR)
+	@echo "clock tree levels, log in $(LEVELS_DIR)/layout.log"
+	@$(FLOW_ENV) LEVELS_DB=$(LEVELS_DB) LEVELS_SPEF=$(LEVELS_SPEF) LEVELS_SDC=$(LEVELS_SDC) LEVELS_OUT=$(LEVELS_DIR) \
+		$(LAYOUT_RUN) scripts/clock_tree_levels.tcl > $(LEVELS_DIR)/layout.log 2>&1 \
+		|| { tail -20 $(LEVELS_DIR)/layout.log; exit 1; }
+	python3 scripts/clock_tree_levels.py $(LEVELS_DIR) --power $(LEVELS_POWER) --liberty $(TYPICAL_CELL_LIBS) \
+		--out $(LEVELS_DIR)/clock_tree_levels.rst
 
 # the worst path to each setup endpoint under a slack limit in ps, grouped by unit,
 # path kind and logic depth, in one mode at the slow corner

@@ -5,16 +5,18 @@ import sys
 from pathlib import Path
 
 GROUPS = [
-    ("tree", "Clock tree buffers and inverters"),
+    ("tree", "Clock tree buffers and inverters, other than register-file clock drivers"),
+    ("regfile drivers", "Register-file clock drivers, buffers and inverters"),
     ("merge", "Clock mux merge cells"),
-    ("gates", "Clock gates"),
+    ("gates", "Clock gates, other than register-file clock gates"),
+    ("regfile gates", "Register-file clock gates"),
     ("clock pins", "Register clock pins"),
     ("registers", "Registers, other than the clock pin"),
     ("hold", "Hold cells"),
     ("other", "Other logic"),
     ("spare", "Spare cells"),
 ]
-CLOCK_NETWORK = ("tree", "merge", "gates", "clock pins")
+CLOCK_NETWORK = ("tree", "regfile drivers", "merge", "gates", "regfile gates", "clock pins")
 TOTALS = ("macro", "stated", "layout total", "signoff total")
 THRESHOLDS = ("LVT", "RVT", "SLVT", "physical")
 # the layout tool and the sign-off time the same database, parasitics and activity
@@ -44,6 +46,28 @@ def read_table(path, columns, keys):
     return table
 
 
+def read_drivers(path):
+    if not path.is_file():
+        raise ValueError(f"{path} is missing")
+    columns = ["instance", "master", "group", "pins", "power_w"]
+    drivers = {}
+    with path.open() as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if header != columns:
+            raise ValueError(f"{path} has the header {header}, expected {columns}")
+        for number, row in enumerate(reader, start=2):
+            if len(row) != len(columns) or row[0] in drivers or row[2] not in ("regfile drivers", "regfile gates"):
+                raise ValueError(f"{path} line {number} is not parsed: {row}")
+            try:
+                drivers[row[0]] = (row[1], row[3], float(row[4]))
+            except ValueError:
+                raise ValueError(f"{path} line {number} is not parsed: {row}") from None
+    if not drivers:
+        raise ValueError(f"{path} lists no register-file clock driver")
+    return drivers
+
+
 class Result:
     def __init__(self, folder):
         table = read_table(folder / "groups.tsv", ["group", "cells", "power_w"],
@@ -67,6 +91,12 @@ class Result:
         if abs(self.power["layout total"] - signoff) > SIGNOFF_TOLERANCE * signoff:
             raise ValueError(f"{folder}: layout tool {self.power['layout total'] * 1e3:.2f} mW against the sign-off's "
                              f"{signoff * 1e3:.2f} mW, more than {100 * SIGNOFF_TOLERANCE:.1f}% apart")
+        self.drivers = read_drivers(folder / "regfile_drivers.tsv")
+        driven = sum(self.power[key] for key in ("regfile drivers", "regfile gates"))
+        listed = sum(power for _, _, power in self.drivers.values())
+        if listed > driven * (1 + 1e-6) + 1e-12:
+            raise ValueError(f"{folder}: the register-file clock drivers draw {listed * 1e3:.3f} mW, more than their "
+                             f"groups' {driven * 1e3:.3f} mW")
         self.logic_cells = int(sum(self.thresholds[name][0] for name in THRESHOLDS[:3]))
         self.logic_area = sum(self.thresholds[name][1] for name in THRESHOLDS[:3])
         self.leakage = sum(self.thresholds[name][2] for name in THRESHOLDS[:3])
@@ -126,6 +156,17 @@ def compare(before, after, names):
                           ["Threshold", f"Cells, % {names[0]}", f"Cells, % {names[1]}", f"Leakage, uW {names[0]}",
                            f"Leakage, uW {names[1]}", f"{names[0]}, mW", f"{names[1]}, mW", "Increase, mW",
                            "Share of the increase, %"], rows))
+    rows = []
+    for name in sorted(set(before.drivers) | set(after.drivers)):
+        old, new = before.drivers.get(name), after.drivers.get(name)
+        master = old[0] if old and (not new or new[0] == old[0]) else new[0] if not old else f"{old[0]}, {new[0]}"
+        pins = (old or new)[1]
+        rows.append([f"``{name}``", master, ", ".join(f"``{pin}``" for pin in pins.split()),
+                     f"{old[2] * 1e3:.3f}" if old else "", f"{new[2] * 1e3:.3f}" if new else ""])
+    rows.append(["**Total**", "", "", f"**{sum(power for _, _, power in before.drivers.values()) * 1e3:.3f}**",
+                 f"**{sum(power for _, _, power in after.drivers.values()) * 1e3:.3f}**"])
+    out.append(list_table("Register-file clock drivers, left out of the clock-tree target",
+                          ["Cell", "Master", "Drives", f"{names[0]}, mW", f"{names[1]}, mW"], rows))
     return "\n".join(out)
 
 
@@ -136,6 +177,10 @@ def main():
     parser.add_argument("--names", nargs=2, default=["before", "after"], help="column names of the two layouts")
     parser.add_argument("--limit-percent", type=float, default=30.0,
                         help="largest standard-cell increase over the reference, in percent")
+    parser.add_argument("--tree-limit-percent", type=float, default=90.0,
+                        help="largest clock-tree power other than the register-file clock drivers, in percent of the reference")
+    parser.add_argument("--total-limit-percent", type=float,
+                        help="largest sign-off total, in percent of the reference; not judged when left out")
     parser.add_argument("--slvt-limit", type=float, default=28.0, help="largest SLVT share of the standard cells, in percent")
     parser.add_argument("--out", type=Path, help="file for the tables")
     options = parser.parse_args()
@@ -162,6 +207,24 @@ def main():
     failed |= verdict == "FAIL"
     print(f"{verdict} SLVT share: {slvt:.2f}% of {after.logic_cells:,} standard cells, "
           f"{percent(after.thresholds['SLVT'][1], after.logic_area, 2)}% of their area (at most {options.slvt_limit:g}%)")
+    tree = 100.0 * after.power["tree"] / before.power["tree"]
+    # a relative tolerance lets equal layouts pass a limit of 100%
+    verdict = "PASS" if after.power["tree"] <= before.power["tree"] * options.tree_limit_percent / 100 * (1 + 1e-9) else "FAIL"
+    failed |= verdict == "FAIL"
+    print(f"{verdict} clock tree without register-file clock drivers: {before.power['tree'] * 1e3:.2f} to "
+          f"{after.power['tree'] * 1e3:.2f} mW, {tree:.1f}% of {options.names[0]} (at most {options.tree_limit_percent:g}%); "
+          f"drivers left out {sum(power for _, _, power in before.drivers.values()) * 1e3:.2f} and "
+          f"{sum(power for _, _, power in after.drivers.values()) * 1e3:.2f} mW")
+    old_total, new_total = before.power["signoff total"], after.power["signoff total"]
+    total = 100.0 * new_total / old_total
+    if options.total_limit_percent is None:
+        print(f"info workload total: {old_total * 1e3:.2f} to {new_total * 1e3:.2f} mW, {total:.1f}% of "
+              f"{options.names[0]}, not judged")
+    else:
+        verdict = "PASS" if new_total <= old_total * options.total_limit_percent / 100 * (1 + 1e-9) else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} workload total: {old_total * 1e3:.2f} to {new_total * 1e3:.2f} mW, {total:.1f}% of "
+              f"{options.names[0]} (at most {options.total_limit_percent:g}%)")
     growth = after.standard - before.standard
     share = f"{100.0 * (after.clock - before.clock) / growth:.1f}% of the increase" if growth > 0 else "no increase"
     print(f"info clock network: {before.clock * 1e3:.2f} to {after.clock * 1e3:.2f} mW, {share}, not judged")

@@ -16,6 +16,7 @@ INVERTER = re.compile(r"^INV")
 GATE = re.compile(r"^ICG")
 HOLD_CELL = re.compile(r"^hold\d+$")
 MUX_MERGE = re.compile(r"^u_(core|link|pclk)_mux\.u_or$")
+REGFILE_GATE = re.compile(r"\.u_ram\.u_(write|read)_gate\.u_icg(_tap\d+)?$")
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL", "ENDCAP")
 THRESHOLDS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 DOMAINS = {"core": "core", "link": "link", "pclk": "APB"}
@@ -391,7 +392,8 @@ def analyse(options):
     if len(design.instances) != int(inputs["instances"]):
         raise ValueError(f"instances.tsv holds {len(design.instances):,} cells of the {int(inputs['instances']):,} written")
     instance_sum = sum(row["power"][3] for row in design.instances.values())
-    if abs(instance_sum - design.total) > 1e-5 * design.total:
+    # the report's total has five significant digits
+    if abs(instance_sum - design.total) > 5e-5 * design.total:
         raise ValueError(f"the instances add up to {instance_sum * 1e3:.3f} mW and the report to {design.total * 1e3:.3f} mW")
 
     # clock network from every register and register-file clock pin
@@ -414,14 +416,51 @@ def analyse(options):
     if unexpected:
         raise ValueError(f"clock logic other than the mux merge cells: {unexpected[:5]}")
 
+    # register-file clock drivers and gates, from the netlist and by name
+    regfile_drivers = defaultdict(list)
+    regfile_gates = defaultdict(list)
+    for macro in macros:
+        for pin in sorted(design.macro_clock_pins[macro]):
+            net = design.pins[macro][pin]
+            driver = design.driver[net][0]
+            if not driver:
+                raise ValueError(f"{macro}/{pin} is driven by port {design.driver[net][1]}, not by a cell")
+            regfile_drivers[driver].append(f"{macro}/{pin}")
+            head = driver
+            while BUFFER.match(design.master(head)):
+                head = design.driver[design.pins[head]["A"]][0]
+                if not head:
+                    break
+            if head and GATE.match(design.master(head)):
+                regfile_gates[head].append(f"{macro}/{pin}")
+    named = {name for name in design.instances if REGFILE_GATE.search(name)}
+    not_gates = sorted(name for name in named if not GATE.match(design.master(name)))
+    if not_gates:
+        raise ValueError(f"{not_gates[0]} is named as a register-file clock gate but is a {design.master(not_gates[0])}")
+    unnamed = sorted(set(regfile_gates) - named)
+    if unnamed:
+        raise ValueError(f"{unnamed[0]} gates {regfile_gates[unnamed[0]][0]} but is not named as a register-file clock gate")
+    stray = sorted(named - set(regfile_gates))
+    if stray:
+        raise ValueError(f"{stray[0]} is named as a register-file clock gate but reaches no register-file clock pin")
+    for driver in regfile_drivers:
+        if driver not in regfile_gates and network.cells.get(driver) not in ("buffer", "inverter"):
+            raise ValueError(f"{driver} ({design.master(driver)}) drives {regfile_drivers[driver][0]} and is neither "
+                             f"a buffer, an inverter nor a register-file clock gate")
+
     # groups, in watts
     groups = defaultdict(float)
     counts = defaultdict(int)
+    membership = {}
     for name, row in design.instances.items():
         total = row["power"][3]
         master = row["master"]
         if not STANDARD_CELL.search(master):
             key = "macro"
+        elif name in regfile_gates:
+            key = "regfile gates"
+        elif name in regfile_drivers:
+            key = "regfile drivers"
         elif name in network.cells:
             key = {"buffer": "tree", "inverter": "tree", "gate": "gates", "merge": "merge"}[network.cells[name]]
         elif name.startswith("spare_"):
@@ -435,8 +474,17 @@ def analyse(options):
             key = "hold"
         else:
             key = "other"
+        if name in membership:
+            raise ValueError(f"{name} falls in the groups {membership[name]} and {key}")
+        membership[name] = key
         groups[key] += total
         counts[key] += name in design.pins
+    if len(membership) != len(design.instances):
+        raise ValueError(f"{len(design.instances) - len(membership):,} instances fall in no group")
+    for cells, key in ((regfile_gates, "regfile gates"), (regfile_drivers, "regfile drivers")):
+        lost = [name for name in cells if membership[name] not in ("regfile gates", "regfile drivers")]
+        if lost:
+            raise ValueError(f"{lost[0]} drives a register-file clock and fell in the group {membership[lost[0]]}")
     unstated = sorted({design.master(macro) for macro in macros} - set(stated_mw))
     if unstated:
         raise ValueError(f"{options.config} states no power for {', '.join(unstated)}")
@@ -446,13 +494,19 @@ def analyse(options):
     def mw(watts):
         return f"{watts * 1e3:.2f}"
 
-    clock_total = groups["tree"] + groups["merge"] + groups["gates"] + groups["clock pins"]
+    clock_total = sum(groups[key] for key in ("tree", "regfile drivers", "merge", "gates", "regfile gates", "clock pins"))
     rows = [
         ["Register files, Liberty", f"{counts['macro']}", mw(groups["macro"]), percent(groups["macro"], layout_total)],
         ["Register files, stated power of the sign-off", "", mw(stated), percent(stated, layout_total)],
-        ["Clock tree buffers and inverters", f"{counts['tree']:,}", mw(groups["tree"]), percent(groups["tree"], layout_total)],
+        ["Clock tree buffers and inverters, other than register-file clock drivers", f"{counts['tree']:,}",
+         mw(groups["tree"]), percent(groups["tree"], layout_total)],
+        ["Register-file clock drivers, buffers and inverters", f"{counts['regfile drivers']}",
+         mw(groups["regfile drivers"]), percent(groups["regfile drivers"], layout_total)],
         ["Clock mux merge cells", f"{counts['merge']}", mw(groups["merge"]), percent(groups["merge"], layout_total)],
-        ["Clock gates", f"{counts['gates']}", mw(groups["gates"]), percent(groups["gates"], layout_total)],
+        ["Clock gates, other than register-file clock gates", f"{counts['gates']}", mw(groups["gates"]),
+         percent(groups["gates"], layout_total)],
+        ["Register-file clock gates", f"{counts['regfile gates']}", mw(groups["regfile gates"]),
+         percent(groups["regfile gates"], layout_total)],
         ["Register clock pins", f"{counts['clock pins']:,}", mw(groups["clock pins"]), percent(groups["clock pins"], layout_total)],
         ["**Clock network**", "", f"**{mw(clock_total)}**", f"**{percent(clock_total, layout_total)}**"],
         ["Registers, other than the clock pin", f"{counts['clock pins']:,}", mw(groups["registers"]), percent(groups["registers"], layout_total)],
@@ -522,10 +576,16 @@ def analyse(options):
     # tables for the comparison of two layouts
     with (options.folder / "groups.tsv").open("w") as handle:
         handle.write("group\tcells\tpower_w\n")
-        for key in ("macro", "tree", "merge", "gates", "clock pins", "registers", "hold", "other", "spare"):
+        for key in ("macro", "tree", "regfile drivers", "merge", "gates", "regfile gates", "clock pins", "registers",
+                    "hold", "other", "spare"):
             handle.write(f"{key}\t{counts[key]}\t{groups[key]!r}\n")
         handle.write(f"stated\t\t{stated!r}\nlayout total\t\t{layout_total!r}\n")
         handle.write(f"signoff total\t\t{signoff_mw * 1e-3!r}\n")
+    with (options.folder / "regfile_drivers.tsv").open("w") as handle:
+        handle.write("instance\tmaster\tgroup\tpins\tpower_w\n")
+        for name in sorted(regfile_drivers):
+            handle.write(f"{name}\t{design.master(name)}\t{membership[name]}\t{' '.join(regfile_drivers[name])}\t"
+                         f"{design.instances[name]['power'][3]!r}\n")
     with (options.folder / "thresholds.tsv").open("w") as handle:
         handle.write("threshold\tcells\tarea_um2\tleakage_w\tpower_w\trvt_leakage_w\n")
         for name, (cells, area, leakage, total, as_rvt) in thresholds.items():
@@ -641,6 +701,31 @@ def analyse(options):
                f"{unresolved:,} have no such net within {MAX_DEPTH} logic levels of D. The {len(worth)} groups "
                f"whose gate would save more than it costs add up to {sum(worth):.2f} mW "
                f"({100 * sum(worth) / signoff_mw:.2f}% of the sign-off's total).\n")
+
+    # register-file clock gates and the cells that drive each register-file clock pin
+    rows = []
+    for gate in sorted(regfile_gates):
+        root, _ = network.walk(design.pins[gate]["CLK"])
+        domain = domain_of(root)
+        passed = design.activity[design.pins[gate]["GCLK"]][0] / design.activity[design.pins[gate]["CLK"]][0]
+        for reached in regfile_gates[gate]:
+            macro, pin = reached.split("/")
+            rows.append([f"``{gate}``", DOMAIN_CLOCKS.get(domain, domain), f"``{reached}``", f"{100 * passed:.1f}",
+                         mw(design.macro_clock_pins[macro][pin])])
+    if rows:
+        out.append(list_table("Register-file clock gates in the workload",
+                              ["Gate", "Clock", "Register-file pin", "Source-clock cycles passed, %",
+                               "Clock pin, Liberty, mW"], rows))
+    else:
+        out.append(f"The layout has no register-file clock gates, so each of the "
+                   f"{sum(len(pins) for pins in regfile_drivers.values())} register-file clock pins sees every edge "
+                   f"of its clock. The cells below drive them and stand outside the clock-tree group.\n")
+    labels = {"regfile gates": "gate", "regfile drivers": "buffer or inverter"}
+    rows = [[f"``{name}``", design.master(name), labels[membership[name]],
+             ", ".join(f"``{pin}``" for pin in regfile_drivers[name]), f"{design.instances[name]['power'][3] * 1e3:.3f}"]
+            for name in sorted(regfile_drivers)]
+    rows.append(["**Total**", "", "", "", f"**{sum(design.instances[name]['power'][3] for name in regfile_drivers) * 1e3:.3f}**"])
+    out.append(list_table("Register-file clock drivers", ["Cell", "Master", "Kind", "Drives", "mW"], rows))
 
     # register-file clock pins and the enables that could gate them
     rows = []
