@@ -70,7 +70,10 @@ set_output_delay {*}$outside -max 4000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # resets
-# each reset input meets a two-flop synchronizer in every domain that it reaches, so only its wire delay is bounded
+# Each reset input meets only two-flop synchronizers, which take it at any point of a cycle, so its
+# delay need not fit a clock period and the bound is the same at both grades. It keeps the spread
+# between the synchronizers of the domains that one reset reaches far below the four cycles of the
+# slowest clock for which a reset is held.
 set_max_delay -ignore_clock_latency 800 -from $reset_inputs
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from $reset_inputs

@@ -1294,7 +1294,14 @@ Bounds without clock latency
 The resets in every mode, and ``scan_in`` and ``scan_out`` outside
 ``shift``, are bounded without clock latency (``set_max_delay
 -ignore_clock_latency``) and have no hold check. A reset has 800 ps from its
-port to the first stage of each synchronizer that it reaches. A ``scan_in``
+port to the first stage of each synchronizer that it reaches, at both grades.
+That is more than the 740.7 ps period of ``clk_a`` at 1.35 GHz, and need not
+be less, because a reset input meets only two-flop synchronizers, which take it
+at any point of a cycle. The bound keeps the spread between the synchronizers
+that one reset reaches far below the four cycles of the slowest clock for which
+a reset must be held (specification, Resets). The crossings' bound follows the
+grade instead, because a Gray-coded pointer must reach its synchronizer within
+one period of the receiving clock. A ``scan_in``
 has 5,000 ps to the first flop of its chain, and a ``scan_out`` 5,000 ps from
 the last flop of its chain. In ``shift`` the chain ends are timed against
 ``scan_clk`` like the other ports.
