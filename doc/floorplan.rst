@@ -355,20 +355,28 @@ and delays the short branch of such a path instead. The ECO stage keeps
 constraints as a second mode, so that it sees the functional setup too.
 
 The core tree starts at the mux in the middle of the die. A
-``BUFx16f_ASAP7_75t_SL`` behind the merge cell drives a scripted H-tree of four
+``BUFx12f_ASAP7_75t_SL`` behind the merge cell drives a scripted H-tree of four
 levels, 31 buffers in all, down to 16 taps. The trunk nets carry a rule of
 double width and spacing on M5 and M6. Each lane clock gate, and each queue
 gate of the pack and the multiplexer, is copied to every tap that has
 registers behind it, so that a gate takes the place of a buffer level, and
 the 46 gates at the taps are ``ICGx4_ASAP7_75t_SL``, since each drives a
 whole leaf tree. The ungated registers of a tap hang on a
-``BUFx16f_ASAP7_75t_SL`` at the tap. The tree step builds only the leaves
-below the gates and tap buffers, with a skew bound of 40 ps. Each
+``BUFx4_ASAP7_75t_SL`` at the tap. The tree step builds only the leaves below
+the gates and tap buffers, with a skew bound of 40 ps, from
+``BUFx4_ASAP7_75t_SL`` and ``BUFx6f_ASAP7_75t_SL`` below a
+``BUFx8_ASAP7_75t_SL`` at each leaf's root. Release 2.0 used
+``BUFx16f_ASAP7_75t_SL`` in the trunk, at the taps and at the leaf roots and
+``BUFx8`` and ``BUFx12f`` in the leaves, loading no cell past 8.4% of its
+capacitance limit, and the smaller cells take a sixth off the tree's power
+(record "Clock tree power"). Each
 register-file clock pin has its own clock gate in the netlist (specification,
 Register-file clock gates). The tree steps find these 20 gates by their
 wrapper instance (``*.u_ram.u_write_gate.u_icg``, ``*.u_ram.u_read_gate.u_icg``)
 and place each one 2 um out from its macro's edge at the height of the pin
-that it drives, with no buffer between gate and pin. The 18 gates on the core
+that it drives, with no buffer between gate and pin. Each is sized up to
+``ICGx4_ASAP7_75t_SL``, which puts the macro pin about 50 ps behind its gate at
+the slow corner, against 74 ps with the netlist's ``ICGx2``. The 18 gates on the core
 clock are held back from the tree step and then joined to the tap that serves
 their place, so the register files keep their level in the tree. The two read
 gates of the output FIFOs are sinks of the link tree. A leaf whose registers

@@ -99,7 +99,8 @@ proc is_memory_gate {inst} {
 # each register-file gate stands in front of the macro's clock pin, centred
 # memory_gate_offset out from the macro's edge
 proc place_memory_gate {gate} {
-    global memory_gate_offset dbu
+    global memory_gate_offset memory_gate_cell dbu db
+    $gate swapMaster [$db findMaster $memory_gate_cell]
     set pins {}
     foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[[[$sink getInst] getMaster] isBlock]} {
@@ -185,7 +186,7 @@ foreach iterm [$root_net getITerms] {
 set ungated_nets {}
 set index 0
 foreach node $nodes tap_net $tap_nets {
-    set buffer [odb::dbInst_create $block [$db findMaster $trunk_cell] "clock_tap_$index"]
+    set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer_cell] "clock_tap_$index"]
     set net [odb::dbNet_create $block "clock_tap_net_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $tap_net

@@ -129,7 +129,7 @@ foreach port {clk_a clk_b lnk_a lnk_b} {
 }
 puts "cts: [llength $leaf_nets] core leaf nets, [llength $local_nets] link and apb nets, [llength $source_nets] mux flop nets"
 
-clock_tree_synthesis -clk_nets [concat $leaf_nets $local_nets $source_nets] -buf_list $leaf_cells -root_buf $trunk_cell \
+clock_tree_synthesis -clk_nets [concat $leaf_nets $local_nets $source_nets] -buf_list $leaf_cells -root_buf $leaf_root_cell \
     -apply_ndr none -max_skew $leaf_skew
 
 source flow/clock_memories.tcl

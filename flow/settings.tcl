@@ -126,14 +126,23 @@ set scan_enable_root_cell BUFx12f_ASAP7_75t_R
 
 # clock tree trial
 set trunk_levels 4
-set trunk_cell BUFx16f_ASAP7_75t_SL
+set trunk_cell BUFx12f_ASAP7_75t_SL
 set trunk_layer M5
 set trunk_layer_cross M6
-set leaf_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The leaves of release 2.0 loaded their cells to at most 8.4% of Liberty's
+# capacitance limit, with slews under 30 ps, so the smaller cells serve and
+# draw less internal power (record "Clock tree power").
+set leaf_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set leaf_root_cell BUFx8_ASAP7_75t_SL
+set tap_buffer_cell BUFx4_ASAP7_75t_SL
 # register-file clock gates, found by their wrapper, stand this far out from
 # the macro's edge at the height of the clock pin that they drive
 set memory_gate_pattern {\.u_ram\.u_(write|read)_gate\.u_icg$}
 set memory_gate_offset 2.0
+# the netlist's ICGx2 put the macro pins 74 ps behind their gates at SS, the
+# latest pins of the core tree, and raised the hold buffers at the macros'
+# inputs from 702 to 1,209
+set memory_gate_cell ICGx4_ASAP7_75t_SL
 
 # clock trees
 set leaf_skew 40
