@@ -50,12 +50,15 @@ def render_gates(gates):
     if missing:
         raise ValueError("the report has no register-file gates for " + ", ".join(missing))
     lines = [".. list-table:: Register-file clock gates, arrival at the gate and lead on the macro pin, ps",
-             "   :header-rows: 1", "", "   * - Mode", "     - Corner", "     - Gates", "     - Gate, min",
+             "   :header-rows: 1", "", "   * - Mode", "     - Clock", "     - Corner", "     - Gates", "     - Gate, min",
              "     - Gate, max", "     - Pin, max", "     - Lead, min", "     - Lead, max"]
     for mode in MODES:
-        for corner in CORNERS:
-            rows = [gate for gate in gates if gate["mode"] == mode and gate["corner"] == corner]
-            lines += [f"   * - ``{mode}``", f"     - {CORNERS[corner]}", f"     - {len(rows)}",
+        clocks = sorted({gate["clock"] for gate in gates if gate["mode"] == mode})
+        for clock, corner in ((clock, corner) for clock in clocks for corner in CORNERS):
+            rows = [gate for gate in gates if gate["mode"] == mode and gate["corner"] == corner and gate["clock"] == clock]
+            if not rows:
+                raise ValueError(f"the report has no register-file gate on {clock} in {mode} at {corner}")
+            lines += [f"   * - ``{mode}``", f"     - ``{clock}``", f"     - {CORNERS[corner]}", f"     - {len(rows)}",
                       f"     - {min(row['gate'] for row in rows):.1f}", f"     - {max(row['gate'] for row in rows):.1f}",
                       f"     - {max(row['pin'] for row in rows):.1f}", f"     - {min(row['lead'] for row in rows):.1f}",
                       f"     - {max(row['lead'] for row in rows):.1f}"]
