@@ -1015,3 +1015,140 @@ Release 2.0
        stood in for it, which passed, and fails on an injected sliver.
      - ``runs/drc_windows.rst``, Release 2.0; ``drc_windows.py cells``,
        ``drc_windows.py deck``
+
+Release 2.1
+-----------
+
+Release 2.1 gates each register-file clock pin and trims the clock trees on
+release 2.0's die, pins, floorplan and spare groups. The plan's review
+(RC-1 to RC-4) and the findings of the review of release 2.0 (RL20-1,
+RL20-2) stand beside the items of the release itself. Figures of the
+working tree name its runs in ``runs/README.rst`` (rf-route-1 to
+rf-route-3), and those of the release name whole sign-off run 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PB-1
+     - Every relative target of the release needs release 2.0's power
+       split at both grades; only the 1.35 GHz split was recorded.
+     - medium
+     - ``make power-groups`` on whole sign-off run 15's layout and
+       outputs (commit 6292328) for each grade, with its own activity and
+       limits: 107.60 mW at 1.35 GHz (register files 69.47 mW Liberty and
+       16.80 mW stated, standard cells 21.32 mW, tree 6.78 mW without the
+       20 register-file drivers) and 90.85 mW at 1.125 GHz (58.56, 14.00,
+       18.31 and 5.78 mW).
+     - ``runs/power_groups.rst``, Release 2.1
+   * - CG-1
+     - Every register-file clock pin runs ungated, and the kit's model
+       charges 1.345 pJ on every edge whatever the enables hold.
+     - high
+     - An ``esm_cg`` inside each wrapper drives ``wclk`` from the write
+       enable and ``rclk`` from the read enable; ``wen_in`` and ``ren_in``
+       stay connected and the test enables are low in every mode. The
+       specification states the enables, the read data while gated and the
+       test enable in shift, and the integration notes carry each gate's
+       arrival and lead.
+     - Sign-off ``bench``, ``equiv``, ``rtl`` and ``gatesim`` of both
+       grades; ``make xprop``; the wrapper's edge assertion in every bench
+       run; specification, Register-file clock gates
+   * - CG-2
+     - The balance FIFOs' read gate takes the multiplexer's combinational
+       ``read`` with the gate's lead on the macro pin less.
+     - medium
+     - No fallback was needed: the read gates' enables keep +236.7 ps of
+       setup at 1.35 GHz in ``high`` at SS on the first routed layout
+       (rf-route-1), with no LVT or sizing for them. The registered enable
+       a cycle ahead was therefore not built and adds no open cycle.
+     - Sign-off ``slack`` of ``sapele_esm_1350`` (the gates' ``ENA`` checks)
+   * - CG-3
+     - The trunk step would take the new gates for lane gates and move them
+       to the taps (RC-2).
+     - medium
+     - The layout finds the 20 gates by their wrapper, places each 2 um out
+       from its macro's pin with no buffer behind it, and joins the 18 core
+       gates to their taps after the leaves; the two link read gates are
+       sinks of the link tree. The gates are sized to ``ICGx4``, which
+       brought the lead from 74 to about 50 ps at SS and the hold buffers
+       from 2,114 to 1,367.
+     - ``make signoff-clocks`` (insertion and skew with every register-file
+       pin behind its gate, gate table, fails unless 20 gates are timed);
+       floorplan, Clock trees
+   * - CG-4
+     - No bench checks the gates against the specification.
+     - medium
+     - ``tb/unit/regfile_gates_tb.sv`` counts each macro's clock edges
+       cycle by cycle against its enable and checks the read data against a
+       reference; ``make unit-regfile`` also builds three faulty wrappers
+       (gates held open, held closed, enable a cycle late) and fails unless
+       each fails.
+     - ``make unit-regfile`` in ``make ci``; the locked top-level bench at
+       both grades (``stalls`` and ``slow_link`` included,
+       ``bench_block_cycles`` 6)
+   * - CT-1
+     - The tree's buffers and inverters drew 7.16 mW at 1.35 GHz, a third
+       of the standard cells, with every core level loaded to at most 8.4%
+       of its cells' limit.
+     - medium
+     - Smaller cells where the reading showed drive to spare: trunk
+       ``BUFx12f``, tap buffers ``BUFx4``, leaf roots ``BUFx8``, leaves
+       ``BUFx4`` and ``BUFx6f``. The group without the register-file drivers
+       went from 6.78 to 5.67 mW (83.6%) in the first attempt; skew 38.8 ps,
+       insertion at most 302.6 ps, setup +71.3 ps at 1.35 GHz. The leaf skew
+       bound stays at 40 ps, since the reading could not predict its saving.
+     - ``make power-groups`` and ``make power-compare``; ``runs/clock_tree_power.rst``
+   * - RC-1
+     - A fallback enable registered from ``has_word`` and room would miss a
+       word written or a slot freed in the cycle before the read.
+     - high
+     - The direct enable closed, so no registered enable exists. The
+       wrapper asserts that the macro sees an edge exactly where its enable
+       is high, which a late or missing edge breaks.
+     - The locked bench's ``stalls`` and ``slow_link`` runs; the wrapper
+       assertion in every run; ``make unit-regfile`` (enable a cycle late
+       fails)
+   * - RC-2
+     - The trunk step would copy the register-file gates to taps with a
+       buffer behind them, doubling the lead.
+     - medium
+     - As CG-3.
+     - ``make signoff-clocks``, gate table; sign-off ``slack`` on each
+       gate's enable
+   * - RC-3
+     - Moving the 20 register-file drivers from the tree group to the
+       gates' group would count for half of the tree target with no change
+       to the tree.
+     - medium
+     - The tree target leaves out every cell that drives a register-file
+       clock pin; in release 2.0 these are 18 ``BUFx4`` and two link-tree
+       ``BUFx12f`` (0.38 mW at 1.35 GHz).
+     - ``make power-compare`` of both grades against release 2.0, with the
+       excluded cells listed
+   * - RC-4
+     - The 1.125 GHz split in the plan is release 1.2's.
+     - low
+     - As PB-1.
+     - ``runs/power_groups.rst``, Release 2.1
+   * - RL20-1
+     - The reset inputs' 800 ps bound exceeds the 740.7 ps period at
+       1.35 GHz while the crossings' bound follows the grade.
+     - low
+     - The bound stays, with its reason in the constraint and the
+       integration notes: a reset meets only two-flop synchronizers, which
+       take it at any point of a cycle, and the bound keeps the spread
+       between them far below the four cycles of the slowest clock for which
+       a reset is held.
+     - Sign-off ``sdc``, ``constrained`` and ``exceptions``; integration
+       notes, Bounds without clock latency
+   * - RL20-2
+     - The README gave CI as about 15 minutes against 23 to 26 measured.
+     - low
+     - The README gives the measured time of the release's CI run.
+     - ``bash .ci/run`` on the release commit

@@ -636,6 +636,36 @@ sign-off's).
      - 0 routing, 0 DRC
      - 8,498
      - Whole sign-off runs
+   * - rf-route-1
+     - register-file gates in the wrappers (81c7ea3), release 2.0's tree, 8 threads
+     - final database, extracted, 1.35 GHz; macro pins 71 to 77 ps behind their ``ICGx2`` gates
+     - +70.0
+     - 0
+     - +8.8
+     - none over capacity
+     - 0
+     -
+     - Register-file clock gates; Clock-tree power by level
+   * - rf-route-2
+     - rf-route-1 with the smaller tree cells, 4 threads
+     - final database, extracted, 1.35 GHz; tree 5.64 mW, 2,114 hold cells
+     - +74.1
+     - 0
+     - +8.8
+     - none over capacity
+     - 0
+     -
+     - Clock-tree power by level
+   * - rf-route-3
+     - rf-route-2 with the register-file gates sized to ``ICGx4`` (dcfe76d), 8 threads
+     - final database, extracted, 1.35 GHz; tree 5.67 mW, 1,367 hold cells, workload 45.15 mW; the layout of release 2.1
+     - +71.2
+     - 0
+     - +8.3
+     - none over capacity
+     - 0
+     -
+     - Clock-tree power by level; Power by group and clock gating, Release 2.1
 
 Commits
 -------

@@ -196,4 +196,112 @@ Only the 1.35 GHz grade was read by level. The savings are estimates from the
 Liberty's energy tables at one slew and load, with the activity of release
 2.0. The register-file gates of the next release change the loads of the taps
 and leaves that drive them, which this reading does not include. The core
-skew of release 2.0 was not measured here.
+skew of release 2.0 (30.4 ps at SS) is that of ``make signoff-clocks`` in
+whole sign-off run 15 and was not measured again here.
+
+Release 2.1
+-----------
+
+The reading above chose the first attempt: every cell that it showed driving
+far below its limit was made smaller in one run (``flow/settings.tcl``,
+clock trees), and the register-file gates replaced the 20 drivers that the
+target leaves out. The leaf skew bound stayed at 40 ps, since the reading
+could not say what a looser bound would save. Three layouts were built on the
+gated netlist, each to the final database with the flow's extraction, and
+timed and powered at 1.35 GHz with ``signoff run signoff/sapele_esm_1350.toml
+--only slack,electrical,power`` into a folder of its own, then split with
+``make power-groups``:
+
+- rf-route-1: release 2.0's tree with the register-file gates as the
+  netlist has them (``ICGx2``), 8 threads
+- rf-route-2: the smaller tree cells, 4 threads
+- rf-route-3: the smaller tree cells and the register-file gates sized to
+  ``ICGx4``, 8 threads, the layout of the release
+
+.. list-table:: Tree changes at 1.35 GHz, ``high``, SS for timing and insertion
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - rf-route-1
+     - rf-route-2
+     - rf-route-3
+   * - Tree buffers and inverters, other than register-file drivers, mW
+     - 6.78
+     - 6.62
+     - 5.64
+     - 5.67
+   * - Share of release 2.0's group
+     - 100%
+     - 97.6%
+     - 83.2%
+     - 83.6%
+   * - Standard cells, mW
+     - 21.32
+     - 20.76
+     - 19.79
+     - 19.83
+   * - Workload, mW
+     - 107.60
+     - 46.09
+     - 45.11
+     - 45.15
+   * - Core insertion, latest pin, ps
+     - 286.0
+     - 290.2
+     - 307.2
+     - 302.6
+   * - Core skew, ps
+     - 30.4
+     - 35.2
+     - 36.2
+     - 38.8
+   * - Register-file gate lead on the macro pin, ps
+     - 
+     - 71.0 to 74.4
+     - 72.4 to 76.6
+     - 48.7 to 54.1
+   * - Hold cells
+     - 1,615
+     - 1,893
+     - 2,114
+     - 1,367
+   * - Setup slack, ps
+     - +77.4
+     - +70.0
+     - +74.1
+     - +71.3
+   * - Hold slack at FF, ps
+     - +7.4
+     - +8.8
+     - +8.6
+     - +8.2
+
+Insertion and skew come from ``make signoff-clocks`` on each layout, hold
+cells from ``make hold-account``, the rest from the sign-off's reports. In
+rf-route-1 and rf-route-2 the macros' clock pins were the latest of the core
+tree, up to 74 to 77 ps behind their ``ICGx2`` gates, and ``make hold-account`` put 1,209
+of rf-route-2's 2,114 hold buffers at register-file inputs, against 702 in
+release 2.0, with the worst slack without buffers at -38.1 ps against
+-21.8 ps. With ``ICGx4`` the lead is about 50 ps and the hold buffers fell to
+1,367. The smaller leaf cells cost 17 ps of insertion and a few ps of skew,
+well inside the 350 and 80 ps limits, and no setup slack that the sign-off
+reads.
+
+``make clock-tree-levels`` on rf-route-3 reads the new tree by level:
+
+.. code-block:: text
+
+   core  Trunk level 4   BUFx12f_SL x16                16  load 8.1/12.9 fF   2/4 %    0.235 mW
+   core  Tap buffers     BUFx4_SL x16                  16  load 4.8/22.2 fF   3/12 %   0.109 mW
+   core  Pad buffers     BUFx2_SL x94                  94  load 2.1/5.4 fF    2/6 %    0.175 mW
+   core  Leaf level 1    BUFx8_SL x65                  65  load 16.5/42.4 fF  4/12 %   0.703 mW
+   core  Leaf level 2    BUFx6f_SL x501               501  load 9.9/17.8 fF   5/10 %   3.614 mW
+   core  Leaf level 3    BUFx6f_SL x82                 82  load 15.0/17.2 fF  8/9 %    0.385 mW
+   all                                               934                              5.668 mW in the tree group
+
+The leaves are still the bulk of the tree, 4.70 of its 5.67 mW, and still
+drive well below their limits, so ``BUFx4`` alone, a looser leaf skew bound
+or larger clusters may save more. Those were not tried, since the target was
+met with the first attempt. The smaller leaves also took the pads from 43 to
+94, which draw 0.18 mW.

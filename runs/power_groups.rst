@@ -550,6 +550,136 @@ In shift, ``scan_en`` holds the 46 lane gate cells open, so every register that 
      - 800
      - 13.1
 
+Release 2.1
+-----------
+
+Release 2.1 puts a clock gate in front of each register-file clock pin and
+trims the clock trees. Its relative targets are taken from release 2.0's
+split at each grade, measured with ``make power-groups`` on the layout and
+outputs of whole sign-off run 15 (commit 6292328, final DEF
+``c85f1a78e6ab20c4...``), with each grade's own activity, constraints and
+limits:
+
+.. code-block:: text
+
+   make power-groups THREADS=4 POWER_DB=<run 15>/flow/final.odb SIGNOFF_OUT=<run 15>/signoff/sapele_esm_1350 \
+       POWER_SDC=constraints/sapele_esm_1350_high.sdc POWER_LIMITS=signoff/sapele_esm_1350.limits.toml \
+       POWER_GROUPS_DIR=build/pb1/power-groups-2.0-1350
+   make power-groups THREADS=4 POWER_DB=<run 15>/flow/final.odb SIGNOFF_OUT=<run 15>/signoff/sapele_esm \
+       POWER_SDC=constraints/sapele_esm_high.sdc POWER_GROUPS_DIR=build/pb1/power-groups-2.0-1125
+
+The split now keeps the cells that drive a register-file clock pin apart
+from the tree, so that the tree target does not count their move into the
+gates' group. In release 2.0 these are the 18 ``BUFx4`` named
+``clock_memory_buffer_*`` and the two link-tree ``BUFx12f`` that drive the
+output FIFOs' ``rclk`` (0.376 mW at 1.35 GHz, 0.316 mW at 1.125 GHz). Each
+total equals the sign-off's figure of run 15.
+
+.. list-table:: Release 2.0 by group, whole sign-off run 15, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.35 GHz
+     - 1.125 GHz
+   * - Register files, Liberty
+     - 69.47
+     - 58.56
+   * - Register files, stated power of the sign-off
+     - 16.80
+     - 14.00
+   * - Clock tree buffers and inverters, other than register-file drivers
+     - 6.78
+     - 5.78
+   * - Register-file clock drivers
+     - 0.38
+     - 0.32
+   * - Clock gates and mux merge cells
+     - 0.16
+     - 0.14
+   * - Register clock pins
+     - 9.18
+     - 7.86
+   * - Registers, other than the clock pin
+     - 1.12
+     - 0.98
+   * - Hold cells
+     - 0.17
+     - 0.15
+   * - Other logic
+     - 3.53
+     - 3.08
+   * - **Standard cells**
+     - **21.32**
+     - **18.31**
+   * - **Total, sign-off**
+     - **107.60**
+     - **90.85**
+
+The targets that follow from it are a workload of at most 64.5 and 54.5 mW,
+standard cells of at most 21.75 and 18.68 mW (2% above), and a tree group at
+1.35 GHz of at most 6.10 mW (90% of 6.78 mW).
+
+The layout of the working tree at commit dcfe76d (run rf-route-3 in
+``runs/README.rst``) was split in the same way with the outputs of
+``signoff run signoff/sapele_esm_1350.toml --only slack,electrical,power``
+on it:
+
+.. list-table:: Release 2.1 candidate at 1.35 GHz against release 2.0, mW
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0
+     - rf-route-3
+   * - Register files, Liberty
+     - 69.47
+     - 8.52
+   * - Register files, stated power of the sign-off
+     - 16.80
+     - 16.80
+   * - Clock tree buffers and inverters, other than register-file drivers
+     - 6.78 (616 cells)
+     - 5.67 (853 cells)
+   * - Register-file clock drivers other than the gates
+     - 0.38
+     - 0
+   * - Register-file clock gates
+     - 0
+     - 0.06
+   * - Other clock gates and mux merge cells
+     - 0.16
+     - 0.14
+   * - Register clock pins
+     - 9.18
+     - 9.21
+   * - Registers, other than the clock pin
+     - 1.12
+     - 1.10
+   * - Hold cells
+     - 0.17 (1,615 cells)
+     - 0.12 (1,367 cells)
+   * - Other logic
+     - 3.53
+     - 3.53
+   * - **Standard cells**
+     - **21.32**
+     - **19.83**
+   * - **Total, sign-off**
+     - **107.60**
+     - **45.15**
+
+The register files' Liberty power falls from 69.47 to 8.52 mW, since each
+macro pin now sees only the edges of the cycles in which it writes or reads.
+The gates pass 3.4% to 10.1% of the core cycles at the balance FIFOs (the
+same share on the write and the read side of each FIFO), 24.6% and 24.7% at
+the output FIFOs' write side and 66.5% and 66.7% of the link cycles at their
+read side. The 20 gates draw 0.06 mW. No enable is registered ahead of its
+cycle, so no gate opens in a cycle in which its macro does nothing.
+
+The standard cells draw 7.0% less than in release 2.0, mostly in the tree,
+whose group without the register-file drivers fell from 6.78 to 5.67 mW
+(83.6%). The record "Clock-tree power by level" gives the reading that
+chose the tree's cells and the three layouts that led there.
+
 Runs
 ----
 

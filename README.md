@@ -19,6 +19,17 @@ decided something.
 
 ## Status
 
+**Release 2.1 is being signed off.** It puts a clock gate in front of each of
+the 20 register-file clock pins and trims the clock trees, on release 2.0's
+die, pins, floorplan and spare groups. On the working tree's layout (run
+rf-route-3 in `runs/README.rst`, final DEF SHA-256 `729f4698c3a0c405...`) the
+sign-off's workload reads 45.15 mW at 1.35 GHz against release 2.0's
+107.60 mW, with +71.3 ps of setup in `high` at SS; the records
+`runs/regfile_gates.rst`, `runs/clock_tree_power.rst` and
+`runs/power_groups.rst` (Release 2.1) and the design review (Release 2.1)
+give the changes. Its whole sign-off run has not been made yet, so the
+status and figures below are still release 2.0's.
+
 **Release 2.0 is commit 6292328, and its one layout is signed off for both
 speed grades.** Whole sign-off run 15, a `make signoff THREADS=8` in a clean
 clone of that commit, built the layout from scratch (final DEF SHA-256
@@ -198,11 +209,12 @@ are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: everything that continuous integration runs (about 15 minutes) |
-| `make ci` | model tests, the check of `design_1350.json` against `design.json`, bench, coverage and mutants, the bench at the 1.35 GHz grade's clocks, the clock-mux bench, the unit benches, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off of both grades on the placed design, floorplan and scan check, each with its self-test |
+| `bash .ci/run` | the test command: everything that continuous integration runs (23 to 26 minutes on release 2.0's last three commits with 8 threads) |
+| `make ci` | model tests, the check of `design_1350.json` against `design.json`, bench, coverage and mutants, the bench at the 1.35 GHz grade's clocks, the clock-mux bench, the unit benches, the register-file wrappers' bench, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off of both grades on the placed design, floorplan and scan check, each with its self-test |
 | `make bench` | the top-level bench in Verilator, every run of both lists |
 | `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked, and lane state that no port shows in most runs of the bench list |
 | `make unit-front`, `make unit-back` | the unit benches of the front (coder and pack, at 8 and 12 samples a cycle, against the reference model) and of the back end (multiplexer to link, and one lane on the generated cases) |
+| `make unit-regfile` | the unit bench of the register-file wrappers: each macro's clock edges counted cycle by cycle against its enables and the read data against a reference, with the link clock at three periods, and three faulty copies of the wrappers' gates (held open, held closed, enable a cycle late) that must each fail |
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | every layout stage to the final database and GDS, the ECO stage included (about 3 minutes on 8 threads) |
@@ -215,7 +227,8 @@ are described in `tools/README.rst`.
 | `make handoff-clocks` | the clock report on extracted wires and the insertion tables of the integration notes |
 | `make hold-account` | every hold cell of a final database by stage, endpoint class, mode, corner and margin (`runs/hold_account.rst`) |
 | `make power-groups` | the sign-off's workload power of the final layout split by group and by threshold, with the registers behind each clock gate (`runs/power_groups.rst`); `POWER_LIMITS` names the grade's limits |
-| `make power-compare` | the standard-cell power of one `make power-groups` result against a reference result (`POWER_BEFORE`), by group and by threshold, held to the grade's increase limit and the SLVT share (`runs/power_grade.rst`) |
+| `make power-compare` | the standard-cell power of one `make power-groups` result against a reference result (`POWER_BEFORE`), by group and by threshold, held to an increase limit (`POWER_INCREASE_LIMIT`), the SLVT share, the clock tree's share of the reference without the register-file clock drivers (`POWER_TREE_LIMIT`, 90%) and, where `POWER_TOTAL_LIMIT` is set, the workload's share (`runs/power_grade.rst`, `runs/power_groups.rst`) |
+| `make clock-tree-levels` | the clock trees of a final layout by level: cells, fanout, load against the Liberty limit, slew, wire and the power of each level from a `make power-groups` result (`runs/clock_tree_power.rst`) |
 | `make spare-reach` | count, area and reach of the spare groups, and the free spares by kind and region |
 | `make eco-sources`, `make eco-bench` | for a metal-only change: copies of the RTL and bench with the change's own patches in `eco/`, and the patched bench on the patched RTL; `make eco-bench-selftest` shows the new runs failing on the RTL without the change (no change is pending in this release) |
 | `make eco-layout`, `make eco-gds` | the metal-only change on the base's final database: SHA-256 check, spares mapped and rewired, the changed nets routed on M2 to M4 in a scratch session and spliced, rule check and timing (`build/eco/layout/`) |
