@@ -233,6 +233,22 @@ LATCH_UP_RULE = "ACTIVE.LUP.1"
 LATCH_UP_LAYERS = {(1, 0), (7, 0), (11, 0), (12, 0), (13, 0)}
 
 
+def rule_name(category):
+    # Two rules of the platform's deck carry odd names: M1.S.2 has a blank name
+    # with the rule in its description, and LIG.LISD.S.7 has its name and
+    # description run together. Both are named here as violations.txt names them.
+    name = category.name().strip()
+    if not name:
+        name = category.description.split(" :")[0].strip()
+    name = name.split(" : ")[0].strip()
+    half = len(name) // 2
+    if len(name) % 2 == 0 and name[:half] == name[half:]:
+        name = name[:half]
+    if not name:
+        raise ValueError(f"a category of the report names no rule: {category.description!r}")
+    return name
+
+
 def marker_boxes(report):
     import klayout.rdb as rdb
     database = rdb.ReportDatabase("")
@@ -268,7 +284,7 @@ def marker_boxes(report):
                 raise ValueError(f"{report}: marker of {category.name()} of no known shape: {value}")
         if not boxes:
             raise ValueError(f"{report}: marker of {category.name()} with no shape")
-        found.append((category.name(), [trans * box for trans in placements(item.cell_id()) for box in boxes]))
+        found.append((rule_name(category), [trans * box for trans in placements(item.cell_id()) for box in boxes]))
     return found
 
 
