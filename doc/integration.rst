@@ -2491,18 +2491,24 @@ static drop at that power.
    * - Figure
      - Value
      - Run
-   * - Power, workload
-     - 90.5 mW, estimate
-     - whole sign-off run 10 (commit 000c40d), ``power``
+   * - Power, workload, 1.35 GHz
+     - 45.15 mW, estimate
+     - whole sign-off run 16 (commit c4d8041), ``power``
    * - of which register files
-     - 72.6 mW, estimate
-     - whole sign-off run 10 (commit 000c40d), ``power``
-   * - Static drop, VDD
-     - 1.22%, estimate
-     - whole sign-off run 10 (commit 000c40d), ``ir``
-   * - Static drop, VSS
-     - 1.88%, estimate
-     - whole sign-off run 10 (commit 000c40d), ``ir``
+     - 25.32 mW, estimate (8.52 mW of Liberty, 16.80 mW stated)
+     - whole sign-off run 16, ``power``, ``make power-groups``
+   * - Power, workload, 1.125 GHz
+     - 38.61 mW, estimate
+     - whole sign-off run 16, ``power``
+   * - of which register files
+     - 21.58 mW, estimate (7.58 mW of Liberty, 14.00 mW stated)
+     - whole sign-off run 16, ``power``, ``make power-groups``
+   * - Static drop, VDD, 1.35 GHz
+     - 0.73%, estimate
+     - whole sign-off run 16, ``ir``
+   * - Static drop, VSS, 1.35 GHz
+     - 0.79%, estimate
+     - whole sign-off run 16, ``ir``
 
 The drop assumes this feed from the SoC:
 

@@ -666,6 +666,16 @@ sign-off's).
      - 0
      -
      - Clock-tree power by level; Power by group and clock gating, Release 2.1
+   * - signoff-whole-16
+     - clean clone of c4d8041, release 2.1
+     - whole sign-off of the one layout for 1.35 GHz and for 1.125 GHz, both SIGNOFF PASS, records compared, every own check passed; the same final DEF as rf-route-3; hand-off views of both grades read back
+     - +71.3
+     - 0
+     - +8.2
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,459
+     - Whole sign-off runs
 
 Commits
 -------

@@ -460,3 +460,102 @@ This stand-in is the project's own run of the platform's deck, not the
 sign-off: its clip, border and judgement are the project's, and it is no
 proof that the sign-off's deck would pass the window.
 
+Release 2.1
+-----------
+
+The layout of release 2.1 (final DEF ``729f4698c3a0c405...``, built alike in
+the working tree of commit dcfe76d and in whole sign-off run 16) holds logic
+cells in 227 of the 247 windows. Its clock tree and hold buffers differ from
+release 2.0's, so the seeds were surveyed again on a copy of the working
+tree's layout, each ``signoff run signoff/sapele_esm_1350.toml --only drc
+--seed N -j 1`` into an output folder of its own, stopped once its 50 clips
+were written and mapped with ``drc_windows.py windows``: the default draw and
+the 27 seeds of release 2.0, which reached 223 of the 227 windows with logic,
+and seeds 500 to 540, which added none of the four left. Seeds were then
+chosen from the 69 surveys, one at a time, by the most windows with logic
+not yet reached, starting from the default draw, which the whole sign-off
+runs.
+
+Each chosen seed was drawn in full, ``--only drc --seed N -j 2`` into its own
+output folder on the same copy, three to six at a time beside other runs.
+Every draw passed with 3 of 3 items, its clips fell in the windows of its
+survey, and its ``violations.txt`` names only rules that ``runs/drc_stock_rules.txt``
+lists:
+
+.. code-block:: text
+
+   seed 1364613  PASS drc 3 of 3, 2391 s; 70305 markers in 15 stock rules
+   seed 713387   PASS drc 3 of 3, 2651 s; 79926 markers in 15 stock rules
+   seed 8        PASS drc 3 of 3, 2745 s; 81725 markers in 16 stock rules
+   seed 506      PASS drc 3 of 3, 2352 s; 82333 markers in 16 stock rules
+   seed 1438298  PASS drc 3 of 3, 2099 s; 74912 markers in 15 stock rules
+   seed 1310471  PASS drc 3 of 3, 2207 s; 76838 markers in 16 stock rules
+   seed 756673   PASS drc 3 of 3, 2310 s; 77962 markers in 16 stock rules
+   seed 1597018  PASS drc 3 of 3, 2359 s; 78906 markers in 15 stock rules
+   seed 434731   PASS drc 3 of 3, 2395 s; 78431 markers in 16 stock rules
+   seed 1551528  PASS drc 3 of 3, 2675 s; 76506 markers in 15 stock rules
+   seed 1        PASS drc 3 of 3, 2918 s; 81722 markers in 16 stock rules
+   seed 1736522  PASS drc 3 of 3, 2885 s; 79394 markers in 16 stock rules
+   seed 283      PASS drc 3 of 3, 1967 s; 78538 markers in 15 stock rules
+
+The default draw ran in whole sign-off run 16 for each grade and passed
+(``drc`` 3 of 3 items in each), and its 50 clips fell in the windows of the
+default survey. With it the 14 draws reach these windows:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py coverage draws.json
+    12 1....16252.21.221..
+    11 1121125141147116311
+    10 4467545365.45116231
+     9 3311331351143212322
+     8 2.12342443534434512
+     7 2112533433234634642
+     6 1135545234343142231
+     5 224463476623136543.
+     4 5235339465452225241
+     3 5375424273123122251
+     2 3334845572.11.15111
+     1 ..43264763.12.12111
+     0 1.24484321.11.131.3
+   226 of 247 windows reached by 14 draws
+   not reached: (1,0) (10,0) (13,0) (17,0) (0,1) (1,1) (10,1) (13,1) (10,2) (13,2) (18,5) (1,8) (10,10) (1,12) (2,12) (3,12) (4,12) (10,12) (13,12) (17,12) (18,12)
+
+   $PYTHON_EXE scripts/drc_windows.py cells final.def draws.json
+   223 of 227 windows holding logic reached by 14 draws, 226 of 247 in all
+     (0,1) 11 logic cells, 2738 fill and tap
+     (1,1) 12 logic cells, 3092 fill and tap
+     (18,5) 8 logic cells, 2749 fill and tap
+     (1,8) 3 logic cells, 3126 fill and tap
+
+The command exits with 1 while a window with logic is not reached, as here.
+
+The four windows that no survey and no draw reached lie at the die's west and
+east edges and hold 3 to 12 logic cells among 2,700 to 3,100 fill and tap
+cells. Each stands in ``signoff/pending`` with a reason that starts with
+'tool:', and ``drc_windows.py deck`` ran the platform's deck on each in its
+place, as for release 2.0:
+
+.. code-block:: text
+
+   pass (0,1): 1252 markers in the window, 1252 in 9 rules of runs/drc_stock_rules.txt
+   pass (1,1): 1383 markers in the window, 1383 in 8 rules of runs/drc_stock_rules.txt
+   pass (18,5): 1243 markers in the window, 1243 in 8 rules of runs/drc_stock_rules.txt
+   pass (1,8): 1371 markers in the window, 1371 in 6 rules of runs/drc_stock_rules.txt
+
+The first runs of the stand-in on this layout failed (0,1) on 8 markers of
+LIG.LISD.S.7 and 1 of a rule with a blank name. Both are stock rules that the
+sign-off reports in ``violations.txt`` of the draws that passed: the
+platform's deck writes LIG.LISD.S.7 with its name and description run
+together and M1.S.2 with a blank name, and the script now names both as the
+sign-off does (commit 2997583). With ``--inject`` the script still fails on
+the M2 sliver:
+
+.. code-block:: text
+
+   FAIL (0,1): 1254 markers in the window, 1252 in 9 rules of runs/drc_stock_rules.txt; in other rules: M2.W.1 2; latch-up run left out, since --inject only shows the check failing
+   FAIL deck on 1 windows, 1 failed
+
+This stand-in is the project's own run of the platform's deck, not the
+sign-off, and it is no proof that the sign-off's deck would pass these
+windows.

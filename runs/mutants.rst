@@ -674,3 +674,31 @@ with the tests ``full_record`` and ``late_last_step``: ``full_record`` fails
 on a scratch copy with mutant 3, and ``late_last_step`` on a copy without the
 branch. Mutant 93 itself was not applied to the unit bench. Survivor 101 needs a core reset shorter than
 the specification allows, as before. No RTL was changed to remove a mutant.
+
+Release 2.1
+-----------
+
+The gated register-file wrappers add mutation points (the gates' enables and
+test enables, the macro's clock pins), and the draw over all modules takes
+other expressions in places. Whole sign-off run 16 (commit c4d8041) caught
+28 of 30 over all modules and 17 of 20 in control logic at both grades, with
+these survivors:
+
+.. code-block:: text
+
+   survivor 3 (all): rtl/esm_ssm.v:69: '!first_pending' inverted in '!first_pending || !record_full'
+   survivor 17 (all): rtl/esm_lane.v:127: u_lane0.core_reset stuck at 0 in 'mux_busy || step_valid || core_reset'
+   survivor 93 (control): rtl/esm_ssm.v:177: u_lane0.u_ssm.m3_write inverted as the condition of 'end else if (m3_write) begin'
+   survivor 95 (control): rtl/esm_pack.v:528: '|stream_busy' stuck at 1
+   survivor 101 (control): rtl/esm_ofifo.v:169: u_lane0.u_ofifo.write_open stuck at 0
+
+Mutant 16 of this draw is ``rtl/sapele_esm.v:211: link_por inverted``, which
+the ``registers`` run catches. Release 2.0's survivor 16, the queue gate's
+test enable stuck at 1 in ``esm_cg``, is not in this draw, so the higher
+count is the draw's and not a better test of that gate, which the clock-mux
+bench caught in release 2.0 (not applied again here). Two mutants lie in the
+register-file wrappers and both are caught by the ``workload`` run: 11, a
+write gate's output stuck at 1 at the macro's ``wclk``, and 19, a read
+address bit stuck at 0. The unit bench of the wrappers shows its own faults
+failing (record "Register-file clock gates"). No RTL was changed to remove a
+mutant.

@@ -680,6 +680,34 @@ whose group without the register-file drivers fell from 6.78 to 5.67 mW
 (83.6%). The record "Clock-tree power by level" gives the reading that
 chose the tree's cells and the three layouts that led there.
 
+Whole sign-off run 16 (commit c4d8041) built the same final DEF
+(``729f4698c3a0c405...``), and ``make power-groups`` on its outputs gave the
+same split at 1.35 GHz and, at 1.125 GHz, a workload of 38.61 mW: register
+files 7.58 mW of Liberty and 14.00 mW stated, the tree without register-file
+drivers 4.84 mW, the register-file gates 0.05 mW and the standard cells
+17.03 mW. ``make power-compare`` of each grade against release 2.0, with
+``POWER_INCREASE_LIMIT=2 POWER_TREE_LIMIT=90 POWER_TOTAL_LIMIT=60``:
+
+.. code-block:: text
+
+   1.35 GHz
+   PASS standard cells: 21.32 to 19.82 mW, -7.0% (at most 2%)
+   PASS SLVT share: 2.08% of 55,372 standard cells, 1.95% of their area (at most 28%)
+   PASS clock tree without register-file clock drivers: 6.78 to 5.67 mW, 83.6% of 2.0 (at most 90%); drivers left out 0.38 and 0.06 mW
+   PASS workload total: 107.60 to 45.15 mW, 42.0% of 2.0 (at most 60%)
+   1.125 GHz
+   PASS standard cells: 18.29 to 17.03 mW, -6.9% (at most 2%)
+   PASS SLVT share: 2.08% of 55,372 standard cells, 1.95% of their area (at most 28%)
+   PASS clock tree without register-file clock drivers: 5.78 to 4.84 mW, 83.8% of 2.0 (at most 90%); drivers left out 0.32 and 0.05 mW
+   PASS workload total: 90.85 to 38.61 mW, 42.5% of 2.0 (at most 60%)
+
+The comparison's 1.125 GHz figure for release 2.0 (18.29 mW) differs from
+the sum of the rounded groups above (18.31 mW) by 0.02 mW, which was not
+traced. Each of these limits
+was seen to fail once on a bad input: release 2.0 compared with itself at a
+tree limit of 50%, a standard-cell limit of -1%, an SLVT limit of 1% and a
+total limit of 60%, and the 1.125 GHz split against the 1.35 GHz one.
+
 Runs
 ----
 

@@ -795,3 +795,59 @@ session every port budget counts from the ideal edge; the integration notes
 count each budget from the mean clock arrival, as the sign-off does. At
 1.125 GHz the same difference takes the port from +194.4 ps to -49.0 ps.
 
+Sixteenth run, release 2.1 (commit c4d8041)
+-------------------------------------------
+
+``make signoff THREADS=8`` in a clean clone of commit c4d8041 built the layout
+once, to the same final DEF as the working tree's (``729f4698c3a0c405...``),
+and signed it off for both grades, each with its record compared against the
+figures that ``--record`` runs of both configurations wrote on the working
+tree's layout:
+
+.. code-block:: text
+
+   SIGNOFF PASS sapele_esm_1350: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_block_cycles=6 synth_cells=48185 die_area_um2=22443 core_area_um2=21787 cell_area_um2=8459.4 wire_length_um=3.1421e+05 power_mw=45.146 period_ns=0.7407 setup_slack_ns=0.071311 hold_slack_ns=0.008194 timed_endpoints=65877 exceptions=42 excepted_endpoints=1238 max_delays_ns=8.46
+   SIGNOFF PASS sapele_esm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_block_cycles=6 synth_cells=48185 die_area_um2=22443 core_area_um2=21787 cell_area_um2=8459.4 wire_length_um=3.1421e+05 power_mw=38.611 period_ns=0.8889 setup_slack_ns=0.16978 hold_slack_ns=0.008194 timed_endpoints=65877 exceptions=42 excepted_endpoints=1238 max_delays_ns=7.8
+   PASS  record       16 of 16 items passed (each)
+
+Every own check passed:
+
+.. code-block:: text
+
+   pass  gds                447 s
+   pass  signoff-run-1350  2703 s
+   pass  signoff-run       2256 s
+   pass  signoff-clocks      64 s
+   PASS scan shift: 16 chains of 650 to 651 flops shift as traced
+   PASS rate switch at 1350 MHz: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+   PASS rate switch at 1125 MHz: phases, merged pulses, first-edge placement, switch times and words on both lanes, phase sets 1 and 2
+   PASS xprop: 9 outputs known through 4 reset sequences
+   PASS slvt_share: 2.08 % (1150 of 55372 standard cells, at most 28 %)
+   PASS utilization: 48.72 % of a 21787.0 um2 core, 127.3 um2 of it spare cells (target 48.0 +- 1.0)
+   PASS scan_chains: 16 chains of 650 to 651 flops, 10406 flops in all; spare flops: 0 on the chains, 118 off them
+   PASS spare reach: every register within 15.0 um of a group
+   PASS pin compare: outline (0 0) (183492 122310) and 690 pins (2 inout, 503 input, 185 output) with 778 shapes as in signoff/pins_release_1.2.csv
+   sign-off passed
+
+The drop at the workload's power is 0.73% on VDD and 0.79% on VSS at
+1.35 GHz, and 0.63% and 0.67% at 1.125 GHz. Coverage is 99.7% of lines and
+99.3% of branches, and the mutants 28 of 30 and 17 of 20, at both grades. The
+sign-offs ran beside seeded DRC draws of the same layout in another folder.
+
+In the same clone ``make handoff THREADS=8`` built the views of both grades
+and ``make handoff-check THREADS=8`` read them back with no failure. The
+integration notes' bounds tables had been written from ``make handoff-check``
+on the working tree's layout, and matched:
+
+.. code-block:: text
+
+   compare 1350_high slow: 1297 port slacks (5 clock ports and 16 unloaded inputs left out), largest difference setup -0.7 ps (scan_out[12]), hold -0.3 ps (res0_ready)
+   bounds  1350_high slow: 35 ports against the integration notes' table, largest difference -0.05 ps (scan_in[14])
+   grade 1.125 GHz: 9 views, largest difference from the netlist setup +1.9 ps (dsi0_ready, shift slow), hold +1.5 ps (apb_pstrb[0], shift slow)
+   grade 1.35 GHz: 9 views, largest difference from the netlist setup +1.9 ps (dsi0_ready, 1350_shift slow), hold +1.5 ps (apb_pstrb[0], 1350_shift slow)
+   PASS handoff check, 0 failures
+
+``make handoff-check-selftest`` was not run again.
+

@@ -5,13 +5,13 @@ XR display SoC, in ASAP7. Each lane takes one panel's quantized residuals,
 codes each 8x2 block into four substreams with a group code, orders the
 substreams' 64-bit words as the decoder will request them, and hands them to
 a DSI-2 controller on the link clock. The block is one flat level,
-`sapele_esm`, of 48,292 synthesized cells and ten register-file macros,
+`sapele_esm`, of 48,185 synthesized cells and ten register-file macros,
 with six clocks and three modes (`high`, `low`, `shift`). One layout serves two
 speed grades: 1.35 GHz (`clk_a` 740.7 ps, `clk_b` 1481.5 ps, for panels at
 144 and 72 Hz) and 1.125 GHz (888.9 and 1777.8 ps, 120 and 60 Hz), with the
 link clocks, `pclk` and `scan_clk` the same in both.
 
-![Routed layout of release 2.0](doc/images/layout.png)
+![Routed layout of release 2.1](doc/images/layout.png)
 
 The specification, interface, floorplan, integration notes and design review
 are in `doc/`. `runs/` holds the table of runs and a record of each run that
@@ -19,132 +19,136 @@ decided something.
 
 ## Status
 
-**Release 2.1 is being signed off.** It puts a clock gate in front of each of
-the 20 register-file clock pins and trims the clock trees, on release 2.0's
-die, pins, floorplan and spare groups. On the working tree's layout (run
-rf-route-3 in `runs/README.rst`, final DEF SHA-256 `729f4698c3a0c405...`) the
-sign-off's workload reads 45.15 mW at 1.35 GHz against release 2.0's
-107.60 mW, with +71.3 ps of setup in `high` at SS; the records
-`runs/regfile_gates.rst`, `runs/clock_tree_power.rst` and
-`runs/power_groups.rst` (Release 2.1) and the design review (Release 2.1)
-give the changes. Its whole sign-off run has not been made yet, so the
-status and figures below are still release 2.0's.
-
-**Release 2.0 is commit 6292328, and its one layout is signed off for both
-speed grades.** Whole sign-off run 15, a `make signoff THREADS=8` in a clean
+**Release 2.1 is commit c4d8041, and its one layout is signed off for both
+speed grades.** Whole sign-off run 16, a `make signoff THREADS=8` in a clean
 clone of that commit, built the layout from scratch (final DEF SHA-256
-`c85f1a78e6ab20c4...`, the same as the working tree's and run 14's) and
-signed it off for 1.35 GHz (`signoff/sapele_esm_1350.toml`) and for
-1.125 GHz (`signoff/sapele_esm.toml`): `SIGNOFF PASS` for each, 29 checks
-passed and the record compared (16 of 16 figures), and every own check of the
-layout passed. In the same clone `make handoff` built the views of both
-grades and `make handoff-check` read each back (0 failures; the views of both
-grades within 0.9 ps of the netlist in setup and 3.2 ps in hold, each grade's
-bounds table within 0.05 ps). Run 14, on commit 1977ddf, which the published
-history does not hold (`runs/README.rst`, Commits), gave the same final DEF
-and every figure the same. The figures below are those of run 15 and of the
-project's checks in that run; the power split comes from the working tree's
-layout of commit 525c2c8 and the DRC draws from that layout and from run 15's,
-all with the same final DEF. Commits after 6292328 change records, documents
-and the DRC window script, and held one DRC window in the pending list for a
-commit until a draw reached it; the list is empty again.
+`729f4698c3a0c405...`, the same as the working tree's) and signed it off for
+1.35 GHz (`signoff/sapele_esm_1350.toml`) and for 1.125 GHz
+(`signoff/sapele_esm.toml`): `SIGNOFF PASS` for each, 29 checks passed and
+the record compared (16 of 16 figures), and every own check of the layout
+passed. In the same clone `make handoff` built the views of both grades and
+`make handoff-check` read each back (0 failures; the views of both grades
+within 1.9 ps of the netlist in setup and 1.5 ps in hold, each grade's bounds
+table within 0.05 ps). The figures below are those of
+run 16 and of the project's checks in that run, the power split that of
+`make power-groups` on run 16's outputs, and the DRC draws those of the
+working tree's copy of the same layout. Commits after c4d8041 change records,
+documents and the DRC window script, and put the four DRC windows that no
+draw reached in the pending list.
 
-Release 2.0 folds release 1.2's commit-done flag into the RTL, adds the
-1.35 GHz grade and signs off one layout for both grades, on release 1.2's die,
-pins and spare groups. Its changes, each with its reason:
+Release 2.1 gates each register-file clock and trims the clock trees, on
+release 2.0's die, pins, floorplan and spare-group rule. Its changes, each
+with its reason:
 
-- `COMMIT_DONE` (`STATUS` bit 6) and its enable (`IRQ_ENABLE` bit 3), added in
-  metal in release 1.2, are in `rtl/` and `tb/`. Release 1.2's patches, layout
-  patch, base SHA-256 and change configuration left the project, and the
-  change's stage stays in `eco/` for the next metal-only change (integration
-  notes, Metal-only changes). Release 1.2 is rebuilt from its own commit.
-- The pack's offset loop keeps only the addition of a registered code length,
-  with the request fill decided a cycle ahead, and the residual input's block
-  flags and counters run from registers, so that no counter is fed from a
-  port. These were the worst setup classes at the grade's first placement
-  (`runs/grade_1350.rst`). The latency to the balance FIFO stays at 10 cycles.
-- Constraints for the grade (`constraints/sapele_esm_1350_*.sdc`) come from
-  the same sources as the 1.125 GHz files, with the core periods, the 3% setup
-  uncertainty, the residual ports' 45% and the crossing bound (90% of the
-  `clk_a` period, 800 and 660 ps) derived from the grade.
-- The floorplan keeps release 1.2's die and places every pin from release
-  1.2's pin table, and the spare stage starts from release 1.2's 58 groups
-  (`make pin-compare`, floorplan chapter).
-- Setup repair sizes and swaps to LVT first and takes SLVT only for what is
-  left (`flow/repair_setup.tcl`), which took the SLVT share from 5.16% to
-  1.88% on the same netlist.
-- The top-level bench takes each clock's period, and the rate-switch bench
-  each grade's source periods and limits.
+- Each of the 20 register-file clock pins has its own clock gate (`esm_cg`)
+  inside the register-file wrapper, enabled by the signal that drives the
+  pin's `wen_in` or `ren_in`, with the test enable low in every mode
+  (specification, Register-file clock gates). The kit's model charged
+  1.345 pJ on every edge, while the workload writes or reads a balance FIFO
+  in 3.4% to 10.1% of the cycles. A check in each wrapper fails where the
+  macro sees an edge in a cycle whose enable is low or misses one whose
+  enable is high. The balance FIFOs' read enable closed directly at
+  1.35 GHz, so no enable is decided a cycle ahead (`runs/regfile_gates.rst`).
+- The layout finds the 20 gates by their wrapper, places each 2 um out from
+  its macro's pin in place of release 2.0's buffer, and joins the core gates
+  to their taps after the leaves. The gates are sized to `ICGx4`, which keeps
+  each macro pin about 50 ps behind its gate at SS instead of 74 ps and took
+  the hold buffers from 2,114 to 1,367 (floorplan, Clock trees).
+- The clock trees use smaller cells where release 2.0's loaded none past
+  8.4% of its limit: trunk `BUFx12f`, tap buffers `BUFx4`, leaf roots `BUFx8`
+  and leaves of `BUFx4` and `BUFx6f` (`runs/clock_tree_power.rst`).
+- A unit bench of the wrappers counts each macro's clock edges cycle by cycle
+  and fails on a gate held open, held closed or a cycle late (`make
+  unit-regfile`, in `make ci`).
+- The reset inputs' 800 ps bound without clock latency stays at both grades,
+  with its reason in the constraints and the integration notes.
+
+Release 2.0 (commit 6292328, whole sign-off run 15) folded release 1.2's
+commit-done flag into the RTL and added the 1.35 GHz grade on release 1.2's
+die and pins (design review, Release 2.0).
 
 **The 1.35 GHz grade** (`signoff/sapele_esm_1350.toml`):
 
-| Target | Limit | Release 1.2 (run 13, at 1.125 GHz) | Release 2.0 at 1.35 GHz |
+| Target | Limit | Release 2.0 (run 15) | Release 2.1 (run 16) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 15) |
-| Setup slack, every mode and corner | 0, and +15 ps in `high` at SS | +76.6 ps at 888.9 ps | +77.4 ps; `low` +392.7, `shift` +409.9 (`slack`) |
-| Hold slack, every mode and corner | 0 | +8.7 ps | +7.4 ps (`slack`) |
-| Hold cells | at most 4% of the standard cells | 1,075 of 53,844 (2.0%) | 1,615 of 55,544 (2.9%), counted in the final DEF |
-| Core insertion and skew, extracted, both rates | 350 ps, 80 ps in each domain | 258.9 to 292.9 ps, 34.0 ps | core 255.6 to 286.0 ps at SS, skew 30.4 ps, the same tree in the modes of both grades; every domain within 350 and 80 ps at every corner (`make signoff-clocks`) |
-| SLVT share | 28% | 2.78% | 1.77% (`make design-figures`; LVT first in repair) |
-| Die, pins, starting utilization | release 1.2's die and pins, 48% within one point | 183.49 x 122.31 um, 48.48% | the same die, every pin as in release 1.2 (`make pin-compare`), 48.75% with 60 spare groups |
-| Netlist after the scan swap with spares | at most 113 um2 over 7,848 um2 | 7,848 um2 | 7,913 um2 with 60 groups, +65 um2 |
-| Static drop per rail, macros at 1.8 and 1.2 mW | 3% | 1.22% VDD, 1.88% VSS (1.5 and 1.0 mW) | 1.29% VDD, 2.08% VSS (`ir`) |
-| Scan chains | 16, lengths within 10% | 649 to 650 | 650 to 651, spares apart (`make scan-shift`) |
-| `bench_block_cycles` | at most 6 | 6 | 6 with the grade's link (`bench`, `goals`) |
-| Standard-cell workload power | at most 30% above release 1.2's | 18.01 mW (`make power-groups`) | 21.32 mW, +18.4%; the clock network 78.3% of the increase (`make power-compare`, `runs/power_grade.rst`) |
-| Rate switch on the routed netlist, both phase sets | pass at 370.3 and 1,000 ps | passed at 444.4 ps | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles, 1,536 words on each lane exact (`make rate-switch`) |
-| Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 15: 18 views within 0.9 ps (setup) and 3.2 ps (hold) of the netlist, bounds within 0.05 ps |
-| DRC and routing markers, draws reaching every window with logic | none | none, 10 draws reached all 228 | none in 28 draws (the default and 27 seeds chosen from 257 survey runs), which reach all 228 windows with logic (`runs/drc_windows.rst`, Release 2.0) |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 (and no fewer than release 1.2) | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 |
+| Workload power | at most 64.5 mW, 40% below release 2.0 | 107.60 mW | 45.15 mW, 42.0% of release 2.0; register files 8.52 mW of Liberty and 16.80 mW stated (`power`, `make power-compare`) |
+| Standard-cell power | at most 2% above release 2.0 | 21.32 mW | 19.82 mW, -7.0% |
+| Clock tree's buffers and inverters, other than the 20 cells that drive a register-file clock pin in release 2.0 | at most 90% of release 2.0 | 6.78 mW | 5.67 mW, 83.6% (`runs/clock_tree_power.rst`) |
+| Register-file gates | | | 20 gates draw 0.06 mW and pass 3.4% to 10.1% of the core cycles at the balance FIFOs, 24.6% to 24.7% at the output FIFOs' write side and 66.5% to 66.7% of the link cycles at their read side |
+| Setup slack, every mode and corner | 0, and +15 ps in `high` at SS | +77.4 ps | +71.3 ps; `low` +380.3, `shift` +385.4 (`slack`) |
+| Hold slack, every mode and corner | 0 | +7.4 ps | +8.2 ps (`slack`) |
+| Hold cells | at most 4% of the standard cells | 1,615 of 55,544 (2.9%) | 1,367 of 55,372 (2.5%), counted in the final DEF |
+| Core insertion and skew, extracted, both rates | 350 ps, 80 ps in each domain | 255.6 to 286.0 ps, 30.4 ps | 263.8 to 302.6 ps at SS (302.7 ps in `low`), skew 38.8 ps; every domain within 350 and 80 ps at every corner, with each register-file pin behind its gate, 48.7 to 54.1 ps after it at SS (`make signoff-clocks`) |
+| SLVT share | 28% | 1.77% | 2.08% (`make design-figures`) |
+| Die, pins, spare groups, starting utilization | release 1.2's die and pins, spares within reach, 48% within one point | the same die and pins, 60 spare groups, 48.75% | the same die, every pin as in release 1.2 (`make pin-compare`), 59 spare groups, every register within 15 um of one (`make spare-reach`), 48.72% |
+| Static drop per rail | 3% | 1.29% VDD, 2.08% VSS | 0.73% VDD, 0.79% VSS (`ir`) |
+| Scan chains | 16, lengths within 10% | 650 to 651 | 650 to 651 (`make scan-shift`) |
+| `bench_block_cycles` | at most 6 | 6 | 6, the locked bench unchanged (`bench`, `goals`) |
+| Rate switch on the routed netlist, both phase sets | pass | passed | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles, 1,536 words on each lane exact (`make rate-switch`) |
+| Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 16: 18 views within 1.9 ps (setup) and 1.5 ps (hold) of the netlist, bounds within 0.05 ps |
+| DRC and routing markers, draws reaching every window with logic | none | none, 28 draws reached all 228 | none in 14 draws (the default and 13 seeds chosen from 69 survey runs), which reach 223 of the 227 windows with logic; the other four stand in the pending list, with the project's run of the platform's deck passing on each (`runs/drc_windows.rst`, Release 2.1) |
+| Coverage, mutants | 90%; no fewer than 27 of 30 and 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 28 of 30, 17 of 20 |
 
 **The 1.125 GHz grade on the same layout** (`signoff/sapele_esm.toml`):
 
-| Target | Limit | Release 1.2 (run 13) | Release 2.0 at 1.125 GHz |
+| Target | Limit | Release 2.0 (run 15) | Release 2.1 (run 16) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS, 29 checks, record 16 of 16 (run 15) |
-| Setup slack, every mode and corner | 0, and +50 ps in `high` at SS | +76.6 ps | +154.4 ps; `low` +536.4, `shift` +549.9 |
-| Hold slack | 0 | +8.7 ps | +7.4 ps |
-| Static drop per rail | 3% | 1.22%, 1.88% | 1.11% VDD, 1.75% VSS |
-| Rate switch, both phase sets | pass at 444.4 and 1,000 ps | passed | passed: shortest phases 444.5 and 1,000.1 ps, switches within 4.98 cycles (`make rate-switch-1125`) |
-| Power, workload | | 90.57 mW | 90.85 mW |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 |
+| Workload power | at most 54.5 mW | 90.85 mW | 38.61 mW, 42.5% of release 2.0; register files 7.58 mW of Liberty and 14.00 mW stated |
+| Standard-cell power | at most 2% above release 2.0 | 18.29 mW | 17.03 mW, -6.9% |
+| Clock tree, as above | | 5.78 mW | 4.84 mW, 83.8% |
+| Setup slack | 0, and +50 ps in `high` at SS | +154.4 ps | +169.8 ps; `low` +524.0, `shift` +525.4 |
+| Hold slack | 0 | +7.4 ps | +8.2 ps |
+| Static drop per rail | 3% | 1.11% VDD, 1.75% VSS | 0.63% VDD, 0.67% VSS |
+| Rate switch, both phase sets | pass | passed | passed: shortest phases 444.5 and 1,000.1 ps, switches within 4.98 cycles (`make rate-switch-1125`) |
+| Coverage, mutants | 90%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 28 of 30, 17 of 20 |
 
-Every other limit of release 1.2's base holds at both grades on the one
-layout, with the clock trees, chains, hold cells, SLVT share and die of the
-table above.
-
+Every other limit of release 2.0 holds at both grades on the one layout. The
+plan's estimate of the workload was about 47 and 40 mW.
 
 The register files have a typical view only, so every figure that rests on
 them (their timing at SS and FF, their power, the drop near them) is an
-estimate. Release 1.2 is commit c0f0e27 (whole sign-off run 13), 1.1 commit
-247bfc8 (run 11), 1.0.1 commit e402ff2 (run 9) and 1.0 commit 71650dd
-(run 8).
+estimate, and a real macro's energy for an idle clock edge sets the real
+saving of the gates. Release 2.0 is commit 6292328 (whole sign-off run 15),
+1.2 commit c0f0e27 (run 13), 1.1 commit 247bfc8 (run 11), 1.0.1 commit
+e402ff2 (run 9) and 1.0 commit 71650dd (run 8).
 
 Open items:
 
-- Three survivors of the sign-off's draw over all modules and three in
-  control logic have no test in design.json's list that catches them. The
-  clock-mux bench catches three of them (a queue gate's test enable stuck
-  at 1, the pack's busy flag stuck at 1 and the multiplexer gate without the
-  core reset) by counting gated clock edges, but it does not count in the
-  draw, since the sign-off's bench may not look inside the design
-  (`runs/mutants.rst`). The other three are the multiplexer's two branches
-  that the lane cannot reach (design review, RL12-1 and RL12-2), which the
-  multiplexer's unit bench now drives, and the output FIFO's closed flag
-  under a core reset shorter than the specification allows.
-- The spare groups take 1.52% (129.5 um2 of 8,498.1 um2) of the cell area, against the plan's
-  "about 1%" for release 1.2. The plan's estimate counted the 20 um grid
-  alone; its reach rule and the groups at the control blocks add the rest,
-  and release 2.0 adds two groups for reach to release 1.2's 58 (floorplan,
-  Spare cells).
-- The clock network accounts for 78.3% of the grade's increase in
-  standard-cell power, not the 20% that the plan expected: it was already
-  77% of release 1.2's standard-cell power, and its energy a cycle hardly
-  changed (`runs/power_grade.rst`). The increase as a whole is within its
-  30%.
+- Two survivors of the sign-off's draw over all modules (3 and 17) and three
+  in control logic (93, 95 and 101) have no test in design.json's list that
+  catches them (`runs/mutants.rst`). The clock-mux bench catches 17 and 95 by
+  counting gated clock edges, but it does not count in the draw, since the
+  sign-off's bench may not look inside the design. 3 and 93 are the
+  multiplexer's two branches that the lane cannot reach (design review,
+  RL12-1 and RL12-2), which the multiplexer's unit bench drives, and 101 is
+  the output FIFO's closed flag under a core reset shorter than the
+  specification allows. The draw over all modules changed with the gated
+  wrappers: release 2.0's survivor 16, a queue gate's test enable stuck at 1
+  in `esm_cg`, is not in it, and its mutant 16 (`link_por` inverted) is
+  caught, so 28 of 30 is not a better test of that gate.
+- The spare groups take 1.50% (127.3 um2 of 8,459.4 um2) of the cell area,
+  against the plan's "about 1%" for release 1.2. The plan's estimate counted
+  the 20 um grid alone; its reach rule and the groups at the control blocks
+  add the rest. The spare stage adds one group for reach to release 1.2's 58
+  on this layout, where release 2.0 added two (floorplan, Spare cells).
+- Four DRC windows with logic, (0,1), (1,1), (18,5) and (1,8), with 3 to 12
+  logic cells each among fill and tap cells at the die's edges, came up in
+  none of 69 survey runs and none of the 14 draws. They stand in
+  `signoff/pending` with a reason that starts with 'tool:', and the project's
+  own run of the platform's deck (`drc_windows.py deck`) passed on each; that
+  run is not the sign-off (`runs/drc_windows.rst`, Release 2.1).
 
 Known weaknesses, not closed by any check:
 
+- The register-file wrappers' edge check compares the counts modulo two, so
+  two edges in one cycle, as from a glitching gate, would pass it. The unit
+  bench counts exactly, without delays and with the test enables low, and no
+  simulation looks at the macros' clocks in shift.
+- The register-file gates' saving is the kit model's 1.345 pJ an edge. A real
+  macro's energy for a clock edge without a write or read sets the real
+  saving.
 - Both sources of each clock mux must run throughout power-on. A source B
   that is stopped then keeps its gate's enable, and the A side waits for B's
   report. A time-out for a stopped B was tried and withdrawn (design review,
