@@ -1150,5 +1150,8 @@ rf-route-3), and those of the release name whole sign-off run 16.
    * - RL20-2
      - The README gave CI as about 15 minutes against 23 to 26 measured.
      - low
-     - The README gives the measured time of the release's CI run.
-     - ``bash .ci/run`` on the release commit
+     - The README gives the measured time: 19 minutes for ``bash .ci/run``
+       in a clean clone of commit 2997583 (the release's code, with the unit
+       bench of the register-file wrappers added to ``make ci``), 14 steps
+       passed, against CI's limit of three hours.
+     - ``bash .ci/run`` in a clean clone with an empty HOME

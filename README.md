@@ -213,7 +213,7 @@ are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: everything that continuous integration runs (23 to 26 minutes on release 2.0's last three commits with 8 threads) |
+| `bash .ci/run` | the test command: everything that continuous integration runs (19 minutes, 14 steps passed, in a clean clone of commit 2997583 with an empty HOME and 8 threads, beside other runs; 23 to 26 minutes on release 2.0's last three commits) |
 | `make ci` | model tests, the check of `design_1350.json` against `design.json`, bench, coverage and mutants, the bench at the 1.35 GHz grade's clocks, the clock-mux bench, the unit benches, the register-file wrappers' bench, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off of both grades on the placed design, floorplan and scan check, each with its self-test |
 | `make bench` | the top-level bench in Verilator, every run of both lists |
 | `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked, and lane state that no port shows in most runs of the bench list |
