@@ -78,6 +78,33 @@ run_good() {
     done
 }
 
+# every register without an initial value, the wrappers' check registers too, starts at a random
+# value of its own
+start_seeds="101 102 103 104"
+
+run_any_start() {
+    local label=$1
+    local period phase seed start log status summary
+    for setting in $settings; do
+        IFS=: read -r period phase seed <<< "$setting"
+        for start in $start_seeds; do
+            log=$out/${label}_link${period}_start$start.log
+            (cd "$root" && timeout 120 "$out/$label/Vregfile_gates_tb" +link_period_ns=$period +link_phase_ns=$phase \
+                +seed=$seed +any_start +verilator+rand+reset+2 +verilator+seed+$start) > "$log" 2>&1
+            status=$?
+            summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+            if [ $status -eq 0 ] && [ -n "$summary" ] && [ "${summary#* passed, }" = "0 failed" ] \
+                && grep -q '^design assertions on at ' "$log" \
+                && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'Assertion failed|%Error' "$log"; then
+                echo "pass    $label  link $period ns  start $start  $summary"
+            else
+                echo "miss    $label  link $period ns  start $start  ${summary:-no summary} (exit $status, $log)"
+                misses=$((misses + 1))
+            fi
+        done
+    done
+}
+
 # A faulty run is caught only when the bench's own checks fail. The wrappers' assertions would stop
 # the run at their first failure, so their error limit is raised to let the bench reach its summary.
 run_fault() {
@@ -127,6 +154,7 @@ for label in good open closed late; do
         misses=$((misses + 1))
     elif [ $label = good ]; then
         run_good good
+        run_any_start good
     else
         run_fault $label
     fi

@@ -86,9 +86,12 @@ module regfile_gates_tb;
         return {$urandom, $urandom};
     endfunction
 
-    // reference memories
+    // reference memories, and the words written since the start
     logic [63:0] rf128_reference [0:127];
     logic [63:0] rf64_reference [0:63];
+    bit          rf128_written [0:127];
+    bit          rf64_written [0:63];
+    bit          any_start = 1'b0;
 
     // scheduled edge of the latest write and read of each 64x64 word, in ns
     real rf64_write_time [0:63];
@@ -117,15 +120,19 @@ module regfile_gates_tb;
         sampled_enable[RF128_WRITE] = rf128_write_enable;
         sampled_enable[RF128_READ] = rf128_read_enable;
         sampled_enable[RF64_WRITE] = rf64_write_enable;
-        rf128_read_done = rf128_read_enable;
+        rf128_read_done = rf128_read_enable && rf128_written[rf128_read_address];
         if (rf128_read_enable) begin
             rf128_expected = rf128_reference[rf128_read_address];
-            rf128_read_seen = 1'b1;
+            rf128_read_seen = rf128_written[rf128_read_address];
         end
-        if (rf128_write_enable)
+        if (rf128_write_enable) begin
             rf128_reference[rf128_write_address] = rf128_write_data;
-        if (rf64_write_enable)
+            rf128_written[rf128_write_address] = 1'b1;
+        end
+        if (rf64_write_enable) begin
             rf64_reference[rf64_write_address] = rf64_write_data;
+            rf64_written[rf64_write_address] = 1'b1;
+        end
 
         // next 128x64 cycle
         write_enable = driving && next_enable(RF128_WRITE);
@@ -164,10 +171,10 @@ module regfile_gates_tb;
         real        next_edge;
 
         sampled_enable[RF64_READ] = rf64_read_enable;
-        rf64_read_done = rf64_read_enable;
+        rf64_read_done = rf64_read_enable && rf64_written[rf64_read_address];
         if (rf64_read_enable) begin
             rf64_expected = rf64_reference[rf64_read_address];
-            rf64_read_seen = 1'b1;
+            rf64_read_seen = rf64_written[rf64_read_address];
         end
 
         next_edge = $realtime + link_period;
@@ -306,11 +313,20 @@ module regfile_gates_tb;
         void'($value$plusargs("link_phase_ns=%f", link_phase));
         void'($urandom(seed));
 
-        // the macros start from all zeros, the simulator default
-        for (int address = 0; address < 128; address++)
+        // From +any_start every variable without an initial value starts where the simulator's
+        // random reset puts it, the wrappers' check registers too. Those judge their pin from the
+        // third edge of its clock, so the design's assertions are held off until then. The
+        // macros' words count only once written.
+        any_start = $test$plusargs("any_start");
+        if (any_start)
+            $assertoff;
+        for (int address = 0; address < 128; address++) begin
             rf128_reference[address] = 64'd0;
+            rf128_written[address] = !any_start;
+        end
         for (int address = 0; address < 64; address++) begin
             rf64_reference[address] = 64'd0;
+            rf64_written[address] = !any_start;
             rf64_write_time[address] = -1.0e6;
             rf64_read_time[address] = -1.0e6;
         end
@@ -325,6 +341,13 @@ module regfile_gates_tb;
                 forever #(link_period / 2.0) link_clock = ~link_clock;
             end
         join_none
+
+        if (any_start) begin
+            repeat (2) @(posedge link_clock);
+            @(negedge link_clock);
+            $asserton;
+            $display("design assertions on at %0.4f ns", $realtime);
+        end
 
         repeat (cycles) @(posedge core_clock);
         driving = 1'b0;
