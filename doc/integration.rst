@@ -117,6 +117,11 @@ mux's gate for the new source opens only after it has seen the old source's
 gate closed, and that handshake runs on both clocks. A switch takes at most
 five cycles of the slower clock (the specification defines its start and end).
 
+``pclk`` runs at 50 to 100 MHz. Each framing-error and over-size event reaches
+the APB domain as a toggle held for 32 cycles of its source clock, and a
+``pclk`` period must be shorter than 32 periods of the fastest core source
+(23.7 ns for ``clk_a`` at 1.35 GHz).
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 
@@ -2443,10 +2448,11 @@ Each reset input is asynchronous and is synchronized in every domain that it
 reaches. It must be held for at least four cycles of the slowest clock in use,
 and power-on for at least sixteen. ``link_rst_n`` is asserted together with
 the DSI controllers' own reset. Power-on is all three resets asserted
-together, with both sources of each mux running. It may come at any point of
-a rate switch, and it leaves both muxes on source A. No reset changes the rate
-in use, so software that resets a domain at the low rate finds it still at the
-low rate.
+together, with both sources of each mux running. ``presetn`` must be asserted
+alone or together with both other resets. Power-on may come at any point of a
+rate switch, and it leaves both muxes on source A. No other reset changes the
+rate in use, so software that resets a domain at the low rate finds it still
+at the low rate.
 
 ``presetn`` alone leaves the committed configuration and the rate in use as
 they are, so it may come at any cycle around a ``COMMIT`` write. The commit is

@@ -153,7 +153,8 @@ shared configuration, clocks and resets.
 
 ``dsi*_data`` and ``dsi*_last`` are 0 in every cycle in which ``dsi*_valid``
 is low. Once ``dsi*_valid`` is high it stays high, with the same word, until
-the word is taken. ``apb_prdata`` is 0 outside the access phase of a read.
+the word is taken. ``res*_valid`` may fall before its beat is taken.
+``apb_prdata`` is 0 outside the access phase of a read.
 ``apb_pslverr`` is high only in the access phase of an access that fails.
 
 The ten register files are in no scan chain. In shift each of their clock
@@ -166,7 +167,9 @@ Registers
 
 Registers are 32 bits wide at word addresses. An access to any other address
 completes with ``apb_pslverr`` high, writes nothing and reads 0. Byte strobes
-select the bytes written. Reserved bits read 0 and ignore writes.
+select the bytes written. Reserved bits read 0 and ignore writes. A write to
+``ID``, to ``WORDS`` or to a read-only bit completes without ``apb_pslverr``
+and changes nothing.
 
 The reset column gives the value after power-on. The ``presetn`` column says
 what ``presetn`` alone does. It resets the staged configuration, so a
@@ -199,7 +202,8 @@ written again, and it keeps the committed configuration that the lanes use.
      - RW
      - 0
      - kept
-     - bit 0 ``RATE``: 0 high, 1 low; reads the rate in use
+     - bit 0 ``RATE``: 0 high, 1 low; reads the core mux's source in use
+       (``CORE_RATE``)
    * - 0x00C
      - ``STATUS``
      - RO, W1C
@@ -253,7 +257,9 @@ written again, and it keeps the committed configuration that the lanes use.
    * - 2
      - ``SWITCH_BUSY``
      - RO
-     - a switch has started and not completed
+     - a switch is in progress, from the ``RATE`` write that starts it until
+       ``PAUSED`` is set, so ``SWITCH_BUSY`` or ``PAUSED`` reads 1 until
+       ``RESUME``
    * - 3
      - ``COMMIT_PENDING``
      - RO
@@ -297,7 +303,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - write of ``BPP`` or ``SLICE`` with a value out of range
+   * - write of ``BPP`` or ``SLICE`` whose value after its byte strobes is out
+       of range
      - ``apb_pslverr``, register unchanged
    * - write of ``BPP`` or ``SLICE`` while ``COMMIT_PENDING``
      - taken into the staged configuration; the pending commit keeps the
@@ -308,11 +315,12 @@ Requests that meet
      - the refused write does not set ``COMMIT_DONE``; the flag is set once,
        when both lanes have loaded the pending commit
    * - ``COMMIT`` during a slice
-     - each lane loads it at its next slice start; the slice in progress
+     - each lane loads it once the slice's last beat is taken; the slice
        keeps its configuration and word count to its last word
-   * - write of ``RATE`` with the requested value
+   * - write of ``RATE`` with the requested value outside a switch or pause
      - no effect
-   * - write of ``RATE`` while ``SWITCH_BUSY`` or ``PAUSED``
+   * - write of ``RATE`` while ``SWITCH_BUSY`` or ``PAUSED``, whatever its
+       value and byte strobes
      - ``apb_pslverr``, ignored
    * - ``RESUME`` while not ``PAUSED``
      - no effect
@@ -344,3 +352,9 @@ Requests that meet
      - the last word is held; the next slice's words follow it
    * - ``res*_valid`` at the first cycle after a reset
      - taken if ``res*_ready`` is high; ready may be high from that cycle
+   * - APB transfer whose access phase is out of reset and whose setup phase
+       is in the last cycle of reset, as for the first transfer after
+       ``presetn`` rises
+     - takes effect like any other
+   * - APB access phase while the APB domain is in reset
+     - ``apb_pslverr``, writes nothing, reads 0

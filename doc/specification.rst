@@ -8,7 +8,7 @@ panel's quantized residuals into four substreams, orders the substreams' 64-bit
 words as the decoder will request them, and hands the words to its DSI
 controller on the link clock. The block is one flat level, ``sapele_esm``, in
 ASAP7 at 1.125 GHz, with ten SRAM macros. The ports and registers are given in
-the interface description (``doc/interface.rst``).
+the interface description.
 
 Terms
 -----
@@ -177,11 +177,13 @@ Configuration
 -------------
 
 Software writes the staged configuration (bits per pixel and slice geometry)
-and then commits it. Each lane loads a committed configuration at its next
-slice start, or at once if it has no slice in progress. A slice uses the
-configuration that it started with to its end, including its word count on the
-link side, which travels with the slice's first word. A commit that arrives
-while a slice is coded or multiplexed therefore changes only later slices.
+and then commits it. Each lane loads a committed configuration as soon as it
+has no slice in progress. A slice is in progress from its start beat until its
+``3N``-th beat is taken, so a lane can load a commit while the slice's words
+are still multiplexed. A slice uses the configuration that it started with to
+its end, including its word count ``W`` on the link side, which travels with
+the slice's first word. A commit that arrives while a slice is coded or
+multiplexed therefore changes only later slices.
 
 Pipeline
 --------
@@ -383,9 +385,16 @@ Clocks and modes
      - 10 ns
      - every scanned flop in shift
 
-The frequencies are the highest at which each clock runs. A clock may run
-slower, down to the APB clock's 100 MHz for the core and link clocks. The
+The frequencies are the highest at which each clock runs. A core or link
+clock may run slower, down to 100 MHz, and ``pclk`` runs at 50 to 100 MHz. The
 function stays the same, and throughput falls with the core or link clock.
+
+Each framing-error and over-size event crosses to ``pclk`` as a toggle held
+for 32 cycles of its source clock, and its status flag is set only when the
+toggle's synchronizer sees the level change. A ``pclk`` period must be shorter
+than 32 periods of the fastest core source (23.7 ns for ``clk_a`` at 1.35 GHz,
+integration notes, Speed grades), or two events can flip the toggle and flip
+it back between two ``pclk`` edges and set no flag.
 
 The core and link clocks are each selected by a glitch-free mux
 (``esm_clk_mux``): three clock-gate cells, for source A, source B and
@@ -438,18 +447,26 @@ cycles of the slowest clock in use, and power-on for at least sixteen, so that
 a mux on source B hands its domain over to source A within it.
 
 *Power-on* is the state in which a domain's reset and ``presetn`` are asserted
-together (for the APB domain, all three resets). Only power-on resets the clock
-muxes' synchronizers (but not the copy of B's gate state on the A side), the
-rate-switch request and resume toggles and their synchronized copies, the
-pause state, and the committed configuration with its commit toggle. The muxes
-leave power-on on source A. No reset changes the rate in use.
+together (for the APB domain, all three resets). ``presetn`` must be asserted
+alone or together with both other resets, so that power-on acts on all three
+domains at once. Only power-on resets the clock muxes' synchronizers (but not
+the copy of B's gate state on the A side), the rate-switch request and resume
+toggles and their synchronized copies, the pause state, and the committed
+configuration with its commit toggle. The muxes leave power-on on source A. No
+other reset changes the rate in use.
 
-The assertions of the design hold off while their domain is in reset, and
-from the start of a simulation until that reset has first acted. A flag that
-the first reset clears marks that start, so this holds for registers that
-start at all zeros or all ones. The mux check above holds off only until
-the first reset of each of its two sides has acted, and is checked in every
-later reset.
+The assertions of the design hold off while their domain is in reset. Before
+that reset has first acted, a flag that the first reset clears holds them off.
+This covers a start with all registers at 0 or all at 1, and from another
+start state an assertion may fire before the first reset. Once the reset has
+acted, the assertions apply from any start state. The mux check above holds
+off only until the first reset of each of its two sides has acted, and is
+checked in every later reset.
+
+The edge checks of the register-file wrappers (Register-file clock gates) use
+no reset. They hold off for the first two edges of their source clock from a
+start with all registers at 0, all at 1 or unknown, and apply from any start
+state from the third edge.
 
 A reset of one domain alone does the following.
 
@@ -460,7 +477,9 @@ A reset of one domain alone does the following.
    and may rise from the first cycle after release. After release each lane
    drops beats until the next beat with ``res*_slice_start``. The link side
    keeps its slice framing and completes an interrupted slice with zero words
-   up to its word count, with ``dsi*_last`` on word ``W``.
+   up to its word count, with ``dsi*_last`` on word ``W``. An interrupted
+   slice that has already sent ``W`` or more words ends with one zero word,
+   which carries ``dsi*_last``.
 
 ``link_rst_n``
    The output FIFOs and link outputs are emptied, and ``dsi*_valid`` is low
@@ -477,8 +496,8 @@ A reset of one domain alone does the following.
    so ``apb_irq`` is low from the third rising edge of ``pclk`` at which
    ``presetn`` is sampled low. The committed configuration, a commit
    in progress, the rate and a switch or pause in progress are kept, and the
-   rate field reads back the rate in use. A commit is therefore whole against
-   ``presetn`` at any cycle. A ``COMMIT`` write is either lost to the reset or
+   rate field reads back the core mux's source in use. A commit is therefore
+   whole against ``presetn`` at any cycle. A ``COMMIT`` write is either lost to the reset or
    taken with the staged values that it finds, and each lane loads the old or
    the new configuration.
 
@@ -486,8 +505,9 @@ Rate switch
 -----------
 
 A rate switch starts only on an APB write of the rate field with a value other
-than the rate requested last, and only while no switch is in progress. It is
-carried into the core and link domains as a toggle.
+than the rate requested last, and only while no switch or pause is in
+progress (``SWITCH_BUSY`` and ``PAUSED`` clear). It is carried into the core
+and link domains as a toggle.
 
 #. The core domain stops accepting beats (``res*_ready`` low) and the link
    domain stops presenting words after the transfer in progress
@@ -592,7 +612,9 @@ else. ``u_write_gate`` drives ``wclk`` from the wrapper's write clock and
   activity than before and shift draws less power. A gate whose test enable
   is held high passes no edge in the layout tool's timer, which would leave
   the macros' pins untimed in shift there, while the sign-off times them.
-- *Check.* Each wrapper counts, on each side, the macro's clock edges and the
-  source edges with the enable high, modulo two, and an assertion fails where
-  they differ at the next source edge: an enable high in a cycle whose gate
-  stayed closed, or an edge in a cycle whose enable was low.
+- *Check.* At each rising edge of its source clock, each side of the wrapper
+  compares whether the macro's clock pin has risen since the previous source
+  edge with the pin's enable at that previous edge. An assertion fails where
+  the two differ, which is an enable high in a cycle whose gate stayed closed,
+  or an edge in a cycle whose enable was low. The check uses no reset, and
+  Resets gives the source edge from which it applies.
