@@ -27,6 +27,17 @@ plusargs = [
     "+test=start_zeros +verilator+rand+reset+0",
 ]
 
+# RATE writes up to the end of a switch and transfers at the release of presetn, which the twelve runs
+# of the design's list leave no room for
+[[extra_bench]]
+top = "sapele_esm_tb"
+files = ["tb/sapele_esm_tb.sv"]
+inc = ["tb"]
+plusargs = [
+    "+test=switch_end_rate_write",
+    "+test=presetn_first_access",
+]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
