@@ -95,7 +95,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-function-1350 ci-early equiv-place signoff
 ci:
-	@scripts/ci_steps.sh model-test design-grade-check ci-function ci-function-1350 bench-clocks unit-front unit-back unit-regfile place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
+	@scripts/ci_steps.sh model-test design-grade-check ci-function ci-function-1350 bench-clocks bench-any-start unit-front unit-back unit-regfile place-gate place-gate-selftest equiv-place ci-early place-check place-check-selftest
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function
