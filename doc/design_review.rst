@@ -1155,3 +1155,117 @@ rf-route-3), and those of the release name whole sign-off run 16.
        bench of the register-file wrappers added to ``make ci``), 14 steps
        passed, against CI's limit of three hours.
      - ``bash .ci/run`` in a clean clone with an empty HOME
+
+Release 2.2
+-----------
+
+Release 2.2 repairs three faults of release 2.1's RTL (RL21-1 to RL21-3) and
+closes nine places where the documents left the behaviour open or stated it
+wrongly (DC-1 to DC-9). The RTL change was laid out again from the same
+scripts on release 2.1's die, pins and floorplan, and signed off by whole
+sign-off run 17. ``runs/repairs_2_2.rst`` has each fault's cause and its runs
+before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RL21-1
+     - A ``RATE`` write set up in the pclk cycle in which a switch completes
+       completes without ``apb_pslverr`` and queues a second switch, and a
+       ``STATUS`` read in that cycle shows neither ``SWITCH_BUSY`` nor
+       ``PAUSED``.
+     - high
+     - ``SWITCH_BUSY``, for ``STATUS`` and for the ``RATE`` refusal, also
+       covers the completion cycle, so every cycle from the switch-starting
+       write to ``RESUME`` shows ``SWITCH_BUSY`` or ``PAUSED``. Interface,
+       ``STATUS`` and Requests that meet.
+     - ``+test=switch_end_rate_write`` (second extra bench list and ``make
+       bench``); fails on release 2.1's RTL
+   * - RL21-2
+     - An APB transfer set up at the first pclk edge that samples
+       ``presetn`` high completes without an error and is lost, since the
+       response registers are held by the synchronized reset.
+     - high
+     - The response registers take no reset. A transfer whose access phase
+       is out of reset takes effect, and an access phase in reset completes
+       with ``apb_pslverr``, writes nothing and reads 0. Interface, Requests
+       that meet.
+     - ``+test=presetn_first_access`` (second extra bench list and ``make
+       bench``); fails on release 2.1's RTL
+   * - RL21-3
+     - The register-file wrappers' edge checks fail at every edge after a
+       proper power-on from a random start state, and never check in a
+       four-state run.
+     - medium
+     - Each side compares, at each source edge, whether the pin rose since
+       the previous source edge with the enable at that edge, with a hold-off
+       of two edges and no reset. Specification, Resets and Register-file
+       clock gates.
+     - ``make unit-regfile`` (random-start runs, and the three faulty gates);
+       ``make bench-any-start``; both fail on release 2.1's wrappers
+   * - DC-1
+     - The specification set no lowest ``pclk`` frequency, while an event
+       toggle held for 32 source cycles can flip back between two ``pclk``
+       edges below about 42 MHz.
+     - medium
+     - ``pclk`` runs at 50 to 100 MHz, with the reason, in the specification
+       (Clocks and modes) and the integration notes (Clocks).
+     - Document change
+   * - DC-2
+     - When a slice stops being in progress for the loading of a commit was
+       not stated.
+     - low
+     - A slice is in progress from its start beat until its ``3N``-th beat is
+       taken (specification, Configuration; interface, Requests that meet).
+     - Document change
+   * - DC-3
+     - A cut slice that had already sent ``W`` or more words had no stated
+       end.
+     - low
+     - It ends with one zero word that carries ``dsi*_last`` (specification,
+       Resets).
+     - Document change
+   * - DC-4
+     - ``core_rst_n`` or ``link_rst_n`` with ``presetn`` alone at the low
+       rate fell between power-on and a reset of one domain.
+     - medium
+     - ``presetn`` is asserted alone or together with both other resets
+       (specification and integration notes, Resets).
+     - Document change
+   * - DC-5
+     - Writes to read-only registers had no stated outcome.
+     - low
+     - They complete without ``apb_pslverr`` and change nothing (interface,
+       Registers).
+     - Document change
+   * - DC-6
+     - The range check of ``BPP`` and ``SLICE`` did not say which value it
+       judges.
+     - low
+     - The value after the byte strobes (interface, Requests that meet).
+     - Document change
+   * - DC-7
+     - Two rows of Requests that meet both applied to a ``RATE`` write of the
+       requested value during a switch.
+     - low
+     - The refusal applies whatever the value and strobes, and "no effect"
+       only outside a switch or pause.
+     - Document change; ``+test=switch_end_rate_write`` writes both kinds
+   * - DC-8
+     - Whether ``res*_valid`` may fall before its beat is taken was not
+       stated.
+     - low
+     - It may (interface, Ports).
+     - Document change
+   * - DC-9
+     - ``RATE`` "reads the rate in use" while the two muxes switch at
+       different times.
+     - low
+     - It reads the core mux's source in use (``CORE_RATE``).
+     - Document change

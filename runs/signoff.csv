@@ -14,16 +14,16 @@ sapele_esm,synth_cells,48185
 sapele_esm,timed_endpoints,65877
 sapele_esm,wire_length_um,314212
 sapele_esm_1350,bench_block_cycles,6
-sapele_esm_1350,cell_area_um2,8459.45
+sapele_esm_1350,cell_area_um2,8444.5
 sapele_esm_1350,core_area_um2,21787
 sapele_esm_1350,die_area_um2,22442.9
 sapele_esm_1350,excepted_endpoints,1238
 sapele_esm_1350,exceptions,42
-sapele_esm_1350,hold_slack_ns,0.008194
+sapele_esm_1350,hold_slack_ns,0.008778
 sapele_esm_1350,max_delays_ns,8.46
 sapele_esm_1350,period_ns,0.7407
-sapele_esm_1350,power_mw,45.1457
-sapele_esm_1350,setup_slack_ns,0.071311
-sapele_esm_1350,synth_cells,48185
-sapele_esm_1350,timed_endpoints,65877
-sapele_esm_1350,wire_length_um,314212
+sapele_esm_1350,power_mw,45.0728
+sapele_esm_1350,setup_slack_ns,0.080605
+sapele_esm_1350,synth_cells,48072
+sapele_esm_1350,timed_endpoints,65868
+sapele_esm_1350,wire_length_um,309479
