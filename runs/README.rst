@@ -676,6 +676,26 @@ sign-off's).
      - 0 routing, 0 DRC
      - 8,459
      - Whole sign-off runs
+   * - r22-route-1
+     - 48,072 cells, the RTL of release 2.2 (df2fb45, 366a06b), 8 threads
+     - final database, extracted, 1.35 GHz; tree 5.63 mW, 1,323 hold cells, workload 45.07 mW; the layout of release 2.2
+     - +80.6
+     - 0
+     - +8.8
+     - none over capacity
+     - 0
+     -
+     - Release 2.2: three RTL repairs
+   * - signoff-whole-17
+     - clean clone of 7b7d391, release 2.2
+     - whole sign-off of the one layout for 1.35 GHz and for 1.125 GHz, both SIGNOFF PASS, records compared, every own check passed; the same final DEF as r22-route-1; hand-off views of both grades read back
+     - +80.6
+     - 0
+     - +8.8
+     - none over capacity
+     - 0 routing, 0 DRC
+     - 8,445
+     - Whole sign-off runs
 
 Commits
 -------

@@ -559,3 +559,54 @@ the M2 sliver:
 This stand-in is the project's own run of the platform's deck, not the
 sign-off, and it is no proof that the sign-off's deck would pass these
 windows.
+
+Release 2.2
+-----------
+
+The layout of release 2.2 (final DEF ``c612130776249cf4...``, built alike in
+the working tree and in whole sign-off run 17) holds logic cells in 225 of the
+247 windows. ``make gds THREADS=8`` built it again from scratch in the working
+tree of commit 840bede, to the same final DEF. Six draws ran on that copy, each
+``signoff run signoff/sapele_esm_1350.toml --only drc -j 2`` into an output
+folder of its own, six at a time: the default draw, which the whole sign-off
+runs, and seeds 73, 46, 67, 100 and 24. Each passed with 3 of 3 items, and its
+``violations.txt`` line count is given:
+
+.. code-block:: text
+
+   default   PASS drc 3 of 3, 1878 s; 79027 lines in violations.txt
+   seed 73   PASS drc 3 of 3, 1990 s; 80092
+   seed 46   PASS drc 3 of 3, 1976 s; 79977
+   seed 67   PASS drc 3 of 3, 2054 s; 82117
+   seed 100  PASS drc 3 of 3, 2003 s; 79966
+   seed 24   PASS drc 3 of 3, 1933 s; 78619
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py coverage draws.json
+    12 ....111131......1..
+    11 1..1123121.21..11..
+    10 1..3231212.21.13...
+     9 222421.141121..12..
+     8 1.11111431222.23212
+     7 ..1.12211111311122.
+     6 ....321223111.1121.
+     5 1111212323221.21222
+     4 412324321141..11.12
+     3 1.22233331.12....42
+     2 1241223132.1...31..
+     1 1122122212.11.11..1
+     0 1.12.11122.1...1..1
+   176 of 247 windows reached by 6 draws
+   not reached: (1,0) (4,0) (10,0) (12,0) (13,0) (14,0) (16,0) (17,0) (10,1) (13,1) (16,1) (17,1) (10,2) (12,2) (13,2) (14,2) (17,2) (18,2) (1,3) (10,3) (13,3) (14,3) (15,3) (16,3) (12,4) (13,4) (16,4) (13,5) (0,6) (1,6) (2,6) (3,6) (13,6) (18,6) (0,7) (1,7) (3,7) (18,7) (1,8) (13,8) (6,9) (13,9) (14,9) (17,9) (18,9) (1,10) (2,10) (10,10) (13,10) (16,10) (17,10) (18,10) (1,11) (2,11) (10,11) (13,11) (14,11) (17,11) (18,11) (0,12) (1,12) (2,12) (3,12) (10,12) (11,12) (12,12) (13,12) (14,12) (15,12) (17,12) (18,12)
+
+   $PYTHON_EXE scripts/drc_windows.py cells final.def draws.json
+   176 of 225 windows holding logic reached by 6 draws, 176 of 247 in all
+
+The other 49 windows with logic stand in ``signoff/pending``, each with its
+cell count and a reason that starts with 'tool:'. The seeds were picked from
+100 survey runs made on an earlier copy of the same layout, whose results
+were lost with that machine; further draws of the seeds picked there (4, 2,
+26, 34, 87 and more) were not run again, and the platform's deck was not run
+on the 49 windows by ``drc_windows.py deck``. No DRC result covers these
+windows on release 2.2's layout.

@@ -5,13 +5,13 @@ XR display SoC, in ASAP7. Each lane takes one panel's quantized residuals,
 codes each 8x2 block into four substreams with a group code, orders the
 substreams' 64-bit words as the decoder will request them, and hands them to
 a DSI-2 controller on the link clock. The block is one flat level,
-`sapele_esm`, of 48,185 synthesized cells and ten register-file macros,
+`sapele_esm`, of 48,072 synthesized cells and ten register-file macros,
 with six clocks and three modes (`high`, `low`, `shift`). One layout serves two
 speed grades: 1.35 GHz (`clk_a` 740.7 ps, `clk_b` 1481.5 ps, for panels at
 144 and 72 Hz) and 1.125 GHz (888.9 and 1777.8 ps, 120 and 60 Hz), with the
 link clocks, `pclk` and `scan_clk` the same in both.
 
-![Routed layout of release 2.1](doc/images/layout.png)
+![Routed layout of release 2.2](doc/images/layout.png)
 
 The specification, interface, floorplan, integration notes and design review
 are in `doc/`. `runs/` holds the table of runs and a record of each run that
@@ -19,90 +19,81 @@ decided something.
 
 ## Status
 
-**Release 2.1 is commit c4d8041, and its one layout is signed off for both
-speed grades.** Whole sign-off run 16, a `make signoff THREADS=8` in a clean
+**Release 2.2 is commit 7b7d391, and its one layout is signed off for both
+speed grades.** Whole sign-off run 17, a `make signoff THREADS=8` in a clean
 clone of that commit, built the layout from scratch (final DEF SHA-256
-`729f4698c3a0c405...`, the same as the working tree's) and signed it off for
+`c612130776249cf4...`, the same as the working tree's) and signed it off for
 1.35 GHz (`signoff/sapele_esm_1350.toml`) and for 1.125 GHz
-(`signoff/sapele_esm.toml`): `SIGNOFF PASS` for each, 29 checks passed and
-the record compared (16 of 16 figures), and every own check of the layout
-passed. In the same clone `make handoff` built the views of both grades and
-`make handoff-check` read each back (0 failures; the views of both grades
-within 1.9 ps of the netlist in setup and 1.5 ps in hold, each grade's bounds
-table within 0.05 ps). The figures below are those of
-run 16 and of the project's checks in that run, the power split that of
-`make power-groups` on run 16's outputs, and the DRC draws those of the
-working tree's copy of the same layout. Commits after c4d8041 change records,
-documents and the DRC window script, and put the four DRC windows that no
-draw reached in the pending list.
+(`signoff/sapele_esm.toml`): `SIGNOFF PASS` for each in all three modes, 29
+checks passed and the record compared (16 of 16 figures), and every own check
+of the layout passed, the rate-switch run on the routed netlist at both grades
+among them. In the same clone `make handoff` built the views of both grades and
+`make handoff-check` read each back (0 failures; views within 3.4 ps of the
+netlist in setup and 2.5 ps in hold, bounds within 0.05 ps). The 1.125 GHz
+record was written on the same layout in commit 840bede. The figures below are
+those of run 17, and the DRC draws those of the working tree's copy of the
+same layout. Commits after 840bede change records, the README and the
+pending list only.
 
-Release 2.1 gates each register-file clock and trims the clock trees, on
-release 2.0's die, pins, floorplan and spare-group rule. Its changes, each
-with its reason:
+Release 2.2 repairs three faults of release 2.1's RTL, each with a run that
+fails on release 2.1 and passes now (`runs/repairs_2_2.rst`, design review,
+Release 2.2):
 
-- Each of the 20 register-file clock pins has its own clock gate (`esm_cg`)
-  inside the register-file wrapper, enabled by the signal that drives the
-  pin's `wen_in` or `ren_in`, with the test enable low in every mode
-  (specification, Register-file clock gates). The kit's model charged
-  1.345 pJ on every edge, while the workload writes or reads a balance FIFO
-  in 3.4% to 10.1% of the cycles. A check in each wrapper fails where the
-  macro sees an edge in a cycle whose enable is low or misses one whose
-  enable is high. The balance FIFOs' read enable closed directly at
-  1.35 GHz, so no enable is decided a cycle ahead (`runs/regfile_gates.rst`).
-- The layout finds the 20 gates by their wrapper, places each 2 um out from
-  its macro's pin in place of release 2.0's buffer, and joins the core gates
-  to their taps after the leaves. The gates are sized to `ICGx4`, which keeps
-  each macro pin about 50 ps behind its gate at SS instead of 74 ps and took
-  the hold buffers from 2,114 to 1,367 (floorplan, Clock trees).
-- The clock trees use smaller cells where release 2.0's loaded none past
-  8.4% of its limit: trunk `BUFx12f`, tap buffers `BUFx4`, leaf roots `BUFx8`
-  and leaves of `BUFx4` and `BUFx6f` (`runs/clock_tree_power.rst`).
-- A unit bench of the wrappers counts each macro's clock edges cycle by cycle
-  and fails on a gate held open, held closed or a cycle late (`make
-  unit-regfile`, in `make ci`).
-- The reset inputs' 800 ps bound without clock latency stays at both grades,
-  with its reason in the constraints and the integration notes.
+- A `RATE` write in the pclk cycle in which a switch completes is refused:
+  `SWITCH_BUSY` covers the completion cycle, for `STATUS` and the refusal
+  (bench run `switch_end_rate_write`).
+- An APB transfer set up at the first pclk edge after `presetn` rises takes
+  effect, and an access phase in reset completes with `apb_pslverr` and
+  changes nothing (bench run `presetn_first_access`).
+- The register-file wrappers' edge checks rest on no unreset state and hold
+  from any start state once reset has acted (`make unit-regfile` from random
+  start states, and `make bench-any-start`).
 
+It also closes nine places where the specification, interface or integration
+notes left the behaviour open or stated it wrongly (DC-1 to DC-9).
+
+Release 2.1 (commit c4d8041, whole sign-off run 16) gated each register-file
+clock with its own `esm_cg` in the wrapper and trimmed the clock trees.
 Release 2.0 (commit 6292328, whole sign-off run 15) folded release 1.2's
 commit-done flag into the RTL and added the 1.35 GHz grade on release 1.2's
 die and pins (design review, Release 2.0).
 
 **The 1.35 GHz grade** (`signoff/sapele_esm_1350.toml`):
 
-| Target | Limit | Release 2.0 (run 15) | Release 2.1 (run 16) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 |
-| Workload power | at most 64.5 mW, 40% below release 2.0 | 107.60 mW | 45.15 mW, 42.0% of release 2.0; register files 8.52 mW of Liberty and 16.80 mW stated (`power`, `make power-compare`) |
-| Standard-cell power | at most 2% above release 2.0 | 21.32 mW | 19.82 mW, -7.0% |
-| Clock tree's buffers and inverters, other than the 20 cells that drive a register-file clock pin in release 2.0 | at most 90% of release 2.0 | 6.78 mW | 5.67 mW, 83.6% (`runs/clock_tree_power.rst`) |
-| Register-file gates | | | 20 gates draw 0.06 mW and pass 3.4% to 10.1% of the core cycles at the balance FIFOs, 24.6% to 24.7% at the output FIFOs' write side and 66.5% to 66.7% of the link cycles at their read side |
-| Setup slack, every mode and corner | 0, and +15 ps in `high` at SS | +77.4 ps | +71.3 ps; `low` +380.3, `shift` +385.4 (`slack`) |
-| Hold slack, every mode and corner | 0 | +7.4 ps | +8.2 ps (`slack`) |
-| Hold cells | at most 4% of the standard cells | 1,615 of 55,544 (2.9%) | 1,367 of 55,372 (2.5%), counted in the final DEF |
-| Core insertion and skew, extracted, both rates | 350 ps, 80 ps in each domain | 255.6 to 286.0 ps, 30.4 ps | 263.8 to 302.6 ps at SS (302.7 ps in `low`), skew 38.8 ps; every domain within 350 and 80 ps at every corner, with each register-file pin behind its gate, 48.7 to 54.1 ps after it at SS (`make signoff-clocks`) |
-| SLVT share | 28% | 1.77% | 2.08% (`make design-figures`) |
-| Die, pins, spare groups, starting utilization | release 1.2's die and pins, spares within reach, 48% within one point | the same die and pins, 60 spare groups, 48.75% | the same die, every pin as in release 1.2 (`make pin-compare`), 59 spare groups, every register within 15 um of one (`make spare-reach`), 48.72% |
-| Static drop per rail | 3% | 1.29% VDD, 2.08% VSS | 0.73% VDD, 0.79% VSS (`ir`) |
-| Scan chains | 16, lengths within 10% | 650 to 651 | 650 to 651 (`make scan-shift`) |
-| `bench_block_cycles` | at most 6 | 6 | 6, the locked bench unchanged (`bench`, `goals`) |
-| Rate switch on the routed netlist, both phase sets | pass | passed | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles, 1,536 words on each lane exact (`make rate-switch`) |
-| Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 16: 18 views within 1.9 ps (setup) and 1.5 ps (hold) of the netlist, bounds within 0.05 ps |
-| DRC and routing markers, draws reaching every window with logic | none | none, 28 draws reached all 228 | none in 14 draws (the default and 13 seeds chosen from 69 survey runs), which reach 223 of the 227 windows with logic; the other four stand in the pending list, with the project's run of the platform's deck passing on each (`runs/drc_windows.rst`, Release 2.1) |
-| Coverage, mutants | 90%; no fewer than 27 of 30 and 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 28 of 30, 17 of 20 |
+| Target | Limit | Release 2.0 (run 15) | Release 2.1 (run 16) | Release 2.2 (run 17) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 |
+| Workload power | at most 64.5 mW, 40% below release 2.0 | 107.60 mW | 45.15 mW, 42.0% of release 2.0; register files 8.52 mW of Liberty and 16.80 mW stated (`power`, `make power-compare`) | 45.07 mW; register files 8.52 mW of Liberty and 16.80 mW stated |
+| Standard-cell power | at most 2% above release 2.0 | 21.32 mW | 19.82 mW, -7.0% | 19.75 mW, -7.4% |
+| Clock tree's buffers and inverters, other than the 20 cells that drive a register-file clock pin in release 2.0 | at most 90% of release 2.0 | 6.78 mW | 5.67 mW, 83.6% (`runs/clock_tree_power.rst`) | 5.63 mW, 83.0% |
+| Register-file gates | | | 20 gates draw 0.06 mW and pass 3.4% to 10.1% of the core cycles at the balance FIFOs, 24.6% to 24.7% at the output FIFOs' write side and 66.5% to 66.7% of the link cycles at their read side | not measured again |
+| Setup slack, every mode and corner | 0, and +15 ps in `high` at SS | +77.4 ps | +71.3 ps; `low` +380.3, `shift` +385.4 (`slack`) | +80.6 ps; `low` +366.7, `shift` +367.9 |
+| Hold slack, every mode and corner | 0 | +7.4 ps | +8.2 ps (`slack`) | +8.8 ps |
+| Hold cells | at most 4% of the standard cells | 1,615 of 55,544 (2.9%) | 1,367 of 55,372 (2.5%), counted in the final DEF | 1,323 of 55,178 (2.4%) |
+| Core insertion and skew, extracted, both rates | 350 ps, 80 ps in each domain | 255.6 to 286.0 ps, 30.4 ps | 263.8 to 302.6 ps at SS (302.7 ps in `low`), skew 38.8 ps; every domain within 350 and 80 ps at every corner, with each register-file pin behind its gate, 48.7 to 54.1 ps after it at SS (`make signoff-clocks`) | 265.4 to 300.1 ps at SS, skew 34.7 ps; every domain within 350 and 80 ps; register-file pins 46.5 to 54.0 ps after their gates at SS |
+| SLVT share | 28% | 1.77% | 2.08% (`make design-figures`) | 2.28% |
+| Die, pins, spare groups, starting utilization | release 1.2's die and pins, spares within reach, 48% within one point | the same die and pins, 60 spare groups, 48.75% | the same die, every pin as in release 1.2 (`make pin-compare`), 59 spare groups, every register within 15 um of one (`make spare-reach`), 48.72% | the same die and pins, 59 spare groups, every register within 14.1 um of one, 48.70% |
+| Static drop per rail | 3% | 1.29% VDD, 2.08% VSS | 0.73% VDD, 0.79% VSS (`ir`) | 0.65% VDD, 0.82% VSS |
+| Scan chains | 16, lengths within 10% | 650 to 651 | 650 to 651 (`make scan-shift`) | 650 to 651 |
+| `bench_block_cycles` | at most 6 | 6 | 6, the locked bench unchanged (`bench`, `goals`) | 6 |
+| Rate switch on the routed netlist, both phase sets | pass | passed | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles, 1,536 words on each lane exact (`make rate-switch`) | passed: shortest phases 370.4 and 1,000.1 ps, switches within 4.99 cycles |
+| Hand-off views read back | `make handoff-check` passes | passed | passed for both grades in run 16: 18 views within 1.9 ps (setup) and 1.5 ps (hold) of the netlist, bounds within 0.05 ps | passed for both grades in run 17: 18 views within 3.4 ps (setup) and 2.5 ps (hold), bounds within 0.05 ps |
+| DRC and routing markers, draws reaching every window with logic | none | none, 28 draws reached all 228 | none in 14 draws (the default and 13 seeds chosen from 69 survey runs), which reach 223 of the 227 windows with logic; the other four stand in the pending list, with the project's run of the platform's deck passing on each (`runs/drc_windows.rst`, Release 2.1) | none in 6 draws (the default and 5 seeds), which reach 176 of the 225 windows with logic; the other 49 stand in the pending list, unchecked (`runs/drc_windows.rst`, Release 2.2) |
+| Coverage, mutants | 90%; no fewer than 27 of 30 and 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 28 of 30, 17 of 20 | 99.8%, 99.3%; 28 of 30, 17 of 20 |
 
 **The 1.125 GHz grade on the same layout** (`signoff/sapele_esm.toml`):
 
-| Target | Limit | Release 2.0 (run 15) | Release 2.1 (run 16) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 |
-| Workload power | at most 54.5 mW | 90.85 mW | 38.61 mW, 42.5% of release 2.0; register files 7.58 mW of Liberty and 14.00 mW stated |
-| Standard-cell power | at most 2% above release 2.0 | 18.29 mW | 17.03 mW, -6.9% |
-| Clock tree, as above | | 5.78 mW | 4.84 mW, 83.8% |
-| Setup slack | 0, and +50 ps in `high` at SS | +154.4 ps | +169.8 ps; `low` +524.0, `shift` +525.4 |
-| Hold slack | 0 | +7.4 ps | +8.2 ps |
-| Static drop per rail | 3% | 1.11% VDD, 1.75% VSS | 0.63% VDD, 0.67% VSS |
-| Rate switch, both phase sets | pass | passed | passed: shortest phases 444.5 and 1,000.1 ps, switches within 4.98 cycles (`make rate-switch-1125`) |
-| Coverage, mutants | 90%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 28 of 30, 17 of 20 |
+| Target | Limit | Release 2.0 (run 15) | Release 2.1 (run 16) | Release 2.2 (run 17) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 | PASS, 29 checks, record 16 of 16 (record written in 840bede) |
+| Workload power | at most 54.5 mW | 90.85 mW | 38.61 mW, 42.5% of release 2.0; register files 7.58 mW of Liberty and 14.00 mW stated | 38.55 mW; its split not measured again |
+| Standard-cell power | at most 2% above release 2.0 | 18.29 mW | 17.03 mW, -6.9% | 16.97 mW, -7.2% |
+| Clock tree, as above | | 5.78 mW | 4.84 mW, 83.8% | not measured again |
+| Setup slack | 0, and +50 ps in `high` at SS | +154.4 ps | +169.8 ps; `low` +524.0, `shift` +525.4 | +165.6 ps; `low` and `shift` +507.9 |
+| Hold slack | 0 | +7.4 ps | +8.2 ps | +8.8 ps |
+| Static drop per rail | 3% | 1.11% VDD, 1.75% VSS | 0.63% VDD, 0.67% VSS | 0.56% VDD, 0.69% VSS |
+| Rate switch, both phase sets | pass | passed | passed: shortest phases 444.5 and 1,000.1 ps, switches within 4.98 cycles (`make rate-switch-1125`) | passed: shortest phases 444.5 and 1,000.1 ps, switches within 4.98 cycles |
+| Coverage, mutants | 90%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 27 of 30, 17 of 20 | 99.7%, 99.3%; 28 of 30, 17 of 20 | 99.8%, 99.3%; 28 of 30, 17 of 20 |
 
 Every other limit of release 2.0 holds at both grades on the one layout. The
 plan's estimate of the workload was about 47 and 40 mW.
@@ -110,7 +101,8 @@ plan's estimate of the workload was about 47 and 40 mW.
 The register files have a typical view only, so every figure that rests on
 them (their timing at SS and FF, their power, the drop near them) is an
 estimate, and a real macro's energy for an idle clock edge sets the real
-saving of the gates. Release 2.0 is commit 6292328 (whole sign-off run 15),
+saving of the gates. Release 2.1 is commit c4d8041 (whole sign-off run 16),
+release 2.0 commit 6292328 (run 15),
 1.2 commit c0f0e27 (run 13), 1.1 commit 247bfc8 (run 11), 1.0.1 commit
 e402ff2 (run 9) and 1.0 commit 71650dd (run 8).
 
@@ -133,17 +125,17 @@ Open items:
   the 20 um grid alone; its reach rule and the groups at the control blocks
   add the rest. The spare stage adds one group for reach to release 1.2's 58
   on this layout, where release 2.0 added two (floorplan, Spare cells).
-- Four DRC windows with logic, (0,1), (1,1), (18,5) and (1,8), with 3 to 12
-  logic cells each among fill and tap cells at the die's edges, came up in
-  none of 69 survey runs and none of the 14 draws. They stand in
-  `signoff/pending` with a reason that starts with 'tool:', and the project's
-  own run of the platform's deck (`drc_windows.py deck`) passed on each; that
-  run is not the sign-off (`runs/drc_windows.rst`, Release 2.1).
+- 49 of the 225 DRC windows with logic on release 2.2's layout came up in
+  none of the six draws run on it (the default and seeds 73, 46, 67, 100
+  and 24). They stand in `signoff/pending` with a reason that starts with
+  'tool:'. No other draw and no run of the platform's deck was made on them,
+  so no DRC result covers them (`runs/drc_windows.rst`, Release 2.2).
 
 Known weaknesses, not closed by any check:
 
-- The register-file wrappers' edge check compares the counts modulo two, so
-  two edges in one cycle, as from a glitching gate, would pass it. The unit
+- The register-file wrappers' edge check asks whether the macro's pin rose
+  since the previous source edge, so two edges in one cycle, as from a
+  glitching gate, would pass it. The unit
   bench counts exactly, without delays and with the test enables low, and no
   simulation looks at the macros' clocks in shift.
 - The register-file gates' saving is the kit model's 1.345 pJ an edge. A real
@@ -213,15 +205,16 @@ are described in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: everything that continuous integration runs (19 minutes, 14 steps passed, in a clean clone of commit 2997583 with an empty HOME and 8 threads, beside other runs; 23 to 26 minutes on release 2.0's last three commits) |
+| `bash .ci/run` | the test command: everything that continuous integration runs (25 minutes, 14 steps passed, in a clean clone of commit 840bede with an empty HOME and 8 threads, beside other runs); `FLOW_HOME` must name the flow scripts |
 | `make ci` | model tests, the check of `design_1350.json` against `design.json`, bench, coverage and mutants, the bench at the 1.35 GHz grade's clocks, the clock-mux bench, the unit benches, the register-file wrappers' bench, flow through placement with its checks in every mode, equivalence of the placed netlist with the RTL, early sign-off of both grades on the placed design, floorplan and scan check, each with its self-test |
-| `make bench` | the top-level bench in Verilator, every run of both lists |
+| `make bench` | the top-level bench in Verilator, every run of the three lists |
+| `make bench-any-start` | seven runs of the top-level bench from three random start states each, with the design's assertions on once the resets of the bench's power-on have acted |
 | `make bench-clocks` | the clock-mux bench: power-on on source B and during switches, with the phases at both mux outputs checked, and lane state that no port shows in most runs of the bench list |
 | `make unit-front`, `make unit-back` | the unit benches of the front (coder and pack, at 8 and 12 samples a cycle, against the reference model) and of the back end (multiplexer to link, and one lane on the generated cases) |
-| `make unit-regfile` | the unit bench of the register-file wrappers: each macro's clock edges counted cycle by cycle against its enables and the read data against a reference, with the link clock at three periods, and three faulty copies of the wrappers' gates (held open, held closed, enable a cycle late) that must each fail |
+| `make unit-regfile` | the unit bench of the register-file wrappers: each macro's clock edges counted cycle by cycle against its enables and the read data against a reference, with the link clock at three periods, runs from random start states, and three faulty copies of the wrappers' gates (held open, held closed, enable a cycle late) that must each fail |
 | `make cases` | regenerate the bench's cases from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make gds` | every layout stage to the final database and GDS, the ECO stage included (about 3 minutes on 8 threads) |
+| `make gds` | every layout stage to the final database and GDS, the ECO stage included (about 6 minutes on 8 threads, synthesis to GDS, in the working tree of 840bede) |
 | `make eco` | repair of the routed database on extracted wires at both corners and in `shift`, and routing of what changed |
 | `make rate-switch` | both clock muxes switched four times on the routed netlist while both lanes stream, at the clock periods and limits of the 1.35 GHz grade; `make rate-switch-1125` does the same at 1.125 GHz, and `make rate-switch-selftest` and `make rate-switch-1125-selftest` show each check failing on a bad input at the limits of each grade |
 | `make design-grade` | `design_1350.json`, the design description of the 1.35 GHz grade, written from `design.json` by `scripts/design_grade.py` with the grade's core periods and constraints; `make design-grade-check` (in `make ci`) fails while the file differs from what the script writes |
